@@ -13,6 +13,7 @@ set inserted 0
 proc ::balance_groups {clock} {
   # driving cell -> latest arrival (ps) of the registers on its output net
   set groups {}
+  set ::balance_macro_pins 0
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} continue
@@ -21,7 +22,14 @@ proc ::balance_groups {clock} {
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {$driver eq ""} continue
     set sink [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$sink getMaster] getType] eq "BLOCK"} continue
+    # Register files (ATHI_MACRO_CLOCK_PINS) are balanced as registers are: on their own buffer from a leaf's
+    # input they were clocked 120 to 155 ps before the registers that talk to them, which cost their address
+    # setup and counted into the tree's skew. Other blocks come in below with their own latency.
+    if {[[$sink getMaster] getType] eq "BLOCK"} {
+      set pin_name [lindex [split [get_full_name $pin] /] end]
+      if {"[[$sink getMaster] getName]:$pin_name" ni $::env(ATHI_MACRO_CLOCK_PINS)} continue
+      incr ::balance_macro_pins
+    }
     set inst [get_cells -of_objects $driver]
     if {![dict exists $groups $inst] || [dict get $groups $inst] < $arrival} {
       dict set groups $inst $arrival
@@ -84,6 +92,10 @@ foreach clock [lmap item [all_clocks] {get_name $item}] {
       lassign [$inst getLocation] x y
       $iterm disconnect
       for {set i 0} {$i < $count} {incr i} {
+        # names already taken (a second run on a balanced database) are skipped
+        while {[$block findInst clkdelay_$inserted] ne "NULL" || [$block findNet clkdelay_net_$inserted] ne "NULL"} {
+          incr inserted
+        }
         set buffer [odb::dbInst_create $block $master_delay clkdelay_$inserted]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -97,7 +109,8 @@ foreach clock [lmap item [all_clocks] {get_name $item}] {
       $iterm connect $net
     }
     estimate_parasitics -placement
-    puts [format "balance: %s round %d target %.1f ps, %d buffers" $clock $round $target $added]
+    puts [format "balance: %s round %d target %.1f ps, %d buffers, %d register file clock pins among the groups" \
+      $clock $round $target $added $::balance_macro_pins]
     if {$added == 0} break
   }
 }

@@ -31,8 +31,37 @@ set master [[ord::get_db] findMaster fakeregfile_128x64]
 set width [expr {[$master getWidth] / double($dbu)}]
 set height [expr {[$master getHeight] / double($dbu)}]
 
-# flush with the inner edge, on the row grid
-set y [expr {$core_bottom + floor(($core_top - $height - $core_bottom) / $row) * $row}]
+# As near the inner edge as the row grid allows with every signal pin centred on an M4 track. The pins are
+# 24 nm squares on M4; off the track grid they have no planar access, only a via up to M5, and the global
+# router's guides at those pins are on M4 alone, so detailed routing found no path into some of them (DRT-0255,
+# with the router's pin access reporting no valid planar access point on any register file pin).
+set tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+lassign [$tracks getGridPatternY 0] track_origin track_count track_step
+if {$track_step <= 0} { error "no M4 track pattern found" }
+set pin_box [lindex [[lindex [[$master findMTerm {rdata_out[0]}] getMPins] 0] getGeometry] 0]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {(([$box yMin] + [$box yMax]) / 2 - $pin_centre) % $track_step != 0} {
+        error "register file pin [$mterm getName] is not on the pitch of rdata_out\[0\]"
+      }
+    }
+  }
+}
+set rows [expr {int(floor(($core_top - $height - $core_bottom) / $row))}]
+set y_dbu {}
+for {set n $rows} {$n >= $rows - 16} {incr n -1} {
+  set candidate [expr {round(($core_bottom + $n * $row) * $dbu)}]
+  if {($candidate + $pin_centre - $track_origin) % $track_step == 0} {
+    set y_dbu $candidate
+    break
+  }
+}
+if {$y_dbu eq ""} { error "no row within 16 of the inner edge puts the register file pins on M4 tracks" }
+set y [expr {$y_dbu / double($dbu)}]
+puts "register files at y = $y um, [expr {$rows - $n}] rows in from the inner edge, pins on M4 tracks"
 
 # pocket width between the pin edges of a pair
 set pocket 27.0
