@@ -614,9 +614,13 @@ and clock wires estimated on M5, followed by three steps of the project's own
 (``flow/cts_pre.tcl``, ``flow/cts_post.tcl``):
 
 - Register files are taken off the clock while the tree is built and joined
-  to the nearest leaf of the register tree afterwards. Left on the tree, the
+  to the nearest leaf of the register tree afterwards, each through a BUFx12
+  of its own fed from that leaf buffer's input. Left on the tree, the
   builder gives them a macro tree of their own, clocked well ahead of the
-  flops that talk to them.
+  flops that talk to them. The balancing step below counts their clock pins
+  as a group of their own; without that they stayed one leaf ahead of the
+  registers (183 ps against 338 ps in the partition), which cost the transit
+  read address 60 ps of setup.
 - The builder treats clock gates as macro sinks, clustered at most ten within
   20 um, and leaves the registers behind lightly loaded gates up to 130 ps
   early. ``flow/cts_balance.tcl`` measures the latest arrival of every leaf
@@ -770,6 +774,10 @@ own pins, and so do the transmit output registers. The transit SRAMs stand
 upright between the receive path and the inner edge, the retry SRAMs between
 the transmit path and the inner edge, each pair with its pin edges towards the
 partition's vertical centre line, where ``xbar_if`` and ``tx_staging`` sit.
+They stand three rows below the inner edge, where every signal pin (a 24 nm
+square on M4) is centred on an M4 track: off the track grid the router found
+only a via access to M5 at each pin, and detailed routing stopped at some of
+the pins that face east (``runs/athi_port_route_1.rst``).
 The inner edge carries the crossbar, configuration, clock, reset and scan
 pins, about 400 in all, centred on the edge so that the mirrored and
 unmirrored copies see the same wire lengths to the centre.
