@@ -1038,3 +1038,17 @@ comes nearest to the 24,000-cell estimate was taken.
 ``EB_DEPTH`` is 12. The deeper buffer adds about 530 lane-clock flops to each
 partition and doubles the deskew range of the planned depth, to 8 lane words
 (10 ns). The lane trees grow to about 440 sinks each.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit "Staging: clock gate enables no longer wait for
+the crossbar's flit valid", the last change to ``rtl/``. The first routed
+pass of both levels (``runs/signoff_1.rst``) called for no further change:
+the routed partition met setup at sign-off (+3.2 ps at the slow corner), its
+misses are in scan hold, routing and slew, the crossings of both levels pass
+with their schemes listed, and the bench passes at both levels. The top's
+routed timing comes from a routing that the router had not finished, and
+was met before routing (``runs/athi_ll_cts_1.rst``). After freeze, an RTL
+change needs a reason from a report, a review or a failing test, named in
+its commit.

@@ -93,5 +93,22 @@ violations, most of them on M2 and M3 (end-of-line keep-out 2,583 on M2,
 shorts 869 on M2 and 271 on M3). The second pass had reached 30% with 6,720
 after 20 minutes when the run was stopped to keep to the session's time.
 It was run again with 6 threads and the router's last pass set to the second
-(``DETAILED_ROUTE_END_ITERATION=1``), for a first routed database, however
-dirty, on which GDS, views and the full sign-off could run.
+(``DETAILED_ROUTE_END_ITERATION=1``, on the command line), for a first routed
+database, however dirty, on which GDS, views and the full sign-off could run.
+The first pass again gave 9,561; the second took 51 minutes and left
+1,085::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5
+    CutSpcTbl            0      0      0      0     33      0     14      0      2
+    EOL                  0     65      0      9      0      3      0      0      0
+    Metal Spacing        3     25      0    168      0     17      0     11      0
+    Recheck              5    180      0    121      0     11      0      0      0
+    Short                0     20      1     24      0      1      0      0      0
+    eolKeepOut           0    315      0     45      0      9      0      3      0
+
+The flow's final report, on its own extraction at the slow corner, gave a
+worst setup slack of +6.2 ps and no negative slack; its ``core_clk`` skew
+report reads 199 ps between a register and a clock gate's input, which is
+not a register-to-register figure. The slow view written from this database
+gives ``core_clk`` a clock tree path of 213 ps (shortest) to 247 ps
+(longest) from the pin, rising. Sign-off's figures are in *Sign-off 1*.

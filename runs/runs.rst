@@ -91,13 +91,31 @@ and macro area.
      - 0
      -
      - 47,545 cells (synthesis)
+   * - `athi_port route 1 <athi_port_route_1.rst>`_
+     - detailed routing, two passes; GDS; sign-off
+     - +3.2 (sign-off, func)
+     - 0 (func)
+     - -4.5 (sign-off)
+     - 0
+     - 1,085 (router), 14 (deck)
+     - 4,391 (sign-off cell area)
+   * - `athi_ll route 1 <athi_ll_route_1.rst>`_
+     - detailed routing, one pass; GDS; sign-off in groups
+     - -1,297 (sign-off, func)
+     -
+     - -619 (sign-off)
+     - 0
+     - 32,988 (router)
+     -
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the
 specification's protocol model section. The flat clock check of both levels
-after their trees is `clock_check_1.rst`_.
+after their trees is `clock_check_1.rst`_, and the sign-off of the first routed pass
+of both levels is `signoff_1.rst`_.
 
 .. _mutants_1.rst: mutants_1.rst
 .. _mutants_2.rst: mutants_2.rst
 .. _mutants_3.rst: mutants_3.rst
 .. _clock_check_1.rst: clock_check_1.rst
+.. _signoff_1.rst: signoff_1.rst

@@ -1701,6 +1701,8 @@ module athi_tb;
     for (int k = 0; k < test_name.len(); k++) name_hash = name_hash * 31 + int'(test_name[k]);
     random_seed(seed * 7919 + name_hash);
     reg_period_ns = 2.5;
+    // the power workload runs the register port at its signed-off period
+    if ($value$plusargs("reg_period_ns=%s", text)) reg_period_ns = text.atoreal();
     reset_bench_config();
     want_defaults();
 

@@ -1,5 +1,5 @@
 # Loads one corner and one mode in sta for the project's checks: the partition alone, or the top with the partition's
-# netlist in each of its eight instances. A SPEF path may hold the word CORNER, which is replaced by the corner.
+# netlist in each of its eight instances. A SPEF path may hold the word CORNER, which is replaced by the corner's tag (SS, TT or FF).
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -30,9 +30,11 @@ if {![dict exists $corner_tags $corner] || $mode ni {func shift}} {
   exit 1
 }
 set port_netlist [need_file [setting CHECK_PORT_NETLIST] "partition netlist"]
-set port_spef [need_file [string map [list CORNER $corner] [setting CHECK_PORT_SPEF]] "partition SPEF"]
+# sign-off names its SPEF files by the corner's tag (SS, TT, FF)
+set tag [dict get $corner_tags $corner]
+set port_spef [need_file [string map [list CORNER $tag] [setting CHECK_PORT_SPEF]] "partition SPEF"]
 set top_netlist [setting CHECK_TOP_NETLIST]
-set top_spef [string map [list CORNER $corner] [setting CHECK_TOP_SPEF]]
+set top_spef [string map [list CORNER $tag] [setting CHECK_TOP_SPEF]]
 set flat [expr {$top_netlist ne ""}]
 if {$flat} {
   need_file $top_netlist "top netlist"

@@ -8,15 +8,18 @@ of one hardened partition (`athi_port`) and a top (`athi_ll`) that holds the
 crossbar, its allocator, the mesh queues and the register port: about 210,000
 cells and 40 SRAM macros.
 
-![athi_ll after its clock tree, the eight partitions and the band](runs/pictures/athi_ll_cts.png)
+![athi_ll routed (first pass), the eight partitions and the band](runs/pictures/athi_ll_route.png)
 
 The design is **not signed off**. This version holds the specification, the
 protocol models, the full RTL with its testbench at 100% line and branch
-coverage, and the flow through clock trees at both levels with the
-project's own clock, scan and check scripts. Neither level has finished
-detailed routing yet (see the open items), so no GDS and no full `signoff`
-run exist. The figures below come from the runs
-named; the run records say which commit each ran on.
+coverage, and a first routed pass of both levels to GDS with `signoff` run
+on each in both modes at every corner (`runs/signoff_1.rst`). Neither
+level's routing is finished: the router was stopped after its second pass in
+the partition and its first at the top, so both GDS files carry shorts and
+spacing errors, and the open items below and in `signoff/pending` list
+every failing check with its figure. RTL freeze is declared (see below).
+The figures below come from the runs named; the run records say which
+commit each ran on.
 
 ## Targets and results
 
@@ -30,33 +33,56 @@ named; the run records say which commit each ran on.
 | mutants caught, all and control | 26 of 30, 14 of 20 | partition 26 and 20, top 27 and 18 | `runs/mutants_3.rst` |
 | partition cells at first synthesis | 24,000 (estimate) | 24,081 (`EB_DEPTH` 12) | `runs/athi_port_synth_1.rst` |
 | top's own cells at synthesis | 36,000 planned (bar 54,000) | 47,545 | top synthesis, commit "Allocator: first-round grants made in the first stage" |
-| partition slack after clock tree, core_clk | met at sign-off | -43.8 ps (14 endpoints) | `runs/athi_port_cts_2.rst` (B) |
+| partition slack after clock tree, core_clk | met at sign-off | +0.52 ps (flow's constraints, placement D) | `runs/athi_port_route_1.rst` |
+| partition slack, routed, sign-off | not negative | func setup +3.2 ps (SS); hold -4.5 ps (2 scan inputs); shift setup -6.7 ps | `runs/signoff_1.rst` |
+| partition routing | no violation | 713 router markers, 14 DRC markers, 20 shorts (router stopped after its second pass) | `runs/signoff_1.rst` |
+| partition power and IR drop | IR at most 1% of the 3% | 39.13 mW (TT workload), 0.69% | `runs/signoff_1.rst` |
 | top slack after clock tree, flow's constraints | met at sign-off | +0.15 ps setup, +5.0 ps hold | `runs/athi_ll_cts_1.rst` |
-| `core_clk` insertion and skew, flat, slow corner | 595 ps (250 in a partition), 100 ps | 742.2 ps (355.2 in a partition), 225.9 ps | `runs/clock_check_1.rst` |
-| lane clocks, flat, slow corner | 350 ps, 80 ps | 218.6 ps, 23.6 ps | `runs/clock_check_1.rst` |
-| transmit clocks, flat, slow corner | 250 ps, 80 ps | 119.8 ps, 10.2 ps | `runs/clock_check_1.rst` |
-| partition utilization | 52% | 50.7% placed | `runs/athi_port_cts_2.rst` (C) |
+| top slack, routed, sign-off | not negative | setup -1.30 ns, hold -0.62 ns, on a routing with 1,828 shorts (router stopped after its first pass) | `runs/signoff_1.rst` |
+| `core_clk` insertion and skew, flat, slow corner | 595 ps (250 in a partition), 100 ps | 1,612.4 ps (500.1 in a partition), 1,094.8 ps on the unfinished top routing; 742.2 ps, 355.2 ps and 225.9 ps before routing | `make check-clocks`, `runs/clock_check_1.rst` |
+| `core_clk` in the routed partition alone | 250 ps | 262 ps latency, 23 ps skew (sign-off's clocks check passes) | `runs/signoff_1.rst` |
+| lane clocks, flat, slow corner | 350 ps, 80 ps | 202.5 ps, 22.3 ps | `make check-clocks` on the routed pass |
+| transmit clocks, flat, slow corner | 250 ps, 80 ps | 112.0 ps, 10.3 ps | `make check-clocks` on the routed pass |
+| partition utilization | 52% | 50.7% placed (C), 55.1% routed (D) | `runs/athi_port_cts_2.rst`, `runs/signoff_1.rst` |
 | Gray pointer crossings (48) | 800 ps delay, 250 ps skew | 128.6 ps and 59.8 ps worst, placed partition | `make check-gray` |
 | SLVT share | at most 32% | 4.7% in the placed partition | `make check-slvt` |
-| clock trees at the fast and typical corners, IR drop, DRC, LVS | as specified | not run on a routed database yet | |
 
-Open items, each with its reason in the run records:
+Open items, each with its reason in the run records and a row in
+`signoff/pending`:
 
-- Detailed routing of the partition stops in its first pass (DRT-0255) on
-  five or six nets at the pins of the west transit register file. It did so
-  in three placements, with the register file flush with the core edge,
-  2.16 um and 4.32 um in, and the fault moved with it
-  (`runs/athi_port_cts_2.rst`). The cause is not found.
-- The top has its clock tree and meets the flow's setup and hold targets
-  after repair (+0.15 ps and +5.0 ps, placement parasitics). Its global
-  routing has no overflow (24.8% of M2 to M7); detailed routing had started
-  but not finished when this version was committed.
-- `core_clk` misses its insertion and skew targets flat (742.2 ps and
-  225.9 ps against 595 and 100 at the slow corner, before routing).
+- Routing is unfinished at both levels. The partition's router was stopped
+  after its second pass (1,085 violations) and the top's after its first
+  (32,988), set on the command line (`DETAILED_ROUTE_END_ITERATION`) to fit
+  the session; the committed configuration runs the router to its end. Each
+  pass takes 35 to 50 minutes in the partition and 70 to 90 at the top, so
+  the band's M2 load is the next thing to bring down
+  (`runs/athi_ll_route_1.rst`).
+- Partition sign-off fails routing, drc, lvs (20 shorts; 124 n-wells with no
+  tap beside the register files' hard placement strips, which keep filler
+  out of those row ends), slack (hold -4.5 ps on two scan inputs, shift
+  setup -6.7 ps) and electrical (slew 0.36 ns on 100 pins, 11 scan ports
+  without a port buffer).
+- The top's sign-off ran as groups of checks (`runs/signoff_1.rst`); no whole
+  run exists, so its `levels`, `goals`, `faults` and `record` checks have not
+  run. On the unfinished routing its slack (-1.30 ns setup), electrical and
+  lvs checks fail, and the flat `core_clk` figures are far off.
+- The top's tree was balanced against the partition's clock tree views
+  (265 ps assumed); the routed partition's slow view gives 213 to 247 ps. It
+  is to be rebuilt on the routed partition's views, with the register files
+  balanced as in the partition.
+- The top's power and IR check is rerun with the register port at 10 ns;
+  the IR split waits for that figure.
 - The top's own logic is 47,545 cells against the plan's 36,000 (the size
   check's bar is 54,000).
-- No routed database, GDS or full `signoff` run exists yet at either level,
-  so `signoff/pending` is still empty and RTL freeze is not declared.
+
+RTL freeze is declared at commit "Staging: clock gate enables no longer wait
+for the crossbar's flit valid", the last change to `rtl/`. The routed
+partition met setup at sign-off, the crossings of both levels pass with
+their schemes listed, and the bench passes at both levels, so none of them
+called for another RTL change; the top's routed timing comes from an
+unfinished routing and was met before routing. From here on, an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit.
 
 ## Using the repository
 
