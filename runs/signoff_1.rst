@@ -94,7 +94,18 @@ PARTIAL; no whole run of the top exists yet, so the top has no row in
        unfinished routing
    * - lvs
      - 1,828 shorts, 992 n-wells with no tap
-   * - power, ir
-     - the first run stopped: the power workload ran ``reg_clk`` at 2.5 ns,
+   * - power
+     - the first run failed: the power workload ran ``reg_clk`` at 2.5 ns,
        which the func mode signs off at 10 ns. The bench now takes
-       ``+reg_period_ns`` and the workload runs it at 10 ns
+       ``+reg_period_ns`` and the workload runs it at 10 ns; power then
+       passed, 77.9 mW at TT with the partitions' and register files' power
+       only as their Liberty views state it (an estimate)
+   * - ir
+     - could not run: no bump site lies on a wire of its net. The top's M9
+       straps had VSS centred at x = 24.2 um, 0.8 um west of the VDD bump
+       column, and VDD at 74.2 um: the grid script gave the strap's edge as
+       its offset and kept the grid's default order, ground first.
+       ``flow/athi_ll/pdn.tcl`` now centres VDD at 25 + 100i um and VSS at
+       75 + 100i um (checked with pdngen on the top's floorplan), for the
+       next pass. The IR split therefore has the partition's figure (0.69%)
+       and not the top's

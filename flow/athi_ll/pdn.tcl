@@ -40,8 +40,11 @@ add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
+# The offset places a strap's centre, and VDD comes first, under the bump columns at 25 um and 75 um. With the
+# offset at the strap's edge and the grid's default order, the first pass had VSS centred 0.8 um west of the VDD
+# bump column, so no bump site lay on a strap of its net.
 add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
-  -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_pitch / 2 - $m9_width / 2}]
+  -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_pitch / 2}] -starts_with POWER
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -70,8 +70,11 @@ Open items, each with its reason in the run records and a row in
   (265 ps assumed); the routed partition's slow view gives 213 to 247 ps. It
   is to be rebuilt on the routed partition's views, with the register files
   balanced as in the partition.
-- The top's power and IR check is rerun with the register port at 10 ns;
-  the IR split waits for that figure.
+- The top's IR check could not run: its M9 straps missed the bump sites
+  (VSS 0.8 um west of the VDD columns). `flow/athi_ll/pdn.tcl` is fixed for
+  the next pass, and the IR split waits for the top's figure. Power passes
+  with the register port at its signed-off 10 ns (77.9 mW at TT, with the
+  partitions as their views state).
 - The top's own logic is 47,545 cells against the plan's 36,000 (the size
   check's bar is 54,000).
 
