@@ -43,9 +43,11 @@ commit each ran on.
 | `core_clk` in the routed partition alone | 250 ps | 262 ps latency, 23 ps skew (sign-off's clocks check passes) | `runs/signoff_1.rst` |
 | lane clocks, flat, slow corner | 350 ps, 80 ps | 202.5 ps, 22.3 ps | `make check-clocks` on the routed pass |
 | transmit clocks, flat, slow corner | 250 ps, 80 ps | 112.0 ps, 10.3 ps | `make check-clocks` on the routed pass |
-| partition utilization | 52% | 50.7% placed (C), 55.1% routed (D) | `runs/athi_port_cts_2.rst`, `runs/signoff_1.rst` |
+| partition utilization | 52% | 50.7% placed, 55.1% routed (D) | `make check-figures` |
+| top channels | at most 12 um | 6.48 um (six channels) | `make check-figures` |
 | Gray pointer crossings (48) | 800 ps delay, 250 ps skew | 128.6 ps and 59.8 ps worst, placed partition | `make check-gray` |
-| SLVT share | at most 32% | 4.7% in the placed partition | `make check-slvt` |
+| scan flush of the routed partition | every chain shifts in order | 8 of 8 chains, 6,113 flops: pass | `make scan-flush-athi_port` |
+| SLVT share | at most 32% | partition 5.4%, top 8.3%, all 6.0% of 278,590 cells (routed pass) | `make check-slvt` |
 
 Open items, each with its reason in the run records and a row in
 `signoff/pending`:
