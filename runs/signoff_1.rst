@@ -92,6 +92,9 @@ PARTIAL; no whole run of the top exists yet, so the top has no row in
    * - electrical
      - slew up to 4.7 ns and capacitance up to 201 fF on nets of the
        unfinished routing
+   * - routing
+     - 25,482 markers of the router's checker and 3,789 shorts, no open
+       net, 1.06 m of signal wire
    * - lvs
      - 1,828 shorts, 992 n-wells with no tap
    * - power

@@ -335,7 +335,10 @@ class Design:
                     for out in pins.get(kind.outputs[0], []):
                         ends += self.follow(out, parity ^ kind.buffer, seen)
             elif cell in self.modules:
-                ends.append(("block", (index, self.bit_index(cell, pin, offset)), parity))
+                # a partition continues a chain only through its scan inputs; its other pins are functional loads
+                block_bit = self.bit_index(cell, pin, offset)
+                if block_bit.startswith("scan_in["):
+                    ends.append(("block", (index, block_bit), parity))
         return ends
 
     def clock_of(self, bit):
