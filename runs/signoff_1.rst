@@ -112,3 +112,30 @@ PARTIAL; no whole run of the top exists yet, so the top has no row in
        75 + 100i um (checked with pdngen on the top's floorplan), for the
        next pass. The IR split therefore has the partition's figure (0.69%)
        and not the top's
+
+The project's own checks on these layouts
+-----------------------------------------
+
+Run with the top's netlist and SPEF from its timing group
+(``TOP_NETLIST``, ``TOP_SPEF``) and the partition's from its whole run:
+
+- ``make check-clocks``: ``core_clk`` flat 1,612.4 ps insertion (500.1 ps in
+  a partition) and 1,094.8 ps skew at the slow corner, 1,388.3 ps and
+  1,000.7 ps at the typical one, on the unfinished top routing, whose shorts
+  reach clock nets (MISS). The 32 lane trees (at most 202.5 ps, skew at most
+  22.3 ps, slow) and 8 transmit trees (112.0 ps, 10.3 ps) meet theirs. The
+  fast corner had not finished when this record was written.
+- ``make check-flat-timing``, slow corner, func: setup -1,585.9 ps
+  (``core_clk``), hold -834.4 ps, on the same routing (FAIL). The other
+  corners and modes had not finished.
+- ``make check-slvt``: partition 5.4%, top 8.3%, all 6.0% of 278,590 cells
+  (pass).
+- ``make check-figures``: partition utilization 50.7% placed and 55.1%
+  routed, six top channels of 6.48 um, partition IR 0.69%; it fails, since
+  the top has no whole run with an IR figure.
+- ``make scan-flush-athi_port`` on the routed partition: 8 of 8 chains,
+  6,113 flops (pass). The top's flat flush first stopped at every top chain,
+  where a flop's output also feeds a partition's functional pin; the tracer
+  now follows a partition only through its scan inputs, and the rerun had not
+  finished when this record was written.
+- ``make check-gray`` had not run on these layouts.

@@ -77,6 +77,11 @@ Open items, each with its reason in the run records and a row in
   the next pass, and the IR split waits for the top's figure. Power passes
   with the register port at its signed-off 10 ns (77.9 mW at TT, with the
   partitions as their views state).
+- The project's flat timing on the routed pass fails at the slow corner
+  (setup -1,585.9 ps, hold -834.4 ps, from the unfinished top routing); its
+  other corners and modes, the fast corner of the clock check, the Gray
+  report and the top's scan flush had not finished on these layouts when this
+  version was committed (`runs/signoff_1.rst`).
 - The top's own logic is 47,545 cells against the plan's 36,000 (the size
   check's bar is 54,000).
 
