@@ -38,10 +38,13 @@ athi_port-check: athi_port-place
 athi_port-cts:
 	$(call orfs,athi_port) cts
 
+# detailed routing, then the routed-database ECO (flow/route_eco.tcl), whose repaired placement is routed again
 athi_port-route:
 	$(call orfs,athi_port) route
+	$(call orfs,athi_port) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(call orfs,athi_port) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-athi_port-final:
+athi_port-final: athi_port-route
 	$(call orfs,athi_port) finish
 
 # timing repair on the placed partition, 3_6_place_repair_timing.odb
@@ -59,7 +62,7 @@ $(athi_port_results)/3_place.odb:
 	$(call orfs,athi_port) place
 
 $(athi_port_results)/6_final.odb:
-	$(call orfs,athi_port) finish
+	$(MAKE) -C $(PROJECT_DIR) athi_port-final
 
 $(athi_port_views) &: $(athi_port_results)/$(ABSTRACT_STAGE).odb $(PROJECT_DIR)/flow/write_abstract.tcl
 	for corner in slow typical fast; do \

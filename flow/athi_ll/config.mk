@@ -53,7 +53,13 @@ export POST_FLOORPLAN_TCL    = $(FLOW_DIR)/scan_replace.tcl
 # placement
 # The partitions block M1 to M6 over two thirds of the die, which the placer's congestion estimate counts as
 # overflow everywhere, so routability is judged at global routing instead.
-export PLACE_DENSITY         = 0.40
+# At a density of 0.40 the logic (7,850 um2 after global placement) took the western two thirds of the band and
+# left its eastern third empty; detailed routing then met 32,988 violations in its first pass, 11,343 of them
+# M2 end-of-line keep-outs between neighbouring pins in that clump (athi_ll route 1). At 0.30 the logic spreads
+# over most of the band, and one site of padding each side parts neighbouring pins on M1 and M2.
+export PLACE_DENSITY         = 0.30
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 # Repair during placement starts from a clump at the centre, so its buffers are not kept.
 export GPL_KEEP_OVERFLOW    = 0
@@ -76,11 +82,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL         = $(FLOW_DIR)/cts_post.tcl
 export ATHI_BALANCE_TOLERANCE = 20
 export ATHI_BALANCE_CELL    = BUFx2_ASAP7_75t_L
-# a partition's core_clk pin counts with its own tree's latency, from the partition's slow view (max clock tree path)
-export ATHI_BALANCE_MACROS  = {athi_port core_clk 265}
+# a partition's core_clk pin counts with its own tree's latency, from the routed partition's slow view (max clock
+# tree path 247.4 ps, min 213.0)
+export ATHI_BALANCE_MACROS  = {athi_port core_clk 247}
 # The tree builder already brings the top's registers near the partitions' flops (their pins at 310 to 350 ps
-# plus 265). Early groups are raised to that; a few late ones are left, so the insertion stays near 600 ps.
-export ATHI_BALANCE_TARGET  = core_clk 590
+# plus 247). Early groups are raised to that; a few late ones are left. 580 keeps 15 ps below the 595 ps limit.
+export ATHI_BALANCE_TARGET  = core_clk 580
+
+# routing
+# With the logic spread over the band, global routing ends with a few gcells over by one track (horizontal, at
+# the ejection queue's register file pins, x = 68 to 76 um) after its 30 extra iterations; the detailed router
+# takes those.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # timing repair at both corners
 export CORNERS              = slow fast

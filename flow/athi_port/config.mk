@@ -68,3 +68,8 @@ export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export HOLD_SLACK_MARGIN    = 5
 export SETUP_SLACK_MARGIN   = 0
 export TNS_END_PERCENT      = 100
+
+# routed-database ECO (flow/route_eco.tcl) and fill
+# The register files' hard strips keep cells off the pins' escape tracks during placement and repair; fill
+# goes into them, or the wells beside them would have no tap (sign-off's lvs on the first routed pass).
+export PRE_FILLCELL_TCL     = $(FLOW_DIR)/fill_strips.tcl
