@@ -107,15 +107,33 @@ and macro area.
      - 0
      - 32,988 (router)
      -
+   * - `athi_port route 2 <athi_port_route_2.rst>`_
+     - routed-database ECO, routing again (two passes); GDS; sign-off
+     - -8.1 (sign-off, shift); +1.2 (func)
+     - -21.7 (shift)
+     - -1.1 (sign-off, FF)
+     - 0
+     - 1,083 (router), 12 (deck)
+     - 4,394 (sign-off cell area)
+   * - `athi_ll route 2 <athi_ll_route_2.rst>`_
+     - global routing (no repair after it); detailed routing, first pass
+     - -42.4 (after the tree)
+     -
+     - +5.0 (after the tree)
+     - 15
+     -
+     -
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the
 specification's protocol model section. The flat clock check of both levels
-after their trees is `clock_check_1.rst`_, and the sign-off of the first routed pass
-of both levels is `signoff_1.rst`_.
+after their trees is `clock_check_1.rst`_, the sign-off of the first routed pass
+of both levels is `signoff_1.rst`_, and that of the partition after its ECO is
+`signoff_2.rst`_.
 
 .. _mutants_1.rst: mutants_1.rst
 .. _mutants_2.rst: mutants_2.rst
 .. _mutants_3.rst: mutants_3.rst
 .. _clock_check_1.rst: clock_check_1.rst
 .. _signoff_1.rst: signoff_1.rst
+.. _signoff_2.rst: signoff_2.rst

@@ -89,11 +89,8 @@ export ATHI_BALANCE_MACROS  = {athi_port core_clk 247}
 # plus 247). Early groups are raised to that; a few late ones are left. 580 keeps 15 ps below the 595 ps limit.
 export ATHI_BALANCE_TARGET  = core_clk 580
 
-# routing
-# With the logic spread over the band, global routing ends with a few gcells over by one track (horizontal, at
-# the ejection queue's register file pins, x = 68 to 76 um) after its 30 extra iterations; the detailed router
-# takes those.
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# routing: more horizontal capacity above M3 (flow/athi_ll/fastroute.tcl), read at the floorplan
+export FASTROUTE_TCL        = $(FLOW_DIR)/athi_ll/fastroute.tcl
 
 # timing repair at both corners
 export CORNERS              = slow fast

@@ -10,13 +10,19 @@ cells and 40 SRAM macros.
 
 ![athi_ll routed (first pass), the eight partitions and the band](runs/pictures/athi_ll_route.png)
 
+![athi_port routed after its ECO (second pass)](runs/pictures/athi_port_route_2.png)
+
 The design is **not signed off**. This version holds the specification, the
 protocol models, the full RTL with its testbench at 100% line and branch
-coverage, and a first routed pass of both levels to GDS with `signoff` run
-on each in both modes at every corner (`runs/signoff_1.rst`). Neither
-level's routing is finished: the router was stopped after its second pass in
-the partition and its first at the top, so both GDS files carry shorts and
-spacing errors, and the open items below and in `signoff/pending` list
+coverage, and routed passes of both levels to GDS with `signoff` run on each
+in both modes at every corner (`runs/signoff_1.rst`, `runs/signoff_2.rst`).
+Neither level's routing is finished: the router was stopped after its second
+pass in the partition and its first at the top, since each pass takes 25 to
+47 minutes in the partition and 70 to 90 at the top, so both GDS files carry
+shorts and spacing errors. The partition now runs a routed-database ECO
+(`flow/route_eco.tcl`: port buffers, slew splits, then routing again) and
+fills the register files' strips, which closed its well taps, port buffers
+and scan-input hold. The open items below and in `signoff/pending` list
 every failing check with its figure. RTL freeze is declared (see below).
 The figures below come from the runs named; the run records say which
 commit each ran on.
@@ -34,54 +40,54 @@ commit each ran on.
 | partition cells at first synthesis | 24,000 (estimate) | 24,081 (`EB_DEPTH` 12) | `runs/athi_port_synth_1.rst` |
 | top's own cells at synthesis | 36,000 planned (bar 54,000) | 47,545 | top synthesis, commit "Allocator: first-round grants made in the first stage" |
 | partition slack after clock tree, core_clk | met at sign-off | +0.52 ps (flow's constraints, placement D) | `runs/athi_port_route_1.rst` |
-| partition slack, routed, sign-off | not negative | func setup +3.2 ps (SS); hold -4.5 ps (2 scan inputs); shift setup -6.7 ps | `runs/signoff_1.rst` |
-| partition routing | no violation | 713 router markers, 14 DRC markers, 20 shorts (router stopped after its second pass) | `runs/signoff_1.rst` |
-| partition power and IR drop | IR at most 1% of the 3% | 39.13 mW (TT workload), 0.69% | `runs/signoff_1.rst` |
+| partition slack, routed, sign-off | not negative | func setup +1.2 ps (SS); hold -1.1 ps (FF, 2 endpoints into a register file); shift setup -8.1 ps from `core_rst_n` | `runs/signoff_2.rst` |
+| partition routing | no violation | 687 router markers, 12 DRC markers, 26 shorts (router stopped after its second pass, 1,083 violations) | `runs/signoff_2.rst`, `runs/athi_port_route_2.rst` |
+| partition power and IR drop | IR at most 1% of the 3% | 39.13 mW (TT workload), 0.69% | `runs/signoff_2.rst` |
 | top slack after clock tree, flow's constraints | met at sign-off | +0.15 ps setup, +5.0 ps hold | `runs/athi_ll_cts_1.rst` |
 | top slack, routed, sign-off | not negative | setup -1.30 ns, hold -0.62 ns, on a routing with 1,828 shorts (router stopped after its first pass) | `runs/signoff_1.rst` |
 | `core_clk` insertion and skew, flat, slow corner | 595 ps (250 in a partition), 100 ps | 1,612.4 ps (500.1 in a partition), 1,094.8 ps on the unfinished top routing; 742.2 ps, 355.2 ps and 225.9 ps before routing | `make check-clocks`, `runs/clock_check_1.rst` |
-| `core_clk` in the routed partition alone | 250 ps | 262 ps latency, 23 ps skew (sign-off's clocks check passes) | `runs/signoff_1.rst` |
+| `core_clk` in the routed partition alone | 250 ps | 260.7 ps latency, 25.1 ps skew (sign-off's clocks check passes) | `runs/signoff_2.rst` |
 | lane clocks, flat, slow corner | 350 ps, 80 ps | 202.5 ps, 22.3 ps | `make check-clocks` on the routed pass |
 | transmit clocks, flat, slow corner | 250 ps, 80 ps | 112.0 ps, 10.3 ps | `make check-clocks` on the routed pass |
 | partition utilization | 52% | 50.7% placed, 55.1% routed (D) | `make check-figures` |
 | top channels | at most 12 um | 6.48 um (six channels) | `make check-figures` |
-| Gray pointer crossings (48) | 800 ps delay, 250 ps skew | 128.6 ps and 59.8 ps worst, placed partition | `make check-gray` |
+| Gray pointer crossings (48) | 800 ps delay, 250 ps skew | 155.3 ps and 216.3 ps worst, slow corner, first routed pass (flat) | `make check-gray`, `runs/signoff_2.rst` |
 | scan flush of the routed partition | every chain shifts in order | 8 of 8 chains, 6,113 flops: pass | `make scan-flush-athi_port` |
 | SLVT share | at most 32% | partition 5.4%, top 8.3%, all 6.0% of 278,590 cells (routed pass) | `make check-slvt` |
 
 Open items, each with its reason in the run records and a row in
 `signoff/pending`:
 
-- Routing is unfinished at both levels. The partition's router was stopped
-  after its second pass (1,085 violations) and the top's after its first
+- Routing is unfinished at both levels. The router was stopped after its
+  second pass in the partition (1,083 violations) and its first at the top
   (32,988), set on the command line (`DETAILED_ROUTE_END_ITERATION`) to fit
-  the session; the committed configuration runs the router to its end. Each
-  pass takes 35 to 50 minutes in the partition and 70 to 90 at the top, so
-  the band's M2 load is the next thing to bring down
-  (`runs/athi_ll_route_1.rst`).
-- Partition sign-off fails routing, drc, lvs (20 shorts; 124 n-wells with no
-  tap beside the register files' hard placement strips, which keep filler
-  out of those row ends), slack (hold -4.5 ps on two scan inputs, shift
-  setup -6.7 ps) and electrical (slew 0.36 ns on 100 pins, 11 scan ports
-  without a port buffer).
-- The top's sign-off ran as groups of checks (`runs/signoff_1.rst`); no whole
-  run exists, so its `levels`, `goals`, `faults` and `record` checks have not
-  run. On the unfinished routing its slack (-1.30 ns setup), electrical and
-  lvs checks fail, and the flat `core_clk` figures are far off.
-- The top's tree was balanced against the partition's clock tree views
-  (265 ps assumed); the routed partition's slow view gives 213 to 247 ps. It
-  is to be rebuilt on the routed partition's views, with the register files
-  balanced as in the partition.
-- The top's IR check could not run: its M9 straps missed the bump sites
-  (VSS 0.8 um west of the VDD columns). `flow/athi_ll/pdn.tcl` is fixed for
-  the next pass, and the IR split waits for the top's figure. Power passes
-  with the register port at its signed-off 10 ns (77.9 mW at TT, with the
-  partitions as their views state).
-- The project's flat timing on the routed pass fails at the slow corner
-  (setup -1,585.9 ps, hold -834.4 ps, from the unfinished top routing); its
-  other corners and modes, the fast corner of the clock check, the Gray
-  report and the top's scan flush had not finished on these layouts when this
-  version was committed (`runs/signoff_1.rst`).
+  the session; the committed configuration runs the router to its end. The
+  passes after the second take about as long as the second, and this router
+  does not take a routed database further (`runs/athi_port_route_2.rst`), so
+  the time of a pass is what to bring down next.
+- Partition sign-off (`runs/signoff_2.rst`) fails routing (687 markers),
+  drc (12), lvs (26 shorts), slack (shift setup -8.1 ps from `core_rst_n`,
+  hold -1.1 ps at FF into a register file) and electrical (slew 0.376 ns on
+  15 loads of the `test_mode` input, which a port drives and the ECO
+  skipped).
+- The top was placed, clock-tree built and routed again with its logic
+  spread over the band and its tree balanced on the routed partition's views
+  (`runs/athi_ll_route_2.rst`): setup after the tree is -42.4 ps (allocator),
+  global routing left 15 gcells over by one track, and the router's first
+  pass counted as many violations as before, so the spread did not cure it.
+  That pass had not ended when this version was committed; the top's
+  sign-off is still the groups of `runs/signoff_1.rst`, on the first pass.
+- The top's sign-off exists only as groups of checks; no whole run exists,
+  so its `levels`, `goals`, `faults` and `record` checks have not run. On
+  the unfinished routing its slack (-1.30 ns setup), electrical and lvs
+  checks fail, and the flat `core_clk` figures are far off.
+- The top's IR check could not run on the first pass (its M9 straps missed
+  the bump sites); the fixed grid is in the second pass, which has not
+  reached sign-off, so the IR split still lacks the top's figure.
+- The project's flat timing on the first routed pass fails at the slow
+  corner (setup -1,585.9 ps, hold -834.4 ps, from the unfinished top
+  routing); its other corners and modes, the fast corner of the clock check
+  and the top's scan flush have not run on a routed top.
 - The top's own logic is 47,545 cells against the plan's 36,000 (the size
   check's bar is 54,000).
 
@@ -104,7 +110,7 @@ commit.
 | `make athi_port-check` | floorplan and constraint checks on the placed partition |
 | `make athi_port-abstract` | the partition's LEF and one Liberty per corner, for the top |
 | `make athi_ll-place` | the top through placement on the partition's views |
-| `make athi_port-final`, `make athi_ll-final` | each level to GDS |
+| `make athi_port-final`, `make athi_ll-final` | each level to GDS (the partition through its routed-database ECO, `flow/route_eco.tcl`) |
 | `make signoff` | both levels to GDS, `signoff` at each and the project's own checks (`scripts/signoff.sh`) |
 | `make checks` | clock trees, Gray buses, SLVT share, floorplan figures and flat timing (`flow/checks`) |
 | `make scan-flush-athi_port`, `make scan-flush-athi_ll` | a shift through every scan chain of a netlist in Verilator |
