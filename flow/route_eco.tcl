@@ -8,7 +8,8 @@
 # Repairs, each from a sign-off finding on the first routed pass (runs/signoff_1.rst):
 # - ports that meet logic with no buffer between (scan ports added by stitching): a buffer at each;
 # - slew over the limit once routed, on nets of high fanout or weak drivers: their loads are split into groups
-#   of at most ATHI_ECO_GROUP by position, each group behind a buffer of its own at its centre.
+#   of at most ATHI_ECO_GROUP by position, each group behind a buffer of its own at its centre; a net that an
+#   input port drives first gets a buffer at the port.
 # The changes are made in the database directly. The resizer is not used here: with the extracted wires as the
 # only parasitics it has no estimate for nets that it builds (it falls back to wire load models and sees no
 # violation), and its buffer insertion stops in the detailed placer (SIGFPE in pointOffMacro) on a routed block.
@@ -55,6 +56,16 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators
 
 set core [$block getCoreArea]
+# names not yet taken by a net or an instance, since an earlier ECO on the same block used the same stems
+proc eco_name {stem} {
+  set block [ord::get_db_block]
+  set n 0
+  while {[$block findNet ${stem}_$n] ne "NULL" || [$block findInst ${stem}_$n] ne "NULL" ||
+         [$block findNet eco_net_${stem}_$n] ne "NULL"} {
+    incr n
+  }
+  return ${stem}_$n
+}
 proc eco_buffer {master_name name in_net out_net x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -85,18 +96,18 @@ foreach bterm [$block getBTerms] {
   set box [$bterm getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set tag [regsub -all {[^A-Za-z0-9]} $port _]
-  set new [odb::dbNet_create $block eco_port_net_$tag]
+  set tag [eco_name eco_port_[regsub -all {[^A-Za-z0-9]} $port _]]
+  set new [odb::dbNet_create $block eco_net_$tag]
   if {[$bterm getIoType] eq "INPUT"} {
     foreach iterm [$net getITerms] {
       $iterm disconnect
       $iterm connect $new
     }
-    eco_buffer $buffer_cell eco_port_$tag $net $new $x $y
+    eco_buffer $buffer_cell $tag $net $new $x $y
   } else {
     $bterm disconnect
     $bterm connect $new
-    eco_buffer $buffer_cell eco_port_$tag $net $new $x $y
+    eco_buffer $buffer_cell $tag $net $new $x $y
   }
   puts "port buffer at $port ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
   incr inserted
@@ -130,7 +141,29 @@ foreach name $slew_nets {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} { set driver $iterm } else { lappend loads $iterm }
   }
-  if {$driver eq ""} continue
+  if {$driver eq ""} {
+    # an input port drives the net: a buffer at the port first, whose output net is then split
+    set port ""
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { set port $bterm }
+    }
+    if {$port eq ""} {
+      puts "ECO: slew on $name, with no driver, left"
+      continue
+    }
+    set box [$port getBBox]
+    set tag [eco_name eco_port_[regsub -all {[^A-Za-z0-9]} [$port getName] _]]
+    set new [odb::dbNet_create $block eco_net_$tag]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $new
+    }
+    set buffer [eco_buffer $buffer_cell $tag $net $new \
+      [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    puts "ECO: slew on $name, driven by port [$port getName]: a buffer at the port"
+    set net $new
+    set driver [$buffer findITerm Y]
+  }
   set placed {}
   foreach iterm $loads {
     set box [[$iterm getInst] getBBox]
@@ -148,13 +181,14 @@ foreach name $slew_nets {
       set sx [expr {$sx + [lindex $entry 0]}]
       set sy [expr {$sy + [lindex $entry 1]}]
     }
-    set new [odb::dbNet_create $block eco_slew_net_${split}_$g]
+    set tag [eco_name eco_slew]
+    set new [odb::dbNet_create $block eco_net_$tag]
     foreach entry $group {
       set iterm [lindex $entry 2]
       $iterm disconnect
       $iterm connect $new
     }
-    eco_buffer $group_buffer eco_slew_${split}_$g $net $new [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    eco_buffer $group_buffer $tag $net $new [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
   }
   puts "ECO: slew on $name ([[[$driver getInst] getMaster] getName], [llength $loads] loads): $count groups"
   incr split

@@ -76,9 +76,21 @@ Detailed routing, first pass
 One pass (``-droute_end_iter 0``), 7 threads. Violations as the router
 counted them on the way, against *athi_ll route 1* at the same points::
 
-    done      10%   20%    30%    40%     50%     60%     70%     80%
-    route 1     0  4,752  8,572  12,371  15,839  15,832  19,782  22,048
-    route 2     0  4,571  8,311  12,201  16,077  16,070  19,331  21,406
+    done      10%   20%    30%    40%     50%     60%     70%     80%     90%    end
+    route 1     0  4,752  8,572  12,371  15,839  15,832  19,782  22,048  25,184  32,988
+    route 2     0  4,571  8,311  12,201  16,077  16,070  19,331  21,406  24,529  32,139
+
+The pass took 107 minutes (21 GB)::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    365      0    421      0    121      0      6      0
+    EOL                  0      0   2289      0    292      0    283      0     33      0      8      0      2
+    Metal Spacing      123      0    798      0   1687      0   1774      0    160      0     37      0      7
+    Recheck              8      0   2201      0   1783      0    965      0    404      0    161      0     28
+    Short                0      1   2741     79    555     14    758     47    223     36    340     11      0
+    eolKeepOut           0      0  11238      0    988      0    981      0    141      0     24      0      6
+
+M2 end-of-line keep-outs: 11,238 against 11,343.
 
 Spreading the logic over the band changed the count by 3% at most, so the
 clump was not what made the first pass's violations (32,988 on 63,050 nets
