@@ -60,9 +60,11 @@ What the ECO left, and why
 - ``test_mode`` was on the first pass's slew list too (``_32434_/A1`` at
   351.7 ps), but the ECO splits only nets that a cell drives; a port drives
   this one. Its loads now carry the worst slew, and two of them lie on the
-  shift path from ``core_rst_n`` that misses by 8.1 ps. The ECO is to treat a
-  port-driven net as it treats a scan port: a buffer at the port, then the
-  split.
+  shift path from ``core_rst_n`` that misses by 8.1 ps. The ECO now puts a
+  buffer at such a port first and then splits the net (commit "Routed-database
+  ECO: nets that an input port drives get a buffer at the port before their
+  split; unique names on a second ECO"); run on this database it split
+  ``test_mode``'s loads into 2 groups. That has not been routed yet.
 - The ECO's groups are formed by x alone, so a group can span the block's
   height. The two nets it split no longer appear on the slew list.
 - The hold miss at FF (-1.1 ps into the register file's write data) is new

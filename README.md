@@ -69,7 +69,7 @@ Open items, each with its reason in the run records and a row in
   drc (12), lvs (26 shorts), slack (shift setup -8.1 ps from `core_rst_n`,
   hold -1.1 ps at FF into a register file) and electrical (slew 0.376 ns on
   15 loads of the `test_mode` input, which a port drives and the ECO
-  skipped).
+  skipped; it now buffers such a net at its port first, not yet routed).
 - The top was placed, clock-tree built and routed again with its logic
   spread over the band and its tree balanced on the routed partition's views
   (`runs/athi_ll_route_2.rst`): setup after the tree is -42.4 ps (allocator),
