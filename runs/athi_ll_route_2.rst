@@ -96,3 +96,10 @@ Spreading the logic over the band changed the count by 3% at most, so the
 clump was not what made the first pass's violations (32,988 on 63,050 nets
 in *athi_ll route 1*; 9,645 on 27,614 in the partition's first pass). The
 passes' time, not the density, is what keeps both levels from finishing.
+
+Fill, the flow's final report and the GDS (merging the partition of
+*athi_port route 2*) followed. The flow's own drop analysis, from its own
+source points rather than the bump sites, gave 4.08% on VDD and 2.95% on VSS; sign-off's IR
+check reads the drop from the bump sites. Picture:
+``runs/pictures/athi_ll_route_2.png`` (the band holds cells and fill from end
+to end; the partitions are drawn as their views).
