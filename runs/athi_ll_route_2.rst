@@ -103,3 +103,21 @@ source points rather than the bump sites, gave 4.08% on VDD and 2.95% on VSS; si
 check reads the drop from the bump sites. Picture:
 ``runs/pictures/athi_ll_route_2.png`` (the band holds cells and fill from end
 to end; the partitions are drawn as their views).
+
+Sign-off groups on this database
+--------------------------------
+
+Run side by side after the GDS, each with ``--only`` and a folder of its
+own (SIGNOFF PARTIAL):
+
+- ``power,ir``: power 391.9 mW at TT (the partitions count at the 39.13 mW
+  of *Sign-off 2* each, the top's own 78.8 mW with its register files as
+  Liberty states them). With the M9 straps under the bump sites, the IR
+  check ran for the first time at the top: drop 8.8% on VDD (61.6 mV, at
+  ``u_port4``) and 13.3% on VSS (92.9 mV, at the west injection queue
+  register file), against the top's 2%. Why VSS is worse than VDD, and at
+  the west end, has not been read.
+- ``timing``: on this unfinished routing, without repair after global
+  routing, func setup -0.88 ns at SS (``mesh_ej_ready[1]`` into the
+  ejection queue, 2,202 endpoints), hold -0.64 ns, slew up to 5.55 ns on
+  3,408 pins. The group had not ended when this record was written.

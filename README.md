@@ -74,16 +74,18 @@ Open items, each with its reason in the run records and a row in
   spread over the band and its tree balanced on the routed partition's views
   (`runs/athi_ll_route_2.rst`): setup after the tree is -42.4 ps (allocator),
   global routing left 15 gcells over by one track, and the router's first
-  pass counted as many violations as before, so the spread did not cure it.
-  That pass had not ended when this version was committed; the top's
-  sign-off is still the groups of `runs/signoff_1.rst`, on the first pass.
+  pass counted as many violations as before (32,139 against 32,988), so the
+  spread did not cure it. Its sign-off ran as groups: power and IR, and
+  timing (setup -0.88 ns, hold -0.64 ns on the unfinished routing).
 - The top's sign-off exists only as groups of checks; no whole run exists,
   so its `levels`, `goals`, `faults` and `record` checks have not run. On
   the unfinished routing its slack (-1.30 ns setup), electrical and lvs
   checks fail, and the flat `core_clk` figures are far off.
 - The top's IR check could not run on the first pass (its M9 straps missed
-  the bump sites); the fixed grid is in the second pass, which has not
-  reached sign-off, so the IR split still lacks the top's figure.
+  the bump sites). On the second, with the straps under the bumps, it gives
+  8.8% on VDD and 13.3% on VSS against the top's 2%, with 391.9 mW
+  (`runs/athi_ll_route_2.rst`); the cause has not been read, so the IR split
+  fails.
 - The project's flat timing on the first routed pass fails at the slow
   corner (setup -1,585.9 ps, hold -834.4 ps, from the unfinished top
   routing); its other corners and modes, the fast corner of the clock check
