@@ -914,6 +914,23 @@ i = 0 to 4 and j = 0 to 5. This gives 30 feed points per net on the
 of its bumps. The positions follow the outline if it changes, at the same
 pitch, and are replaced by the chip's bump map when it is known.
 
+Each bump is taken as a 16 um square pad. Three M9 straps of its net, 1.6 um
+wide and 6 um apart, run under every bump column with the middle one centred
+on it, so the pad lands on all three. The feed points are where the pad
+covers them, on a 3 um grid along each strap (15 a bump, written into the
+top's sign-off configuration by ``scripts/bump_sites.py``). M8 carries the
+current across the columns in 1.6 um straps at a 5.4 um pitch for the pair,
+near the densest the kit allows, since its straps may be at most 2 um wide
+and need 1 um of space beside a wide neighbour.
+
+With this grid the drop at the top is set by the distance from a column to
+the point it feeds. VSS has no column west of x = 75 um, so the west end of
+the band is fed from one side over 65 um, and VDD likewise at the east end.
+At the kit's 0.4 ohm a square on M8, a hand estimate for that end (1.2 mA for
+each um of width over the block's height, 52 M8 straps of the net in
+parallel, fed from one side over 65 um) gives about 12 mV, nearly all of the
+top's 14 mV, on M8 alone.
+
 Scan
 ----
 

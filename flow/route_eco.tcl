@@ -9,7 +9,8 @@
 # - ports that meet logic with no buffer between (scan ports added by stitching): a buffer at each;
 # - slew over the limit once routed, on nets of high fanout or weak drivers: their loads are split into groups
 #   of at most ATHI_ECO_GROUP by position, each group behind a buffer of its own at its centre; a net that an
-#   input port drives first gets a buffer at the port.
+#   input port drives first gets a buffer at the port;
+# - hold under a margin on the extracted wires (runs/signoff_2.rst): a buffer in front of the endpoint.
 # The changes are made in the database directly. The resizer is not used here: with the extracted wires as the
 # only parasitics it has no estimate for nets that it builds (it falls back to wire load models and sees no
 # violation), and its buffer insertion stops in the detailed placer (SIGFPE in pointOffMacro) on a routed block.
@@ -194,6 +195,57 @@ foreach name $slew_nets {
   incr split
 }
 puts "slew nets split: $split"
+
+# 3. hold: an endpoint whose hold slack on the extracted wires is under ATHI_ECO_HOLD_MARGIN (ps) at any corner
+#    gets a buffer of its own in front of the pin, placed at the pin, if its setup slack can pay for it. The flow's
+#    repair at global routing holds a margin of its own on estimated wires; this one is on the extracted wires,
+#    where sign-off found hold at -1.1 ps on the routed pass that the repair had met (runs/signoff_2.rst), and the
+#    top's flat timing reads hold inside a block a few picoseconds worse than the block alone.
+set hold_margin [env_or ATHI_ECO_HOLD_MARGIN 6]
+set hold_setup_floor [env_or ATHI_ECO_HOLD_SETUP_FLOOR 40]
+set hold_cell [env_or ATHI_ECO_HOLD_BUFFER BUFx2_ASAP7_75t_L]
+set hold_limit [env_or ATHI_ECO_HOLD_LIMIT 200]
+set hold_pins {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $hold_margin] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  if {[lsearch -exact $hold_pins $name] < 0} { lappend hold_pins $name }
+}
+set bins [dict create]
+foreach name $hold_pins {
+  set bin [expr {int(floor([get_property [get_pins $name] slack_min]))}]
+  dict incr bins $bin
+}
+foreach bin [lsort -integer [dict keys $bins]] { puts "ECO: hold endpoints at $bin to [expr {$bin + 1}] ps: [dict get $bins $bin]" }
+if {[llength $hold_pins] > $hold_limit} {
+  error "ECO: [llength $hold_pins] hold endpoints under $hold_margin ps, over the limit of $hold_limit"
+}
+set held 0
+foreach name $hold_pins {
+  set pin [get_pins $name]
+  set hold_slack [get_property $pin slack_min]
+  set setup_slack [get_property $pin slack_max]
+  if {$setup_slack < $hold_setup_floor} {
+    puts "ECO: hold at $name ($hold_slack ps), setup slack $setup_slack ps under $hold_setup_floor, left"
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || $iterm eq ""} {
+    puts "ECO: hold at $name ($hold_slack ps), not an instance pin, left"
+    continue
+  }
+  set net [$iterm getNet]
+  set box [$iterm getBBox]
+  set tag [eco_name eco_hold]
+  set new [odb::dbNet_create $block eco_net_$tag]
+  $iterm disconnect
+  $iterm connect $new
+  eco_buffer $hold_cell $tag $net $new [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  puts "ECO: hold at $name ($hold_slack ps, setup $setup_slack ps): $hold_cell in front"
+  incr held
+}
+puts "hold buffers inserted: $held"
 
 source $::env(FLOW_DIR)/supplies.tcl
 detailed_placement

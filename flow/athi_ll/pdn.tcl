@@ -39,13 +39,18 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_pitch -offset $m6_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-# The offset places a strap's centre, and VDD comes first, under the bump columns at 25 um and 75 um. With the
-# offset at the strap's edge and the grid's default order, the first pass had VSS centred 0.8 um west of the VDD
-# bump column, so no bump site lay on a strap of its net.
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch - $m9_width}] \
-  -pitch [expr {2 * $bump_pitch}] -offset [expr {$bump_pitch / 2}] -starts_with POWER
-add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.7
+# Three straps of each net run under every bump column, the middle one centred on it, so that a bump's pad
+# lands on all three. Straps nearer than 6 um to each other were left out by pdngen.
+foreach offset {-6.0 0.0 6.0} {
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] \
+    -offset [expr {$bump_pitch / 2 + $offset}] -nets VDD
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch [expr {2 * $bump_pitch}] \
+    -offset [expr {3 * $bump_pitch / 2 + $offset}] -nets VSS
+}
+# Rails are joined by one V1 cut every 0.216 um rather than a full row of them: a quarter of the cuts, and 2 GB
+# less for the detailed router on the partition (athi_port route 3).
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.216 0.216}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}

@@ -10,7 +10,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_connect -grid core -layers {M1 M2}
+# Rails are joined by one V1 cut every 0.216 um rather than a full row of them: a quarter of the cuts, and 2 GB
+# less for the detailed router on the partition (athi_port route 3).
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.216 0.216}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
