@@ -63,5 +63,6 @@ decides, or less current there.
 Not checked
 -----------
 
-The new M8 and M9 shapes have not been through sign-off's drc, and the
-grid has not been through the flow's own stages on a placement of its own.
+The new M8 and M9 shapes have not been through sign-off's drc. The
+flow's floorplan stage built this grid without error in *athi_ll place 3*,
+which did not reach detailed routing.

@@ -123,13 +123,38 @@ and macro area.
      - 15
      -
      -
+   * - `athi_port route 3 <athi_port_route_3.rst>`_
+     - ECO with hold buffers, routing again (five passes); GDS; sign-off
+     - +7.1 (sign-off, func SS); +19.8 (shift)
+     - 0
+     - +2.9 (sign-off, FF)
+     - 0
+     - 9 (router), 1 short, 0 (deck)
+     - 4,402 (sign-off cell area)
+   * - `athi_ll grid 1 <athi_ll_grid_1.rst>`_
+     - grid rebuilt on route 2's routed database; sign-off's power and IR
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `athi_ll place 3 <athi_ll_place_3.rst>`_
+     - queue logic held in its pockets; global routing stopped (not kept)
+     -
+     -
+     -
+     - 2,918 after 25 extra iterations
+     -
+     -
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the
 specification's protocol model section. The flat clock check of both levels
 after their trees is `clock_check_1.rst`_, the sign-off of the first routed pass
 of both levels is `signoff_1.rst`_, and that of the partition after its ECO is
-`signoff_2.rst`_.
+`signoff_2.rst`_, and the top's first whole run with the partition's third
+routing is `signoff_3.rst`_.
 
 .. _mutants_1.rst: mutants_1.rst
 .. _mutants_2.rst: mutants_2.rst
@@ -137,3 +162,4 @@ of both levels is `signoff_1.rst`_, and that of the partition after its ECO is
 .. _clock_check_1.rst: clock_check_1.rst
 .. _signoff_1.rst: signoff_1.rst
 .. _signoff_2.rst: signoff_2.rst
+.. _signoff_3.rst: signoff_3.rst

@@ -8,24 +8,25 @@ of one hardened partition (`athi_port`) and a top (`athi_ll`) that holds the
 crossbar, its allocator, the mesh queues and the register port: about 210,000
 cells and 40 SRAM macros.
 
-![athi_ll routed (first pass), the eight partitions and the band](runs/pictures/athi_ll_route.png)
+![athi_ll routed (second pass, first detailed routing pass), the eight partitions and the band](runs/pictures/athi_ll_route_2.png)
 
-![athi_port routed after its ECO (second pass)](runs/pictures/athi_port_route_2.png)
+![athi_port routed after its second ECO (five router passes)](runs/pictures/athi_port_route_3.png)
 
 The design is **not signed off**. This version holds the specification, the
 protocol models, the full RTL with its testbench at 100% line and branch
 coverage, and routed passes of both levels to GDS with `signoff` run on each
-in both modes at every corner (`runs/signoff_1.rst`, `runs/signoff_2.rst`).
-Neither level's routing is finished: the router was stopped after its second
-pass in the partition and its first at the top, since each pass takes 25 to
-47 minutes in the partition and 70 to 90 at the top, so both GDS files carry
-shorts and spacing errors. The partition now runs a routed-database ECO
-(`flow/route_eco.tcl`: port buffers, slew splits, then routing again) and
-fills the register files' strips, which closed its well taps, port buffers
-and scan-input hold. The open items below and in `signoff/pending` list
-every failing check with its figure. RTL freeze is declared (see below).
-The figures below come from the runs named; the run records say which
-commit each ran on.
+in both modes at every corner (`runs/signoff_1.rst` to `runs/signoff_3.rst`).
+The partition's router converges once it is let run past its second pass
+(9,595, 1,138, 679, 28 and 9 violations in its first five passes,
+`runs/athi_port_route_3.rst`), and with its routed-database ECO the
+partition passes every sign-off check except the routing it was stopped in.
+The top has had one detailed routing pass only. Its first whole sign-off run
+(`runs/signoff_3.rst`) fails on that unfinished routing, on clock skew at its
+mesh port registers, and on IR drop, which a denser top grid brought from
+13.3% to 5.9% against the top's 2% (`runs/athi_ll_grid_1.rst`). The open
+items below and in `signoff/pending` list every failing check with its
+figure. RTL freeze is declared (see below). The figures below come from the
+runs named; the run records say which commit each ran on.
 
 ## Targets and results
 
@@ -40,56 +41,59 @@ commit each ran on.
 | partition cells at first synthesis | 24,000 (estimate) | 24,081 (`EB_DEPTH` 12) | `runs/athi_port_synth_1.rst` |
 | top's own cells at synthesis | 36,000 planned (bar 54,000) | 47,545 | top synthesis, commit "Allocator: first-round grants made in the first stage" |
 | partition slack after clock tree, core_clk | met at sign-off | +0.52 ps (flow's constraints, placement D) | `runs/athi_port_route_1.rst` |
-| partition slack, routed, sign-off | not negative | func setup +1.2 ps (SS); hold -1.1 ps (FF, 2 endpoints into a register file); shift setup -8.1 ps from `core_rst_n` | `runs/signoff_2.rst` |
-| partition routing | no violation | 687 router markers, 12 DRC markers, 26 shorts (router stopped after its second pass, 1,083 violations) | `runs/signoff_2.rst`, `runs/athi_port_route_2.rst` |
-| partition power and IR drop | IR at most 1% of the 3% | 39.13 mW (TT workload), 0.69% | `runs/signoff_2.rst` |
+| partition slack, routed, sign-off | not negative | func setup +7.1 ps (SS), hold +2.9 ps (FF), shift setup +19.8 ps (route 3) | `runs/signoff_3.rst` |
+| partition routing | no violation | one short, 0 DRC markers (router stopped after its fifth pass, 9 violations) | `runs/signoff_3.rst`, `runs/athi_port_route_3.rst` |
+| partition power and IR drop | IR at most 1% of the 3% | 39.13 mW (TT workload), 0.81% (route 3) | `runs/signoff_3.rst` |
 | top slack after clock tree, flow's constraints | met at sign-off | +0.15 ps setup, +5.0 ps hold | `runs/athi_ll_cts_1.rst` |
-| top slack, routed, sign-off | not negative | setup -1.30 ns, hold -0.62 ns, on a routing with 1,828 shorts (router stopped after its first pass) | `runs/signoff_1.rst` |
+| top slack, routed, sign-off | not negative | setup -0.878 ns, hold -0.639 ns, on a routing with 3,462 shorts (router stopped after its first pass) | `runs/signoff_3.rst` |
+| top IR drop | 2% of the 3% | 8.80% VDD, 13.27% VSS (routed pass); 3.40% and 5.92% with the committed grid on the same routing | `runs/signoff_3.rst`, `runs/athi_ll_grid_1.rst` |
 | `core_clk` insertion and skew, flat, slow corner | 595 ps (250 in a partition), 100 ps | 1,612.4 ps (500.1 in a partition), 1,094.8 ps on the unfinished top routing; 742.2 ps, 355.2 ps and 225.9 ps before routing | `make check-clocks`, `runs/clock_check_1.rst` |
-| `core_clk` in the routed partition alone | 250 ps | 260.7 ps latency, 25.1 ps skew (sign-off's clocks check passes) | `runs/signoff_2.rst` |
+| `core_clk` in the routed partition alone | 250 ps | 262.2 ps latency, 26.1 ps skew (sign-off's clocks check passes) | `runs/signoff_3.rst` |
 | lane clocks, flat, slow corner | 350 ps, 80 ps | 202.5 ps, 22.3 ps | `make check-clocks` on the routed pass |
 | transmit clocks, flat, slow corner | 250 ps, 80 ps | 112.0 ps, 10.3 ps | `make check-clocks` on the routed pass |
 | partition utilization | 52% | 50.7% placed, 55.1% routed (D) | `make check-figures` |
 | top channels | at most 12 um | 6.48 um (six channels) | `make check-figures` |
 | Gray pointer crossings (48) | 800 ps delay, 250 ps skew | 155.3 ps and 216.3 ps worst, slow corner, first routed pass (flat) | `make check-gray`, `runs/signoff_2.rst` |
 | scan flush of the routed partition | every chain shifts in order | 8 of 8 chains, 6,113 flops: pass | `make scan-flush-athi_port` |
+| scan flush of the routed top | every chain shifts in order | 68 of 68 chains, 57,127 flops: pass | `make scan-flush-athi_ll`, `runs/signoff_3.rst` |
 | SLVT share | at most 32% | partition 5.4%, top 8.3%, all 6.0% of 278,590 cells (routed pass) | `make check-slvt` |
 
 Open items, each with its reason in the run records and a row in
 `signoff/pending`:
 
-- Routing is unfinished at both levels. The router was stopped after its
-  second pass in the partition (1,083 violations) and its first at the top
-  (32,988), set on the command line (`DETAILED_ROUTE_END_ITERATION`) to fit
-  the session; the committed configuration runs the router to its end. The
-  passes after the second take about as long as the second, and this router
-  does not take a routed database further (`runs/athi_port_route_2.rst`), so
-  the time of a pass is what to bring down next.
-- Partition sign-off (`runs/signoff_2.rst`) fails routing (687 markers),
-  drc (12), lvs (26 shorts), slack (shift setup -8.1 ps from `core_rst_n`,
-  hold -1.1 ps at FF into a register file) and electrical (slew 0.376 ns on
-  15 loads of the `test_mode` input, which a port drives and the ECO
-  skipped; it now buffers such a net at its port first, not yet routed).
-- The top was placed, clock-tree built and routed again with its logic
-  spread over the band and its tree balanced on the routed partition's views
-  (`runs/athi_ll_route_2.rst`): setup after the tree is -42.4 ps (allocator),
-  global routing left 15 gcells over by one track, and the router's first
-  pass counted as many violations as before (32,139 against 32,988), so the
-  spread did not cure it. Its sign-off ran as groups: power and IR, and
-  timing (setup -0.88 ns, hold -0.64 ns on the unfinished routing).
-- The top's sign-off exists only as groups of checks; no whole run exists,
-  so its `levels`, `goals`, `faults` and `record` checks have not run. On
-  the unfinished routing its slack (-1.30 ns setup), electrical and lvs
-  checks fail, and the flat `core_clk` figures are far off.
-- The top's IR check could not run on the first pass (its M9 straps missed
-  the bump sites). On the second, with the straps under the bumps, it gives
-  8.8% on VDD and 13.3% on VSS against the top's 2%, with 391.9 mW
-  (`runs/athi_ll_route_2.rst`); the cause has not been read, so the IR split
-  fails.
-- The project's flat timing on the first routed pass fails at the slow
-  corner (setup -1,585.9 ps, hold -834.4 ps, from the unfinished top
-  routing); its other corners and modes, the fast corner of the clock check
-  and the top's scan flush have not run on a routed top.
+- Partition routing. The router was stopped by a command-line limit after
+  five passes with 9 violations (`runs/athi_port_route_3.rst`), which left
+  one M2 short at sign-off; every other check of the partition passes
+  (`runs/signoff_3.rst`). The passes after the third take one to fourteen
+  minutes, so the committed configuration, which runs the router to its end,
+  fits a session.
+- Top routing. The top has had one detailed routing pass (32,139
+  violations, 107 minutes on 7 threads). Judging by the partition, it needs
+  three full passes before the passes shorten, about five to six hours
+  together, so a session of its own; the router cannot take a routed
+  database further (`runs/athi_port_route_3.rst`).
+- Top global routing leaves 15 gcells over by one track above the ejection
+  queue's eastern register file column, where the band's east-west wiring
+  has only M6 (`runs/athi_ll_route_2.rst`). Holding each queue's logic
+  between its columns made it far worse (`runs/athi_ll_place_3.rst`); the
+  register files are to be moved out of that path.
+- Top IR drop. The whole run read 8.80% on VDD and 13.27% on VSS with the
+  grid of the routed pass. The committed grid (M8 doubled, three M9 straps
+  under each bump column) with each bump as a 16 um pad gives 3.40% and
+  5.92% on the same routing (`runs/athi_ll_grid_1.rst`). The top's 2% is
+  still missed: VSS has no bump column west of x = 75 um, and M8, already
+  near its densest, takes about 12 mV alone at the west end.
+- Top sign-off (`runs/signoff_3.rst`, its first whole run) also fails
+  slack, clocks (core_clk port skew 0.498 ns at the 364 mesh port registers,
+  clock slew 1.42 ns), electrical and lvs, all on the unfinished routing;
+  `scan_in[67]` has no port buffer, since the top has no routed-database
+  ECO yet; and in shift mode `reg_ack` misses by 5.07 ns from `core_rst_n`
+  through the reset that `test_mode` hands to the pin, a constraint
+  question not yet decided. Setup after the top's tree was -42.4 ps in the
+  allocator.
+- The project's flat timing fails at every corner and mode on the
+  unfinished top routing (slow func setup -851.7 ps, hold -638.5 ps), and
+  the flat `core_clk` figures are far off for the same reason.
 - The top's own logic is 47,545 cells against the plan's 36,000 (the size
   check's bar is 54,000).
 
