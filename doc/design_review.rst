@@ -246,10 +246,10 @@ These cases were worked through the specification after the review above.
        at every transmission.
      - ``+test=replay``
    * - The top's IR-drop check has no current for the eight partitions.
-     - To be handled in the top's sign-off configuration, which takes the
-       partition's power from its workload run as the macro power of
-       ``athi_port``. Not built yet, because the top's power grid comes in
-       the next pass.
+     - Handled. The top's IR check counts each ``athi_port`` at the power
+       of the partition's own workload run (39.13 mW, *Sign-off 2*). The
+       check runs, and misses the top's 2% (``runs/signoff_3.rst``,
+       ``runs/athi_ll_grid_1.rst``).
      - signoff IR drop of ``athi_ll``
    * - The mesh handshake does not say whether a flit transfers in a cycle in
        which ready has just fallen.

@@ -1,5 +1,5 @@
 athi_ll place 3: mesh queue logic held in its pockets (not kept)
-==============================================================
+================================================================
 
 An experiment on the overflow of *athi_ll route 2*, run from the top's
 floorplan to global routing in a scratch folder, with the grid of

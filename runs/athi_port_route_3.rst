@@ -1,11 +1,15 @@
-athi_port route 3: hold in the ECO, test_mode buffered, five router passes
-=========================================================================
+athi_port route 3 and 4: hold in the ECO, test_mode buffered, the router to its end
+===================================================================================
 
 The routed database of *athi_port route 2* through the routed-database ECO
 of ``flow/route_eco.tcl`` once more, its grid built again by the committed
 ``flow/athi_port/pdn.tcl`` (the rails' V1 cut pitch), then the flow's global
 routing and five passes of detailed routing (``DETAILED_ROUTE_END_ITERATION=4``
 on the command line, 8 threads), fill, the final report and the GDS.
+The grid was rebuilt on the ECO's placement by a scratch script that removes
+the supply wires and pins and runs ``pdngen`` with the committed file. It
+gave the same supply shapes on every layer as before, with fewer cuts in
+each V1 array, which is what the floorplan stage now builds.
 
 The ECO
 -------
@@ -60,11 +64,37 @@ pass        violations    minutes
 4           9             1.3
 ==========  ============  ===========
 
-From the fourth pass on the router works only where markers are, so the
-passes grow short as the markers thin out. Route 2 was stopped after its
+From the fourth pass on, the passes grow short as the markers thin out. Route 2 was stopped after its
 second pass, and the stock 64 passes were taken to be out of reach; they are
 not. The limit of five passes was set on the command line and stopped the
 router with 9 violations (M3 spacing 1, recheck markers 7, an M2 short), so
 the committed configuration, which runs the router to its end, was run again
 from the same global routing as *athi_port route 4*.
-Picture: ``runs/pictures/athi_port_route_3.png``. Sign-off of this database: *Sign-off 3*.
+athi_port route 4: the router to its end
+----------------------------------------
+
+The same global routing, and detailed routing with no limit on its passes
+(8 threads, the committed configuration). The first five passes repeated
+route 3 to the violation, as runs do at a fixed thread count:
+
+===================  ============  ===========
+pass                 violations    minutes
+===================  ============  ===========
+0                    9,595         34.5
+1                    1,138         46.4
+2                    679           26.0
+3                    28            13.3
+4 (guide tiles)      9             1.6
+5 (guide tiles)      1             1.0
+6 (guide tiles)      1             0.9
+7 (stubborn tiles)   0             10.3
+===================  ============  ===========
+
+2 h 14 min in all (15 h 17 min of CPU), at most 9.4 GB. The last violation
+was an M3 spacing marker between ``_13482_`` and a transit tag's gated
+clock, which the guide tiles left and the eighth pass's larger tiles
+cleared. Fill, the final report and the GDS followed.
+
+Pictures: ``runs/pictures/athi_port_route_3.png`` (route 3) and
+``runs/pictures/athi_port_route_4.png``. Sign-off of route 3 and route 4:
+*Sign-off 3*.

@@ -131,6 +131,14 @@ and macro area.
      - 0
      - 9 (router), 1 short, 0 (deck)
      - 4,402 (sign-off cell area)
+   * - `athi_port route 4 <athi_port_route_3.rst>`_
+     - route 3's global routing, the router to its end; GDS; SIGNOFF PASS
+     - +7.6 (sign-off, func SS); +19.8 (shift)
+     - 0
+     - +2.9 (sign-off, FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,402 (sign-off cell area)
    * - `athi_ll grid 1 <athi_ll_grid_1.rst>`_
      - grid rebuilt on route 2's routed database; sign-off's power and IR
      -

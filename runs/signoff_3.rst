@@ -1,5 +1,5 @@
-Sign-off 3: the top's first whole run, the partition's third routing
-===================================================================
+Sign-off 3: the top's first whole run, the partition signed off
+===============================================================
 
 The top
 -------
@@ -64,6 +64,30 @@ drc             12 markers                       pass
 lvs             26 shorts                        the same one short
 ==============  ===============================  ==========================
 
+*athi_port route 4* (the same database routed to the router's end, 0
+violations) was then moved into the partition's folder, its views written
+one corner a session, and signed off with the committed configuration:
+``signoff run signoff/athi_port.toml -j 10 --record``, 18 minutes.
+**SIGNOFF PASS athi_port**, 27 checks passed:
+
+==============  ==========================================================
+check           figure
+==============  ==========================================================
+slack           func setup +7.6 ps (SS), +78.0 (TT), +115.2 (FF); hold
+                +2.9 ps (FF), +17.4 (SS); shift setup +19.8 ps (SS)
+clocks          core_clk latency 262.2 ps, skew 26.2 ps, port skew 12.9 ps,
+                clock slew 21.8 ps
+routing, lvs    no marker, no short, no open net
+drc             no marker in the judged rules
+power, ir       39.13 mW at TT, drop 0.81% (5.7 mV)
+mutants         86.7% of all and 100% of control mutants
+coverage        100% lines and branches
+==============  ==========================================================
+
+The partition's hold at FF is +2.9 ps. Flat timing has read hold inside a
+block a few picoseconds worse than the block alone, so the top's flat check
+is where this margin will be judged.
+
 The project's own checks
 ------------------------
 
@@ -84,5 +108,21 @@ On *athi_ll route 2* with *athi_port route 2* (the top's whole run and
   fast        setup -542.8 ps,   setup (max delay)
               hold -600.5 ps     -4,708.6 ps, hold
                                  -526.7 ps
-  typical     see below          see below
+  typical     setup -669.3 ps,   setup (max delay)
+              hold -615.2 ps     -4,830.9 ps, hold
+                                 -527.1 ps
   ==========  =================  =================
+
+  The shift mode's worst setup is the ``reg_ack`` path from ``core_rst_n``
+  that sign-off also reports.
+- clock trees, flat (``make check-clocks``), fail on ``core_clk`` from the
+  unfinished top routing; the lane and transmit trees meet their limits:
+
+  ==========  ==================  ============  ===========  ==============
+  corner      core_clk insertion  in partition  skew         rx_lclk, tx_pclk
+  ==========  ==================  ============  ===========  ==============
+  slow        1,341.1 ps          281.9 ps      797.9 ps     203.2 and 112.1
+                                                             ps, skew 22.9
+                                                             and 10.1 ps
+  typical     1,124.0 ps          210.1 ps      718.3 ps     met
+  ==========  ==================  ============  ===========  ==============

@@ -10,23 +10,21 @@ cells and 40 SRAM macros.
 
 ![athi_ll routed (second pass, first detailed routing pass), the eight partitions and the band](runs/pictures/athi_ll_route_2.png)
 
-![athi_port routed after its second ECO (five router passes)](runs/pictures/athi_port_route_3.png)
+![athi_port routed to the router's end after its second ECO (route 4, signed off)](runs/pictures/athi_port_route_4.png)
 
-The design is **not signed off**. This version holds the specification, the
-protocol models, the full RTL with its testbench at 100% line and branch
-coverage, and routed passes of both levels to GDS with `signoff` run on each
-in both modes at every corner (`runs/signoff_1.rst` to `runs/signoff_3.rst`).
-The partition's router converges once it is let run past its second pass
-(9,595, 1,138, 679, 28 and 9 violations in its first five passes,
-`runs/athi_port_route_3.rst`), and with its routed-database ECO the
-partition passes every sign-off check except the routing it was stopped in.
-The top has had one detailed routing pass only. Its first whole sign-off run
-(`runs/signoff_3.rst`) fails on that unfinished routing, on clock skew at its
-mesh port registers, and on IR drop, which a denser top grid brought from
-13.3% to 5.9% against the top's 2% (`runs/athi_ll_grid_1.rst`). The open
-items below and in `signoff/pending` list every failing check with its
-figure. RTL freeze is declared (see below). The figures below come from the
-runs named; the run records say which commit each ran on.
+The design is **not signed off**. The partition `athi_port` is: its
+routed database passes `signoff` (SIGNOFF PASS, `runs/signoff_3.rst`) after
+its routed-database ECO and a router run to its end (8 passes, 2 h 14 min,
+`runs/athi_port_route_3.rst`). The top `athi_ll` has had one detailed
+routing pass only. Its first whole sign-off run (`runs/signoff_3.rst`) fails
+on that unfinished routing, on clock skew at its mesh port registers, and
+on IR drop, which a denser top grid brought from 13.3% to 5.9% on the same
+routing against the top's 2% (`runs/athi_ll_grid_1.rst`). This version also
+holds the specification, the protocol models and the full RTL with its
+testbench at 100% line and branch coverage. The open items below and in
+`signoff/pending` list every failing check with its figure. RTL freeze is
+declared (see below). The figures below come from the runs named; the run
+records say which commit each ran on.
 
 ## Targets and results
 
@@ -41,17 +39,17 @@ runs named; the run records say which commit each ran on.
 | partition cells at first synthesis | 24,000 (estimate) | 24,081 (`EB_DEPTH` 12) | `runs/athi_port_synth_1.rst` |
 | top's own cells at synthesis | 36,000 planned (bar 54,000) | 47,545 | top synthesis, commit "Allocator: first-round grants made in the first stage" |
 | partition slack after clock tree, core_clk | met at sign-off | +0.52 ps (flow's constraints, placement D) | `runs/athi_port_route_1.rst` |
-| partition slack, routed, sign-off | not negative | func setup +7.1 ps (SS), hold +2.9 ps (FF), shift setup +19.8 ps (route 3) | `runs/signoff_3.rst` |
-| partition routing | no violation | one short, 0 DRC markers (router stopped after its fifth pass, 9 violations) | `runs/signoff_3.rst`, `runs/athi_port_route_3.rst` |
-| partition power and IR drop | IR at most 1% of the 3% | 39.13 mW (TT workload), 0.81% (route 3) | `runs/signoff_3.rst` |
+| partition slack, routed, sign-off | not negative | func setup +7.6 ps (SS), hold +2.9 ps (FF), shift setup +19.8 ps (route 4, SIGNOFF PASS) | `runs/signoff_3.rst` |
+| partition routing | no violation | 0 router and 0 DRC markers, no short (route 4, 8 router passes) | `runs/signoff_3.rst`, `runs/athi_port_route_3.rst` |
+| partition power and IR drop | IR at most 1% of the 3% | 39.13 mW (TT workload), 0.81% (route 4) | `runs/signoff_3.rst` |
 | top slack after clock tree, flow's constraints | met at sign-off | +0.15 ps setup, +5.0 ps hold | `runs/athi_ll_cts_1.rst` |
 | top slack, routed, sign-off | not negative | setup -0.878 ns, hold -0.639 ns, on a routing with 3,462 shorts (router stopped after its first pass) | `runs/signoff_3.rst` |
 | top IR drop | 2% of the 3% | 8.80% VDD, 13.27% VSS (routed pass); 3.40% and 5.92% with the committed grid on the same routing | `runs/signoff_3.rst`, `runs/athi_ll_grid_1.rst` |
-| `core_clk` insertion and skew, flat, slow corner | 595 ps (250 in a partition), 100 ps | 1,612.4 ps (500.1 in a partition), 1,094.8 ps on the unfinished top routing; 742.2 ps, 355.2 ps and 225.9 ps before routing | `make check-clocks`, `runs/clock_check_1.rst` |
-| `core_clk` in the routed partition alone | 250 ps | 262.2 ps latency, 26.1 ps skew (sign-off's clocks check passes) | `runs/signoff_3.rst` |
+| `core_clk` insertion and skew, flat, slow corner | 595 ps (250 in a partition), 100 ps | 1,341.1 ps (281.9 in a partition), 797.9 ps on the unfinished top routing (athi_ll route 2); 742.2 ps, 355.2 ps and 225.9 ps before routing | `make check-clocks`, `runs/signoff_3.rst` |
+| `core_clk` in the routed partition alone | 250 ps | 262.2 ps latency, 26.2 ps skew (sign-off's clocks check passes) | `runs/signoff_3.rst` |
 | lane clocks, flat, slow corner | 350 ps, 80 ps | 202.5 ps, 22.3 ps | `make check-clocks` on the routed pass |
 | transmit clocks, flat, slow corner | 250 ps, 80 ps | 112.0 ps, 10.3 ps | `make check-clocks` on the routed pass |
-| partition utilization | 52% | 50.7% placed, 55.1% routed (D) | `make check-figures` |
+| partition utilization | 52% | 50.7% placed, 55.2% routed (route 4) | `make check-figures` |
 | top channels | at most 12 um | 6.48 um (six channels) | `make check-figures` |
 | Gray pointer crossings (48) | 800 ps delay, 250 ps skew | 155.3 ps and 216.3 ps worst, slow corner, first routed pass (flat) | `make check-gray`, `runs/signoff_2.rst` |
 | scan flush of the routed partition | every chain shifts in order | 8 of 8 chains, 6,113 flops: pass | `make scan-flush-athi_port` |
@@ -61,17 +59,13 @@ runs named; the run records say which commit each ran on.
 Open items, each with its reason in the run records and a row in
 `signoff/pending`:
 
-- Partition routing. The router was stopped by a command-line limit after
-  five passes with 9 violations (`runs/athi_port_route_3.rst`), which left
-  one M2 short at sign-off; every other check of the partition passes
-  (`runs/signoff_3.rst`). The passes after the third take one to fourteen
-  minutes, so the committed configuration, which runs the router to its end,
-  fits a session.
 - Top routing. The top has had one detailed routing pass (32,139
   violations, 107 minutes on 7 threads). Judging by the partition, it needs
   three full passes before the passes shorten, about five to six hours
   together, so a session of its own; the router cannot take a routed
-  database further (`runs/athi_port_route_3.rst`).
+  database further (`runs/athi_port_route_3.rst`). The partition's hold at
+  FF is +2.9 ps alone, and its margin inside the top is to be judged by the
+  flat check once the top is routed.
 - Top global routing leaves 15 gcells over by one track above the ejection
   queue's eastern register file column, where the band's east-west wiring
   has only M6 (`runs/athi_ll_route_2.rst`). Holding each queue's logic
