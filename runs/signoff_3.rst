@@ -125,4 +125,8 @@ On *athi_ll route 2* with *athi_port route 2* (the top's whole run and
                                                              ps, skew 22.9
                                                              and 10.1 ps
   typical     1,124.0 ps          210.1 ps      718.3 ps     met
+  fast        1,003.3 ps          169.8 ps      676.7 ps     met
   ==========  ==================  ============  ===========  ==============
+
+  The fast corner of this check ran here for the first time on a routed
+  top.
