@@ -130,3 +130,9 @@ On *athi_ll route 2* with *athi_port route 2* (the top's whole run and
 
   The fast corner of this check ran here for the first time on a routed
   top.
+
+- the Gray bus report (``make check-gray``), flat, with the signed-off
+  partition of route 4 in every instance of the routed top: 48 buses in 8
+  instances pass, worst delay 155.1 ps and skew 111.8 ps at the slow corner
+  (``u_port4`` transmit gearbox write pointer for the skew), 84.5 ps and
+  63.0 ps at the fast corner (``build/checks/gray_buses_*.rpt``).

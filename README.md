@@ -51,7 +51,7 @@ records say which commit each ran on.
 | transmit clocks, flat, slow corner | 250 ps, 80 ps | 112.0 ps, 10.3 ps | `make check-clocks` on the routed pass |
 | partition utilization | 52% | 50.7% placed, 55.2% routed (route 4) | `make check-figures` |
 | top channels | at most 12 um | 6.48 um (six channels) | `make check-figures` |
-| Gray pointer crossings (48) | 800 ps delay, 250 ps skew | 155.3 ps and 216.3 ps worst, slow corner, first routed pass (flat) | `make check-gray`, `runs/signoff_2.rst` |
+| Gray pointer crossings (48) | 800 ps delay, 250 ps skew | 155.1 ps and 111.8 ps worst at the slow corner, 84.5 ps and 63.0 ps at the fast (flat, signed-off partition in the routed top) | `make check-gray`, `runs/signoff_3.rst` |
 | scan flush of the routed partition | every chain shifts in order | 8 of 8 chains, 6,113 flops: pass | `make scan-flush-athi_port` |
 | scan flush of the routed top | every chain shifts in order | 68 of 68 chains, 57,127 flops: pass | `make scan-flush-athi_ll`, `runs/signoff_3.rst` |
 | SLVT share | at most 32% | partition 5.4%, top 8.3%, all 6.0% of 278,590 cells (routed pass) | `make check-slvt` |
