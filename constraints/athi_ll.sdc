@@ -154,7 +154,15 @@ set_false_path -hold -from $answer_words -to [get_clocks reg_clk]
 
 # Reset pins are asynchronous and are released through a synchronizer in each domain.
 # They keep an 800 ps bound, which also covers the scan bypass of test mode; hold is not defined for them.
-set_max_delay 800 -ignore_clock_latency -from $reset_ports
+# Shift holds every reset pin steady through a load, so there the bound is the shift budget of 4 ns. Through the
+# bypass core_rst_n also reaches reg_ack without a register on the way, and the register port's outputs are not
+# strobed during scan tests, so that path is not timed in shift.
+if {$shift} {
+  set_max_delay 4000 -ignore_clock_latency -from $reset_ports
+  set_false_path -from $reset_ports -to $reg_outputs
+} else {
+  set_max_delay 800 -ignore_clock_latency -from $reset_ports
+}
 set_false_path -hold -from $reset_ports
 
 # A reset carried from one domain into another clears its synchronizer asynchronously.

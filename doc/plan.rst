@@ -805,6 +805,15 @@ A band of 80 um has 2,912 tracks, of which these signals use 55%. The rest
 takes the M6 power straps and the band's local routing. The top's own cells
 (about 5,500 um2 placed, SRAMs included) fill only about 14% of the band.
 
+The eight register files of the mesh queues stand in one row along the
+band's centre line at its western end, from 13 to 159 um. Each pair of a
+queue faces a 15 um pocket with its pin edges, the injection queue nearest
+the mesh pins. The row leaves 24 um of the band above and 24 um below it free
+for east-west wiring on every horizontal layer, with M6 also crossing the
+files. In two columns of two files a queue, the files had left 12.6 um of the
+band's height free on M2 and M4, and global routing overflowed over them
+(``runs/athi_ll_route_2.rst``).
+
 Partition port budgets
 ----------------------
 

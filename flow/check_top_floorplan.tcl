@@ -134,7 +134,7 @@ set band_bottom [um [[[dict get $partitions u_port4] getBBox] yMax]]
 set band_top [um [[[dict get $partitions u_port0] getBBox] yMin]]
 pass [format "partitions %s, band %.2f um deep" [lmap name $expected {[dict get $partitions $name] getOrient}] [expr {$band_top - $band_bottom}]]
 
-# register files: eight in the band at its west end, upright, pins towards a pocket of at least 10 um
+# register files: eight in the band's western third, upright, pins towards a pocket of at least 10 um
 set halo_x [dict get $settings MACRO_ROWS_HALO_X]
 if {[llength $macros] != 8} {
   miss "[llength $macros] register files, eight expected"
@@ -146,8 +146,8 @@ foreach inst $macros {
   if {[um [$box yMin]] < $band_bottom || [um [$box yMax]] > $band_top} {
     miss "$name is outside the band"
   }
-  if {[um [$box xMax]] > $die_width / 4} {
-    miss "$name is not at the west end of the band"
+  if {[um [$box xMax]] > $die_width / 3} {
+    miss "$name is not in the band's western third"
   }
   if {$orient ni {R0 MY}} {
     miss "$name is $orient; its M4 pins need an upright edge (R0 or MY)"

@@ -2,6 +2,8 @@ PROJECT_DIR ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_HOME   ?= /opt/orfs/flow
 FLOW_CORES  := 4
 TOP_CORES   := 8
+# the top's detailed routing, whose result depends on the thread count
+TOP_ROUTE_CORES := 14
 
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
@@ -100,7 +102,7 @@ athi_ll-cts: athi_ll-place
 	$(call orfs,athi_ll,$(TOP_CORES)) cts
 
 athi_ll-route: athi_ll-cts
-	$(call orfs,athi_ll,$(TOP_CORES)) route
+	$(call orfs,athi_ll,$(TOP_ROUTE_CORES)) route
 
 athi_ll-final: athi_ll-route
 	$(call orfs,athi_ll,$(TOP_CORES)) finish

@@ -65,7 +65,7 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_KEEP_OVERFLOW    = 0
 # the stage reports take four minutes a stage at this size; timing is read by a script of its own
 export SKIP_REPORT_METRICS  = 1
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/athi_ll/place_hook.tcl
 export ATHI_SCAN_CHAINS      = {core_clk {64 65 66}} {reg_clk 67}
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
@@ -91,6 +91,9 @@ export ATHI_BALANCE_TARGET  = core_clk 580
 
 # routing: more horizontal capacity above M3 (flow/athi_ll/fastroute.tcl), read at the floorplan
 export FASTROUTE_TCL        = $(FLOW_DIR)/athi_ll/fastroute.tcl
+# The flow's repair after global routing reached 8,000 of 62,849 nets in 12 minutes (athi_ll route 2), so it is
+# left out. Timing is repaired after the tree, and what routing shows is read at sign-off.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # timing repair at both corners
 export CORNERS              = slow fast
