@@ -154,16 +154,29 @@ set_false_path -hold -from $answer_words -to [get_clocks reg_clk]
 
 # Reset pins are asynchronous and are released through a synchronizer in each domain.
 # They keep an 800 ps bound, which also covers the scan bypass of test mode; hold is not defined for them.
-# Shift holds every reset pin steady through a load, so there the bound is the shift budget of 4 ns. Through the
-# bypass core_rst_n also reaches reg_ack without a register on the way, and the register port's outputs are not
-# strobed during scan tests, so that path is not timed in shift.
+# In shift the tester drives every reset pin in step with the scan clocks and holds it through a load, and test mode
+# hands it through the bypass to every register of its domain (the allocator's copy reaches over 10,000 loads).
+# There each pin is a synchronous input of its own domain at the scan ports' shift budget of 4 ns, hold included.
+# Through the bypass core_rst_n also reaches reg_ack, of reg_clk, without a register on the way; the register port's
+# outputs are not strobed during scan tests, so that crossing is not timed in shift.
 if {$shift} {
-  set_max_delay 4000 -ignore_clock_latency -from $reset_ports
-  set_false_path -from $reset_ports -to $reg_outputs
+  set reset_clocks [list core_rst_n core_clk reg_rst_n reg_clk]
+  foreach port $ports {
+    foreach lane $lanes {
+      lappend reset_clocks p${port}_rx_rst_n$lane p${port}_rx_lclk$lane
+    }
+    lappend reset_clocks p${port}_tx_rst_n p${port}_tx_pclk
+  }
+  foreach {pin clock} $reset_clocks {
+    set outside [at_mean_arrival $clock]
+    set_input_delay {*}$outside -max 4000 [get_ports $pin]
+    set_input_delay {*}$outside -min 0 [get_ports $pin]
+  }
+  set_false_path -from [get_ports core_rst_n] -to $reg_outputs
 } else {
   set_max_delay 800 -ignore_clock_latency -from $reset_ports
+  set_false_path -hold -from $reset_ports
 }
-set_false_path -hold -from $reset_ports
 
 # A reset carried from one domain into another clears its synchronizer asynchronously.
 # The bound covers that crossing; removal is left out because release is synchronized.

@@ -4,6 +4,8 @@ FLOW_CORES  := 4
 TOP_CORES   := 8
 # the top's detailed routing, whose result depends on the thread count
 TOP_ROUTE_CORES := 14
+# the partition's routing and its ECO, at a fixed count for the same reason
+PORT_ROUTE_CORES := 12
 
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
@@ -42,9 +44,9 @@ athi_port-cts:
 
 # detailed routing, then the routed-database ECO (flow/route_eco.tcl), whose repaired placement is routed again
 athi_port-route:
-	$(call orfs,athi_port) route
-	$(call orfs,athi_port) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
-	$(call orfs,athi_port) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call orfs,athi_port,$(PORT_ROUTE_CORES)) route
+	$(call orfs,athi_port,$(PORT_ROUTE_CORES)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(call orfs,athi_port,$(PORT_ROUTE_CORES)) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 athi_port-final: athi_port-route
 	$(call orfs,athi_port) finish

@@ -71,6 +71,12 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
+# the tester drives the reset pins in step with the scan clocks, at the scan ports' budget
+[[timing.port]]
+name = ["core_rst_n", "reg_rst_n", "p*_rx_rst_n*", "p*_tx_rst_n"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
 # clock-domain crossings (specification, "Clock domains and crossings")
 [[crossing]]
 scheme = "synchroniser"
