@@ -92,8 +92,10 @@ export ATHI_BALANCE_TARGET  = core_clk 580
 # routing: more horizontal capacity above M3 (flow/athi_ll/fastroute.tcl), read at the floorplan
 export FASTROUTE_TCL        = $(FLOW_DIR)/athi_ll/fastroute.tcl
 # The flow's repair after global routing reached 8,000 of 62,849 nets in 12 minutes (athi_ll route 2), so it is
-# left out. Timing is repaired after the tree, and what routing shows is read at sign-off.
+# left out,
 export SKIP_INCREMENTAL_REPAIR = 1
+# and timing is repaired on the global routes instead (flow/athi_ll/grt_repair.tcl)
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/athi_ll/grt_repair.tcl
 
 # timing repair at both corners
 export CORNERS              = slow fast

@@ -1,0 +1,131 @@
+athi_ll route 3: register files in one row, no overflow at global routing
+========================================================================
+
+The top from synthesis with the files of commit "Shift mode: reset pins
+timed as synchronous inputs of their domains ..." (the floorplan, placement
+and routing files of commit "Top: register files in one row on the band's
+centre line ..."), through placement, the clock tree, global routing and one
+detailed routing pass. The machine had been replaced and held no build, so
+the partition was built again beside it (*athi_port route 5*). The top was
+placed and its tree built on the partition's views written from that run's
+clock-tree database (``make athi_port-abstract ABSTRACT_STAGE=4_cts``,
+clock latency from the built tree, wires by the placement estimate), not on
+the routed partition's views that ``make`` uses. How far the two sets differ
+is at the end of this record.
+
+Changes from *athi_ll route 2*:
+
+- the eight register files in one row along the band's centre line at its
+  west end (``flow/athi_ll/macros.tcl``), in place of two columns, so that
+  the band's east-west wiring has every layer above and below them; the
+  floorplan check now holds them to the band's western third;
+- a BUFx2 at each scan port that stitching joins to a flop
+  (``flow/athi_ll/place_hook.tcl``: 8 buffers, ``scan_in`` and ``scan_out``
+  64 to 67), which *Sign-off 3* found missing at ``scan_in[67]``;
+- global routing with ``flow/athi_ll/fastroute.tcl`` (0.25 on M2 and M3,
+  0.15 above) and without the flow's repair after it
+  (``SKIP_INCREMENTAL_REPAIR = 1``).
+
+Stages
+------
+
+==================  ==========  =============================================
+stage               minutes     result
+==================  ==========  =============================================
+synthesis           4
+floorplan           2           register files in one row, x = 12.96 to
+                                158.7 um
+placement           13
+clock tree, repair  53          19 delay buffers to balance ``core_clk`` to
+                                580 ps (``reg_clk`` 212.3 ps); setup from
+                                -565.3 ps (1,291 endpoints) to -7.7 ps (one,
+                                ``u_xbar_alloc.s1_grant[67]``); hold from
+                                -109.4 ps (1,495 endpoints) to +5.0 ps with
+                                3,004 buffers
+global routing      8           no overflow
+detailed routing    88          first pass only, 31,676 violations; stopped
+                                (see below)
+==================  ==========  =============================================
+
+Global routing, against the 15 gcells over by one track of *athi_ll route 2*
+(its third attempt, with ``-allow_congestion``)::
+
+    layer   usage route 3   usage route 2
+    M2      32.41%          38.2%
+    M3      23.58%          30.8%
+    M4      35.59%          37.8%
+    M5      10.29%          16.1%
+    M6      32.18%          35.0%
+    M7       0.44%           1.2%
+    total   23.12%, 1,191,478 um, 63,095 nets, no overflow, 6.6 minutes in the router
+
+Timing on the global routes (the flow's constraints, slow corner, an
+OpenROAD session of its own reading ``5_1_grt.odb`` with
+``estimate_parasitics -global_routing``): setup -89.5 ps, TNS -9,816 ps,
+hold -19.8 ps. The worst setup paths end at the crossbar's output
+registers (``u_xbar_data.g_output[0].flit_register[79]``, launched 92 ps
+later than captured, an AO221x1 driving 23 fF at 269 ps slew); the worst
+bounded crossing is the register port's read data (``hold_addr[11]`` to
+``core_rdata[20]``, -68.6 ps against its 800 ps bound, through a BUFx2 with
+24 loads at 238 ps slew).
+
+Repair on the global routes
+---------------------------
+
+A first try, in an OpenROAD session of its own on ``5_1_grt.odb``
+(``repair_timing -setup``, then ``detailed_placement`` and
+``global_route -end_incremental``), repaired setup from -89.5 ps to 0.0 in
+15 minutes, 394 endpoints (347 cells resized, 206 of them to another
+threshold voltage, 54 buffers), but its incremental routing stopped with
+GRT-0116: a session that reads the database does not hold the router's
+state. The repair was therefore made a hook of the global routing step
+itself (``flow/athi_ll/grt_repair.tcl``, ``POST_GLOBAL_ROUTE_TCL``), where
+that state is still held, with hold repaired too, since the top has no
+routed-database ECO before a detailed routing of hours.
+
+The global routing step was run again with the hook on the same clock-tree
+database, now with the routed partition's views (*athi_port route 5*), after
+the detailed pass below had been stopped::
+
+    on the global routes          before the repair     after it
+    setup, slow (ps)              -82.2                 -11.3
+    setup TNS (ps)                -9,983                -86.4
+    hold (ps)                     -32.9                 +5.0
+
+``repair_timing`` ended at +0.2 ps on 395 setup endpoints (328 cells
+resized, 134 buffers) and put 420 hold buffers on 319 endpoints; the
+incremental routing of the changed nets then read -11.3 ps. Overflow stayed
+at none, usage within 0.07 points of the first routing on every layer. The
+step took 24 minutes, 16 of them in the hook. Hold before the repair was
+13 ps worse than on the clock-tree views (-32.9 against -19.8 ps), as the
+routed partition's outputs come earlier (*athi_port route 5*). This
+``5_1_grt.odb`` is the database the next detailed routing starts from.
+
+Detailed routing, first pass
+----------------------------
+
+14 threads, beside the partition's two routings on 12, so that the pass
+took 88 minutes of wall time (12 h 11 min of CPU, 17.1 GB at most) where it
+would take about half that alone. Against the first pass of *athi_ll
+route 2* (32,139)::
+
+    Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0      0    492      0    373      0    133      0     11      0
+    EOL                  0      0   2339      0    272      0    258      0     27      0      9      0      0
+    Metal Spacing      153      0    797      0   1560      0   1256      0    144      0     91      0      1
+    Recheck             13      0   2518      0   1625      0    806      0    207      0     84      0      5
+    Short                0      1   2704     88    471     15    972     27    126     33    340      8      1
+    eolKeepOut           0      0  11358      0    979      0   1241      0    111      0     27      0      0
+
+The first pass's count is the same as route 2's within 1.5%, and M2
+end-of-line keep-outs are again a third of it (11,358 against 11,238): the
+count follows the cells' pins, not the register files' place. The partition
+met 9,561 in its first pass on 27,614 nets and routed clean in five.
+
+The router cannot continue a routed database (*athi_port route 3*), and the
+two further full passes that the top needs would not have ended before this
+session's hand-in, so the run was stopped after its first pass to let the
+partition's second routing finish alone.
+
+Picture: ``runs/pictures/athi_ll_route_3_grt.png`` (placed and globally
+routed, the register files in one row at the band's west end).
