@@ -987,6 +987,11 @@ Implementation rules
 - Timing is closed at the partition first. The top reads its abstract views
   (LEF and one Liberty per corner), and a project script times both levels
   flat.
+- Timing is repaired after placement and after the tree at both levels. The
+  partition then gets a routed-database ECO (``flow/route_eco.tcl``) and is
+  routed again. The top, whose detailed routing takes hours, is repaired on
+  its global routes instead, in the global routing step
+  (``flow/athi_ll/grt_repair.tcl``, *athi_ll route 3*).
 
 Protocol models
 ---------------

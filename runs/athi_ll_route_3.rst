@@ -59,7 +59,7 @@ Global routing, against the 15 gcells over by one track of *athi_ll route 2*
     M7       0.44%           1.2%
     total   23.12%, 1,191,478 um, 63,095 nets, no overflow, 6.6 minutes in the router
 
-Timing on the global routes (the flow's constraints, slow corner, an
+Timing on the global routes (the partition's clock-tree views, the flow's constraints, slow corner, an
 OpenROAD session of its own reading ``5_1_grt.odb`` with
 ``estimate_parasitics -global_routing``): setup -89.5 ps, TNS -9,816 ps,
 hold -19.8 ps. The worst setup paths end at the crossbar's output

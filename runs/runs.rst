@@ -155,14 +155,31 @@ and macro area.
      - 2,918 after 25 extra iterations
      -
      -
+   * - `athi_port route 5 <athi_port_route_5.rst>`_
+     - rebuilt by make from synthesis, both routings to the router's end; GDS; SIGNOFF PASS
+     - +4.6 (sign-off, func SS); +14.4 (shift)
+     - 0
+     - +3.8 (sign-off, FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,402 (sign-off cell area)
+   * - `athi_ll route 3 <athi_ll_route_3.rst>`_
+     - register files in one row; global routing with repair on its routes; detailed routing, first pass (stopped)
+     - -7.7 (after the tree); -11.3 (global routes, after their repair)
+     - -86.4 (global routes)
+     - +5.0
+     - 0
+     - 31,676 (router, first pass)
+     -
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the
 specification's protocol model section. The flat clock check of both levels
 after their trees is `clock_check_1.rst`_, the sign-off of the first routed pass
 of both levels is `signoff_1.rst`_, and that of the partition after its ECO is
-`signoff_2.rst`_, and the top's first whole run with the partition's third
-routing is `signoff_3.rst`_.
+`signoff_2.rst`_, the top's first whole run with the partition's third
+routing is `signoff_3.rst`_, and the partition rebuilt by ``make`` is
+signed off again in `signoff_4.rst`_.
 
 .. _mutants_1.rst: mutants_1.rst
 .. _mutants_2.rst: mutants_2.rst
@@ -171,3 +188,4 @@ routing is `signoff_3.rst`_.
 .. _signoff_1.rst: signoff_1.rst
 .. _signoff_2.rst: signoff_2.rst
 .. _signoff_3.rst: signoff_3.rst
+.. _signoff_4.rst: signoff_4.rst

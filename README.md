@@ -8,17 +8,20 @@ of one hardened partition (`athi_port`) and a top (`athi_ll`) that holds the
 crossbar, its allocator, the mesh queues and the register port: about 210,000
 cells and 40 SRAM macros.
 
-![athi_ll routed (second pass, first detailed routing pass), the eight partitions and the band](runs/pictures/athi_ll_route_2.png)
+![athi_ll route 3 placed and globally routed: the eight partitions, the band and its register files in one row at the west end](runs/pictures/athi_ll_route_3_grt.png)
 
-![athi_port routed to the router's end after its second ECO (route 4, signed off)](runs/pictures/athi_port_route_4.png)
+![athi_port route 5, rebuilt by make and signed off](runs/pictures/athi_port_route_5.png)
 
-The design is **not signed off**. The partition `athi_port` is: its
-routed database passes `signoff` (SIGNOFF PASS, `runs/signoff_3.rst`) after
-its routed-database ECO and a router run to its end (8 passes, 2 h 14 min,
-`runs/athi_port_route_3.rst`). The top `athi_ll` has had one detailed
-routing pass only. Its first whole sign-off run (`runs/signoff_3.rst`) fails
-on that unfinished routing, on clock skew at its mesh port registers, and
-on IR drop, which a denser top grid brought from 13.3% to 5.9% on the same
+The design is **not signed off**. The partition `athi_port` is: built
+again from synthesis by `make` on a new machine (route 5), its routed
+database passes `signoff` (SIGNOFF PASS, `runs/signoff_4.rst`) with
+figures within 3 ps of the earlier signed-off route 4. The top `athi_ll`
+now places its register files in one row, routes globally with no overflow
+and repairs timing on its global routes (route 3, `runs/athi_ll_route_3.rst`),
+but has had one detailed routing pass only, in each of routes 2 and 3. Its
+first whole sign-off run (`runs/signoff_3.rst`, on route 2) fails on that
+unfinished routing, on clock skew at its mesh port registers, and on IR
+drop, which a denser top grid brought from 13.3% to 5.9% on the same
 routing against the top's 2% (`runs/athi_ll_grid_1.rst`). This version also
 holds the specification, the protocol models and the full RTL with its
 testbench at 100% line and branch coverage. The open items below and in
@@ -39,17 +42,17 @@ records say which commit each ran on.
 | partition cells at first synthesis | 24,000 (estimate) | 24,081 (`EB_DEPTH` 12) | `runs/athi_port_synth_1.rst` |
 | top's own cells at synthesis | 36,000 planned (bar 54,000) | 47,545 | top synthesis, commit "Allocator: first-round grants made in the first stage" |
 | partition slack after clock tree, core_clk | met at sign-off | +0.52 ps (flow's constraints, placement D) | `runs/athi_port_route_1.rst` |
-| partition slack, routed, sign-off | not negative | func setup +7.6 ps (SS), hold +2.9 ps (FF), shift setup +19.8 ps (route 4, SIGNOFF PASS) | `runs/signoff_3.rst` |
-| partition routing | no violation | 0 router and 0 DRC markers, no short (route 4, 8 router passes) | `runs/signoff_3.rst`, `runs/athi_port_route_3.rst` |
-| partition power and IR drop | IR at most 1% of the 3% | 39.13 mW (TT workload), 0.81% (route 4) | `runs/signoff_3.rst` |
-| top slack after clock tree, flow's constraints | met at sign-off | +0.15 ps setup, +5.0 ps hold | `runs/athi_ll_cts_1.rst` |
+| partition slack, routed, sign-off | not negative | func setup +4.6 ps (SS), hold +3.8 ps (FF), shift setup +14.4 ps (route 5, SIGNOFF PASS) | `runs/signoff_4.rst` |
+| partition routing | no violation | 0 router and 0 DRC markers, no short (route 5, 5 router passes after the ECO) | `runs/signoff_4.rst`, `runs/athi_port_route_5.rst` |
+| partition power and IR drop | IR at most 1% of the 3% | 39.14 mW (TT workload), 0.81% (route 5) | `runs/signoff_4.rst` |
+| top slack after clock tree, flow's constraints | met at sign-off | -7.7 ps setup (one endpoint), +5.0 ps hold; on the global routes after their repair -11.3 ps and +5.0 ps (route 3) | `runs/athi_ll_route_3.rst` |
 | top slack, routed, sign-off | not negative | setup -0.878 ns, hold -0.639 ns, on a routing with 3,462 shorts (router stopped after its first pass) | `runs/signoff_3.rst` |
 | top IR drop | 2% of the 3% | 8.80% VDD, 13.27% VSS (routed pass); 3.40% and 5.92% with the committed grid on the same routing | `runs/signoff_3.rst`, `runs/athi_ll_grid_1.rst` |
 | `core_clk` insertion and skew, flat, slow corner | 595 ps (250 in a partition), 100 ps | 1,341.1 ps (281.9 in a partition), 797.9 ps on the unfinished top routing (athi_ll route 2); 742.2 ps, 355.2 ps and 225.9 ps before routing | `make check-clocks`, `runs/signoff_3.rst` |
-| `core_clk` in the routed partition alone | 250 ps | 262.2 ps latency, 26.2 ps skew (sign-off's clocks check passes) | `runs/signoff_3.rst` |
+| `core_clk` in the routed partition alone | 250 ps | 264.2 ps latency, 25.2 ps skew (route 5; sign-off's clocks check passes) | `runs/signoff_4.rst` |
 | lane clocks, flat, slow corner | 350 ps, 80 ps | 202.5 ps, 22.3 ps | `make check-clocks` on the routed pass |
 | transmit clocks, flat, slow corner | 250 ps, 80 ps | 112.0 ps, 10.3 ps | `make check-clocks` on the routed pass |
-| partition utilization | 52% | 50.7% placed, 55.2% routed (route 4) | `make check-figures` |
+| partition utilization | 52% | 50.7% placed (`make check-figures`), 55.2% routed (route 5, sign-off's figure) | `make check-figures`, `runs/signoff_4.rst` |
 | top channels | at most 12 um | 6.48 um (six channels) | `make check-figures` |
 | Gray pointer crossings (48) | 800 ps delay, 250 ps skew | 155.1 ps and 111.8 ps worst at the slow corner, 84.5 ps and 63.0 ps at the fast (flat, signed-off partition in the routed top) | `make check-gray`, `runs/signoff_3.rst` |
 | scan flush of the routed partition | every chain shifts in order | 8 of 8 chains, 6,113 flops: pass | `make scan-flush-athi_port` |
@@ -59,32 +62,39 @@ records say which commit each ran on.
 Open items, each with its reason in the run records and a row in
 `signoff/pending`:
 
-- Top routing. The top has had one detailed routing pass (32,139
-  violations, 107 minutes on 7 threads). Judging by the partition, it needs
-  three full passes before the passes shorten, about five to six hours
-  together, so a session of its own; the router cannot take a routed
-  database further (`runs/athi_port_route_3.rst`). The partition's hold at
-  FF is +2.9 ps alone, and its margin inside the top is to be judged by the
-  flat check once the top is routed.
-- Top global routing leaves 15 gcells over by one track above the ejection
-  queue's eastern register file column, where the band's east-west wiring
-  has only M6 (`runs/athi_ll_route_2.rst`). Holding each queue's logic
-  between its columns made it far worse (`runs/athi_ll_place_3.rst`); the
-  register files are to be moved out of that path.
+- Top routing. Route 3 routes globally with no overflow (the register
+  files in one row, `runs/athi_ll_route_3.rst`), but its detailed routing
+  was stopped after its first pass (31,676 violations, 88 minutes on 14
+  threads beside the partition's routing), since the further passes would
+  not have ended before hand-in and the router cannot take a routed
+  database further (`runs/athi_port_route_3.rst`). Judging by the
+  partition (five passes), the top's routing needs about two and a half
+  hours alone on 14 threads, from the globally routed and repaired
+  database of route 3. The partition's hold at FF is +3.8 ps alone, and its
+  margin inside the top is to be judged by the flat check once the top is
+  routed.
+- Route 3's tree was built on the partition's clock-tree views, not its
+  routed ones; the routed partition's outputs come up to 49 ps earlier at
+  the fast corner. The repair on the global routes ran on the routed views
+  and ended with hold at +5.0 ps, but the tree's own repair did not see
+  them (`runs/athi_port_route_5.rst`).
 - Top IR drop. The whole run read 8.80% on VDD and 13.27% on VSS with the
   grid of the routed pass. The committed grid (M8 doubled, three M9 straps
   under each bump column) with each bump as a 16 um pad gives 3.40% and
   5.92% on the same routing (`runs/athi_ll_grid_1.rst`). The top's 2% is
   still missed: VSS has no bump column west of x = 75 um, and M8, already
   near its densest, takes about 12 mV alone at the west end.
-- Top sign-off (`runs/signoff_3.rst`, its first whole run) also fails
-  slack, clocks (core_clk port skew 0.498 ns at the 364 mesh port registers,
-  clock slew 1.42 ns), electrical and lvs, all on the unfinished routing;
-  `scan_in[67]` has no port buffer, since the top has no routed-database
-  ECO yet; and in shift mode `reg_ack` misses by 5.07 ns from `core_rst_n`
-  through the reset that `test_mode` hands to the pin, a constraint
-  question not yet decided. Setup after the top's tree was -42.4 ps in the
-  allocator.
+- Top sign-off (`runs/signoff_3.rst`, its first whole run, on route 2)
+  also fails slack, clocks (core_clk port skew 0.498 ns at the 364 mesh
+  port registers, clock slew 1.42 ns), electrical and lvs, all on the
+  unfinished routing. Two of its findings are answered in the committed
+  files but not yet judged on a routed top: the scan ports now get a buffer
+  at placement (`scan_in[67]` had none), and in shift mode the reset pins
+  are timed as synchronous inputs of their domains at the 4 ns scan budget,
+  so that `reg_ack` is no longer held to 800 ps from `core_rst_n` through
+  the test-mode bypass (the early run on the top's netlist passes sdc,
+  constrained and exceptions, `runs/signoff_4.rst`). Setup after route 3's
+  tree was -7.7 ps at one allocator endpoint.
 - The project's flat timing fails at every corner and mode on the
   unfinished top routing (slow func setup -851.7 ps, hold -638.5 ps), and
   the flat `core_clk` figures are far off for the same reason.
