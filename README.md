@@ -55,7 +55,7 @@ records say which commit each ran on.
 | partition utilization | 52% | 50.7% placed (`make check-figures`), 55.2% routed (route 5, sign-off's figure) | `make check-figures`, `runs/signoff_4.rst` |
 | top channels | at most 12 um | 6.48 um (six channels) | `make check-figures` |
 | Gray pointer crossings (48) | 800 ps delay, 250 ps skew | 155.1 ps and 111.8 ps worst at the slow corner, 84.5 ps and 63.0 ps at the fast (flat, signed-off partition in the routed top) | `make check-gray`, `runs/signoff_3.rst` |
-| scan flush of the routed partition | every chain shifts in order | 8 of 8 chains, 6,113 flops: pass | `make scan-flush-athi_port` |
+| scan flush of the routed partition | every chain shifts in order | 8 of 8 chains, 6,113 flops, 8,148 shift cycles: pass (route 5) | `make scan-flush-athi_port` |
 | scan flush of the routed top | every chain shifts in order | 68 of 68 chains, 57,127 flops: pass | `make scan-flush-athi_ll`, `runs/signoff_3.rst` |
 | SLVT share | at most 32% | partition 5.4%, top 8.3%, all 6.0% of 278,590 cells (routed pass) | `make check-slvt` |
 
