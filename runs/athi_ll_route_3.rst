@@ -47,6 +47,15 @@ detailed routing    88          first pass only, 31,676 violations; stopped
                                 (see below)
 ==================  ==========  =============================================
 
+The project's floorplan check of the top (``flow/check_top_floorplan.tcl``
+on ``3_place.odb``, run by hand since ``make athi_ll-check`` would rebuild
+the top on the routed views) passes every item but one: the crossbar's and
+allocator's cells are centred at (299.2, 141.9) um, 56.6 um east of the
+band's middle, where the check allows 48.5 (a tenth of the die's width).
+With the register files in the band's western third, the placer moved the
+crossbar east. The miss stands (``top_floorplan`` in ``signoff/pending``);
+its cost in the western partitions' wires has not been read.
+
 Global routing, against the 15 gcells over by one track of *athi_ll route 2*
 (its third attempt, with ``-allow_congestion``)::
 
