@@ -27,9 +27,9 @@ mutants         86.7% of all and 100% of control mutants
 coverage        100% lines and branches
 ==============  ==========================================================
 
-The figures of route 4 came back within 3 ps of slack and 2 ps of clock
-latency from a build that shares none of its databases, so the committed
-flow reproduces the signed-off partition. The sign-off's ``core_clk``
+Route 4's figures came back within 3 ps of func slack, 5.4 ps of shift
+setup and 2 ps of clock latency, from a build that shares none of its
+databases: the committed flow gives a partition that signs off again. The sign-off's ``core_clk``
 latency of 264.2 ps is over the partition's 250 ps in the specification's
 clock tree limits; sign-off's clocks check passes it, and the project's
 flat check, which holds it, stays open (``clock_tree`` in

@@ -15,7 +15,7 @@ cells and 40 SRAM macros.
 The design is **not signed off**. The partition `athi_port` is: built
 again from synthesis by `make` on a new machine (route 5), its routed
 database passes `signoff` (SIGNOFF PASS, `runs/signoff_4.rst`) with
-figures within 3 ps of the earlier signed-off route 4. The top `athi_ll`
+slack within 6 ps of the earlier signed-off route 4. The top `athi_ll`
 now places its register files in one row, routes globally with no overflow
 and repairs timing on its global routes (route 3, `runs/athi_ll_route_3.rst`),
 but has had one detailed routing pass only, in each of routes 2 and 3. Its
