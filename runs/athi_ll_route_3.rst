@@ -53,8 +53,19 @@ the top on the routed views) passes every item but one: the crossbar's and
 allocator's cells are centred at (299.2, 141.9) um, 56.6 um east of the
 band's middle, where the check allows 48.5 (a tenth of the die's width).
 With the register files in the band's western third, the placer moved the
-crossbar east. The miss stands (``top_floorplan`` in ``signoff/pending``);
+crossbar east. The miss stands (``athi_ll_check`` in ``signoff/pending``);
 its cost in the western partitions' wires has not been read.
+
+The same target's constraint check (``flow/check_constraints.tcl`` on
+``3_place.odb`` with the routed partition's slow view) fails in flow and
+func mode on one item: ``check_setup -unconstrained_endpoints`` lists 48
+endpoints, the six reset pins of each partition (``core_rst_n``,
+``rx_rst_n0`` to ``3``, ``tx_rst_n``). Sign-off's constrained check passes
+the same SDC on the globally routed database (``signoff run
+signoff/athi_ll.toml --early 5_1_grt.odb``: lock, placement, sdc,
+constrained and exceptions pass). Which of the two reads these pins rightly
+has not been worked out; both views of the partition give those pins setup
+arcs against their clocks.
 
 Global routing, against the 15 gcells over by one track of *athi_ll route 2*
 (its third attempt, with ``-allow_congestion``)::
