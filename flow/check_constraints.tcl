@@ -40,9 +40,37 @@ if {$mode eq "flow"} {
 read_sdc $sdc_file
 source $platform/setRC.tcl
 
-# unconstrained endpoints, unclocked registers, loops
-if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+# unclocked registers, loops
+if {![check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks]} {
   puts "ERROR: check_setup in mode $mode is not clean"
+  incr failures
+}
+
+# Unconstrained endpoints. This OpenSTA counts a setup check as unconstrained when no clocked data reaches it, even
+# where a set_max_delay bounds every path that does: a hardened block's reset pin, modelled as a setup check, fed
+# from an asynchronous reset port. Such an endpoint passes here only when it has timed paths and every one of them
+# ends on a max delay bound; anything else stays an error.
+set unconstrained 0
+set bounded 0
+foreach error [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+  foreach name [lrange $error 1 end] {
+    set pin [::checked_get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [::checked_get_ports -quiet $name]
+    }
+    set ends [find_timing_paths -to $pin -path_delay max -unconstrained -group_path_count 1000 -endpoint_path_count 1000]
+    set kinds [lsort -unique [lmap end $ends {expr {[$end is_path_delay] ? "bound" : "other"}}]]
+    if {$kinds eq "bound"} {
+      incr bounded
+    } else {
+      puts "ERROR: unconstrained endpoint $name ([llength $ends] paths, ends: [join $kinds {, }])"
+      incr unconstrained
+    }
+  }
+}
+puts "endpoints timed only by a max delay bound: $bounded"
+puts "unconstrained endpoints: $unconstrained"
+if {$unconstrained > 0} {
   incr failures
 }
 

@@ -99,6 +99,16 @@ athi_ll-check: athi_ll-place
 		openroad -exit -no_init -threads $(TOP_CORES) flow/check_constraints.tcl || exit 1; \
 	done
 
+# the constraint check seen to fail: the top's constraints without the reset ports' max delay bound
+# (tests/cases/athi_ll_reset_unbounded.sdc) must leave the partitions' reset pins unconstrained
+.PHONY: athi_ll-check-bad
+athi_ll-check-bad: athi_ll-place
+	cd $(PROJECT_DIR) && mkdir -p build && { CHECK_DB=$(athi_ll_results)/3_place.odb \
+		CHECK_SDC=tests/cases/athi_ll_reset_unbounded.sdc CHECK_MODE=func CHECK_LIBS=$(athi_port_results)/athi_port_slow.lib \
+		openroad -exit -no_init -threads $(TOP_CORES) flow/check_constraints.tcl > build/athi_ll-check-bad.log 2>&1; \
+		test $$? -ne 0 && grep -q '^ERROR: unconstrained endpoint' build/athi_ll-check-bad.log && \
+		echo "bad case fails as it should"; } || { echo "the constraint check passed its bad case"; exit 1; }
+
 .PHONY: athi_ll-cts athi_ll-route athi_ll-final
 athi_ll-cts: athi_ll-place
 	$(call orfs,athi_ll,$(TOP_CORES)) cts

@@ -67,6 +67,25 @@ constrained and exceptions pass). Which of the two reads these pins rightly
 has not been worked out; both views of the partition give those pins setup
 arcs against their clocks.
 
+The cause, read afterwards in the partition's slow view and the check's
+output: the view models each reset pin by setup arcs against its clocks
+(``setup_rising``, from the recovery checks of its synchronizers), and at the
+top the only data reaching these pins comes from the reset ports, which in
+flow and func mode have no input delay and are bounded by ``set_max_delay
+800``. The installed OpenSTA's ``check_setup -unconstrained_endpoints``
+counts a setup arc as unconstrained whenever no clocked data reaches it,
+whatever bounds the path; ``report_checks`` times the same pins against the
+800 ps bound (+727 ps). The check now takes the unconstrained endpoints from
+``check_timing`` and passes one only where it has timed paths and every
+path ends on a max delay bound; any other stays an error. On route 3's
+``3_place.odb`` with the routed partition's slow view it passes in flow and
+func mode (48 endpoints timed only by the bound, 0 unconstrained), and the
+partition's placement still passes in both modes with none. Its bad case,
+``tests/cases/athi_ll_reset_unbounded.sdc`` (the same constraints with the
+bound from the reset ports dropped), fails func mode on the 48 pins, each
+listed with its path count (``make athi_ll-check-bad``, which requires that
+failure). The floorplan check's miss stands.
+
 Global routing, against the 15 gcells over by one track of *athi_ll route 2*
 (its third attempt, with ``-allow_congestion``)::
 

@@ -73,12 +73,14 @@ Open items, each with its reason in the run records and a row in
   database of route 3. The partition's hold at FF is +3.8 ps alone, and its
   margin inside the top is to be judged by the flat check once the top is
   routed.
-- `make athi_ll-check`'s scripts, run on route 3's placement, each miss an
-  item: the floorplan check finds the crossbar and allocator centred 56.6 um
-  east of the band's middle, against 48.5 um allowed, since the register
-  files now fill the band's western third; the constraint check finds the
-  partitions' 48 reset pins unconstrained endpoints, where sign-off's
-  constrained check passes (`runs/athi_ll_route_3.rst`).
+- `make athi_ll-check`'s floorplan check, run on route 3's placement, finds
+  the crossbar and allocator centred 56.6 um east of the band's middle,
+  against 48.5 um allowed, since the register files now fill the band's
+  western third. Its constraint check passes there: the partitions' 48 reset
+  pins, which the installed OpenSTA's `check_setup` lists as unconstrained,
+  are timed only by their 800 ps bound, and the check now counts such an
+  endpoint as constrained (its bad case fails, `make athi_ll-check-bad`,
+  `runs/athi_ll_route_3.rst`).
 - Route 3's tree was built on the partition's clock-tree views, not its
   routed ones; the routed partition's outputs come up to 49 ps earlier at
   the fast corner. The repair on the global routes ran on the routed views
