@@ -180,5 +180,11 @@ if {$shift} {
 
 # A reset carried from one domain into another clears its synchronizer asynchronously.
 # The bound covers that crossing; removal is left out because release is synchronized.
-set_max_delay 800 -ignore_clock_latency -to [get_pins -of_objects $reset_sync -filter "name == RESETN"]
-set_false_path -hold -to [get_pins -of_objects $reset_sync -filter "name == RESETN"]
+# The top's synchronizers are cleared by the reset pins alone (core_rst_n also clears the register clock's copy of
+# the core reset). In shift those pins are synchronous inputs at the scan budget (above), and the bound would count
+# the 4 ns input delay against 800 ps, so there recovery and removal at the synchronizers are timed against the
+# pins' input delays instead.
+if {!$shift} {
+  set_max_delay 800 -ignore_clock_latency -to [get_pins -of_objects $reset_sync -filter "name == RESETN"]
+  set_false_path -hold -to [get_pins -of_objects $reset_sync -filter "name == RESETN"]
+}

@@ -168,3 +168,85 @@ partition's second routing finish alone.
 
 Picture: ``runs/pictures/athi_ll_route_3_grt.png`` (placed and globally
 routed, the register files in one row at the band's west end).
+
+Detailed routing to the router's end
+------------------------------------
+
+From the repaired ``5_1_grt.odb`` above, alone on 14 threads
+(``do-5_2_route``), then fill, finish and GDS on 8 (``do-5_3_fillcell
+do-5_route do-5_route.sdc do-finish do-gds``). The router ended with no
+violation after eight passes, in 3 h 50 min of wall time (47 h 19 min of
+CPU, 19.6 GB at most)::
+
+    pass                 0       1      2      3     4     5     6     7
+    violations after     31,273  5,953  4,556  188   6     1     1     0
+    minutes              52      84     58     26    7     0.5   0.1   0.4
+
+1,062,642 um of wire and 839,518 vias; M7 carries 2,420 um. Fill, the final
+report and GDS took 7 minutes.
+
+Sign-off on the routed top, run by groups with ``--only``, each in a folder
+of its own, so that none of them is a sign-off (``signoff run
+signoff/athi_ll.toml --only ... --out build/signoff/athi_ll-NAME``): the
+timing and routing checks at ``-j 8`` beside the layout and power checks
+at ``-j 6``, about 13 minutes each::
+
+    check        result  figure
+    routing      pass    no router or checker marker, no short, no open net
+                         (it fails only on its pending row, now removed)
+    parasitics   pass
+    corners      pass
+    placement    pass
+    macros       pass
+    grid         pass
+    power        pass    391.81 mW at TT
+    ir           open    3.42% VDD (23.9 mV at u_port1), 3.86% VSS (27 mV at
+                         the west injection queue register file), against 2%
+    slack        open    func setup -79.8 ps at SS (160 of 19,770 endpoints,
+                         TNS -2.763 ns); hold -7.7 ps at SS, -2.9 ps at FF
+                         (2 endpoints, scan_in[5] and scan_in[6] into
+                         u_port0); shift recovery -4.09 ns at the six reset
+                         synchronizer flops
+    electrical   open    slew over 0.32 ns on 2,472 pins at SS (1.35 ns at
+                         worst), 334 at TT, 209 at FF; capacitance over
+                         46.08 fF on 13 flop outputs (73.9 fF at worst)
+
+The worst setup path (``timing/func/SS/setup.rpt``) starts at the crossbar's
+select register ``u_xbar_data.input_mux[68]``, fans out through three
+BUFx2 buffers of 19, 18 and 24 loads (0.27 ns of slew at the first) and
+ends at ``u_xbar_data.g_output[7].flit_register[38]``. It is launched at
+618 ps, after the nine delay buffers that raise the top's register tree
+towards the partitions' latency, and captured at 500 ps behind the output's
+clock gate, which has four: 118 ps of skew against the path. The global
+routes' repair left -11.3 ps; the extracted routing reads 68 ps worse. The
+hold misses are two scan inputs of ``u_port0`` that reach the partition's
+pin straight from the port buffer.
+
+The shift recovery misses come from the constraints: the synchronizers'
+bound of 800 ps (``set_max_delay -to`` their reset pins) counted the reset
+pins' 4 ns input delay in shift, where the pins are timed as synchronous
+inputs of their domains. The top's synchronizers are cleared only by the
+reset pins, and in shift test mode takes their outputs out of the logic, so
+the bound now stands in flow and func mode only, and in shift recovery and
+removal at the synchronizers are timed against the pins' input delays.
+
+The slew misses are on long nets after routing: the top leaves out the
+flow's design repair after global routing (``SKIP_INCREMENTAL_REPAIR``,
+since it took 12 minutes for 8,000 of 62,849 nets) and its hook repairs
+timing only, so nothing mended slew after the placement's estimate.
+
+Next: a routed-database ECO of the top (``flow/athi_ll/route_eco.tcl``:
+resizing on the failing setup paths, a buffer in front of each hold miss,
+legalizing only the changed cells and routing again only their nets), and
+design repair in the global routing hook for the slew misses in the next
+routing. The ECO script was tried on a copy of the routed partition
+(margin 8 ps, 226 hold buffers): the legalizer moved none of the locked
+cells, 451 nets lost their wires, and incremental global routing passed
+with the project's layer settings; the detailed router then began its
+first pass with the other wires in place (no violation at 10%), but on one
+thread it had covered only 10% of the block in 25 minutes, and the try was
+stopped there. How long it takes on 14 threads at the top has not been
+measured.
+
+Picture: ``runs/pictures/athi_ll_route_3.png`` (the routed and filled top;
+the partitions are drawn from their abstracts).

@@ -171,6 +171,14 @@ and macro area.
      - 0
      - 31,676 (router, first pass)
      -
+   * - `athi_ll route 3 <athi_ll_route_3.rst>`_, routed
+     - detailed routing to the router's end (eight passes), fill, GDS; sign-off by groups (``--only``)
+     - -79.8 (sign-off checks, func SS)
+     - -2,763 (func SS)
+     - -7.7 (SS, two scan inputs)
+     - 0
+     - 0 (router), 0 (sign-off's routing check)
+     - 8,923 (sign-off cell area)
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the

@@ -16,13 +16,14 @@ The design is **not signed off**. The partition `athi_port` is: built
 again from synthesis by `make` on a new machine (route 5), its routed
 database passes `signoff` (SIGNOFF PASS, `runs/signoff_4.rst`) with
 slack within 6 ps of the earlier signed-off route 4. The top `athi_ll`
-now places its register files in one row, routes globally with no overflow
-and repairs timing on its global routes (route 3, `runs/athi_ll_route_3.rst`),
-but has had one detailed routing pass only, in each of routes 2 and 3. Its
-first whole sign-off run (`runs/signoff_3.rst`, on route 2) fails on that
-unfinished routing, on clock skew at its mesh port registers, and on IR
-drop, which a denser top grid brought from 13.3% to 5.9% on the same
-routing against the top's 2% (`runs/athi_ll_grid_1.rst`). This version also
+(route 3, `runs/athi_ll_route_3.rst`) is now routed to the router's end
+with no violation, filled and written to GDS, and sign-off's routing check
+passes it with no marker, short or open net. Run by groups (`--only`, so
+no sign-off), the routed top misses setup by 79.8 ps on 160 endpoints of
+the crossbar, hold by 7.7 ps on two scan inputs, slew on 2,472 pins and
+IR drop (3.42% VDD, 3.86% VSS against 2%); its decks, clocks and a whole
+run are still to come. Its last whole run (`runs/signoff_3.rst`) read
+route 2's unfinished routing. This version also
 holds the specification, the protocol models and the full RTL with its
 testbench at 100% line and branch coverage. The open items below and in
 `signoff/pending` list every failing check with its figure. RTL freeze is
@@ -46,8 +47,9 @@ records say which commit each ran on.
 | partition routing | no violation | 0 router and 0 DRC markers, no short (route 5, 5 router passes after the ECO) | `runs/signoff_4.rst`, `runs/athi_port_route_5.rst` |
 | partition power and IR drop | IR at most 1% of the 3% | 39.14 mW (TT workload), 0.81% (route 5) | `runs/signoff_4.rst` |
 | top slack after clock tree, flow's constraints | met at sign-off | -7.7 ps setup (one endpoint), +5.0 ps hold; on the global routes after their repair -11.3 ps and +5.0 ps (route 3) | `runs/athi_ll_route_3.rst` |
-| top slack, routed, sign-off | not negative | setup -0.878 ns, hold -0.639 ns, on a routing with 3,462 shorts (router stopped after its first pass) | `runs/signoff_3.rst` |
-| top IR drop | 2% of the 3% | 8.80% VDD, 13.27% VSS (routed pass); 3.40% and 5.92% with the committed grid on the same routing | `runs/signoff_3.rst`, `runs/athi_ll_grid_1.rst` |
+| top slack, routed, sign-off | not negative | func setup -79.8 ps (SS, 160 endpoints), hold -7.7 ps (SS, 2 endpoints), shift removal -10.3 ps (FF), on route 3 routed to the router's end (sign-off's checks by groups, no routed-database ECO yet) | `runs/athi_ll_route_3.rst` |
+| top routing | no violation | 0 router violations after eight passes, sign-off's routing check: no marker, short or open (route 3) | `runs/athi_ll_route_3.rst` |
+| top IR drop | 2% of the 3% | 3.42% VDD, 3.86% VSS (route 3, routed; sign-off's ir check by itself) | `runs/athi_ll_route_3.rst` |
 | `core_clk` insertion and skew, flat, slow corner | 595 ps (250 in a partition), 100 ps | 1,341.1 ps (281.9 in a partition), 797.9 ps on the unfinished top routing (athi_ll route 2); 742.2 ps, 355.2 ps and 225.9 ps before routing | `make check-clocks`, `runs/signoff_3.rst` |
 | `core_clk` in the routed partition alone | 250 ps | 264.2 ps latency, 25.2 ps skew (route 5; sign-off's clocks check passes) | `runs/signoff_4.rst` |
 | lane clocks, flat, slow corner | 350 ps, 80 ps | 202.5 ps, 22.3 ps | `make check-clocks` on the routed pass |
@@ -62,17 +64,17 @@ records say which commit each ran on.
 Open items, each with its reason in the run records and a row in
 `signoff/pending`:
 
-- Top routing. Route 3 routes globally with no overflow (the register
-  files in one row, `runs/athi_ll_route_3.rst`), but its detailed routing
-  was stopped after its first pass (31,676 violations, 88 minutes on 14
-  threads beside the partition's routing), since the further passes would
-  not have ended before hand-in and the router cannot take a routed
-  database further (`runs/athi_port_route_3.rst`). Judging by the
-  partition (five passes), the top's routing needs about two and a half
-  hours alone on 14 threads, from the globally routed and repaired
-  database of route 3. The partition's hold at FF is +3.8 ps alone, and its
-  margin inside the top is to be judged by the flat check once the top is
-  routed.
+- Top timing and slew on the routed top (route 3, `runs/athi_ll_route_3.rst`,
+  sign-off's checks by groups): func setup -79.8 ps at SS on 160 endpoints
+  (a crossbar select register's fanout into the output flit registers,
+  with 118 ps of skew against the path), hold -7.7 ps on `scan_in[5]` and
+  `scan_in[6]` into `u_port0`, removal -10.3 ps at FF on the register
+  clock's reset synchronizer in shift, slew over 0.32 ns on 2,472 pins at
+  SS and capacitance on 13 pins. No routed-database ECO of the top has run
+  yet; `flow/athi_ll/route_eco.tcl` (resizing, hold buffers, only the
+  changed nets routed again) is written and was tried only on a copy of
+  the partition, and it is not yet part of `make`. The slew misses call
+  for design repair in the top's global routing hook.
 - `make athi_ll-check`'s floorplan check, run on route 3's placement, finds
   the crossbar and allocator centred 56.6 um east of the band's middle,
   against 48.5 um allowed, since the register files now fill the band's
