@@ -235,18 +235,70 @@ flow's design repair after global routing (``SKIP_INCREMENTAL_REPAIR``,
 since it took 12 minutes for 8,000 of 62,849 nets) and its hook repairs
 timing only, so nothing mended slew after the placement's estimate.
 
-Next: a routed-database ECO of the top (``flow/athi_ll/route_eco.tcl``:
-resizing on the failing setup paths, a buffer in front of each hold miss,
-legalizing only the changed cells and routing again only their nets), and
-design repair in the global routing hook for the slew misses in the next
-routing. The ECO script was tried on a copy of the routed partition
+Run again with these constraints (``--only slack,sdc,constrained,exceptions
+--out build/signoff/athi_ll-shift``, same routing), shift recovery is met,
+and shift removal misses by 6.4 ps at TT and 10.3 ps at FF at the register
+clock's synchronizer ``u_reg_reset.stage1`` from ``reg_rst_n`` (2 of 6
+endpoints): the pin reaches the flop's reset sooner than the flop's clock
+does. Func and the other shift figures are unchanged.
+
+``--only drc,lvs`` (``-j 8``): lvs passes (the GDS's metal and vias traced
+to the cells' and partitions' pins; it failed only on its pending row, now
+removed).
+
+The project's flat clock check on this routing (``make check-clocks`` with
+the routed top's netlist and SPEF from the group run, slow corner):
+``core_clk`` insertion 711.1 ps against 595, skew 178.9 ps against 100, and
+280.1 ps inside a partition against its 250 (264.2 ps in the partition's
+own run); the lane clocks 202.7 ps with 22.9 ps of skew, the transmit
+clocks 111.4 ps with 10.1 ps, the register clock 203.8 ps with 14.9 ps.
+
+Routed-database ECO
+-------------------
+
+``flow/athi_ll/route_eco.tcl``, run with the flow's ``run`` target on 8
+threads after the detailed routing (now part of ``make athi_ll-route``),
+reads the routed database, extracts its wires and reads them at both
+corners. Its first form resized cells with ``repair_timing`` and stopped
+with RSZ-0074: once incremental routing has started, the resizer rebuilds
+parasitics from global routes, which a detail-routed database does not
+hold. The committed form swaps the combinational cells of each failing
+setup path from LVT to SLVT instead; ASAP7's flavours share one footprint
+and pin layout, so the wires stay and the extracted parasitics still hold.
+Its own timing read the same -79.8 ps and -7.7 ps as sign-off before the
+swaps::
+
+    round      cells to SLVT   setup (ps)   TNS (ps)
+    before     -               -79.8        -2,762.5
+    1          478             -16.0        -123.9
+    2          26              -13.5        -58.4
+    3          37              -12.6        -39.3
+    4          2               -8.0         -24.1
+
+Hold buffers are left out for now (``ATHI_ECO_HOLD = 0``), since each needs
+an incremental detailed routing whose time at the top has not been
+measured, so no wire changed. Fill, final report and GDS followed (11
+minutes). Sign-off's checks on the result (``--only
+slack,electrical,sdc,constrained,exceptions --out
+build/signoff/athi_ll-eco``): func setup -8.0 ps at SS on 5 endpoints
+(``u_xbar_alloc.inject_grant_class[0]`` to ``s1_grant[67]``, TNS -24.1 ps),
+hold -7.7 ps on the two scan inputs, shift removal -10.3 ps at FF, slew
+over 0.32 ns on 2,414 pins at SS, capacitance on 13 pins. The decks ran on
+the GDS from before the swaps.
+
+The ECO script's hold part was tried on a copy of the routed partition
 (margin 8 ps, 226 hold buffers): the legalizer moved none of the locked
 cells, 451 nets lost their wires, and incremental global routing passed
 with the project's layer settings; the detailed router then began its
 first pass with the other wires in place (no violation at 10%), but on one
 thread it had covered only 10% of the block in 25 minutes, and the try was
-stopped there. How long it takes on 14 threads at the top has not been
-measured.
+stopped there.
+
+Next: the last setup endpoints (all of their cells already SLVT, or
+registers), the two scan-input hold misses and the removal miss by hold
+buffers with an incremental detailed routing; design repair in the global
+routing hook for the slew misses in the next routing; the ``core_clk``
+trunk against the flat clock limits.
 
 Picture: ``runs/pictures/athi_ll_route_3.png`` (the routed and filled top;
 the partitions are drawn from their abstracts).

@@ -107,5 +107,11 @@ export HOLD_SLACK_MARGIN    = 5
 export SETUP_SLACK_MARGIN   = 0
 export TNS_END_PERCENT      = 100
 
+# routed-database ECO (flow/athi_ll/route_eco.tcl): cells of failing setup paths go from LVT to SLVT, which keeps
+# every wire (athi_ll route 3: -79.8 ps to -8.0 ps, 543 cells). Hold buffers need an incremental detailed routing,
+# whose time at the top has not been measured, so they are left out for now.
+export ATHI_ECO_SETUP = 1
+export ATHI_ECO_HOLD  = 0
+
 # final report: the flow's drop analysis needs a resistance on M8 and M9
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/athi_ll/supply_rc.tcl

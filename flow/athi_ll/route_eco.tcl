@@ -31,6 +31,7 @@ set hold_setup_floor [env_or ATHI_ECO_HOLD_SETUP_FLOOR 30]
 set hold_cell [env_or ATHI_ECO_HOLD_BUFFER BUFx2_ASAP7_75t_L]
 set hold_limit [env_or ATHI_ECO_HOLD_LIMIT 400]
 set repair_setup [env_or ATHI_ECO_SETUP 0]
+set repair_hold [env_or ATHI_ECO_HOLD 1]
 
 # every instance before the ECO: master, place and orientation
 set before [dict create]
@@ -64,15 +65,45 @@ proc eco_name {stem} {
   return ${stem}_$n
 }
 
-# setup: resizing only
+# setup: the combinational cells of each failing path go from LVT to SLVT. ASAP7's flavours share one footprint
+# and pin layout, so a swap keeps the wires, and the extracted parasitics still hold. (The resizer cannot run
+# here: once incremental routing has started, it rebuilds parasitics from global routes that a detail-routed
+# database does not hold, RSZ-0074.) Registers keep their flavour; a path's points hold no clock cell.
+set swapped 0
 if {$repair_setup} {
-  repair_timing -setup -setup_margin 0 -skip_buffering -skip_pin_swap -skip_gate_cloning -verbose
+  for {set round 1} {$round <= [env_or ATHI_ECO_VT_ROUNDS 4]} {incr round} {
+    set cells [dict create]
+    foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set cell [get_cells -quiet -of_objects $pin]
+        if {$cell eq ""} continue
+        set lib_cell [get_property $cell ref_name]
+        if {![string match *_ASAP7_75t_L $lib_cell] || [[[ord::get_db] findMaster $lib_cell] isSequential]} continue
+        dict set cells [get_full_name $cell] $lib_cell
+      }
+    }
+    if {![dict size $cells]} break
+    dict for {name lib_cell} $cells {
+      set inst [$block findInst $name]
+      set master [[ord::get_db] findMaster [string range $lib_cell 0 end-1]SL]
+      if {$master eq "NULL"} continue
+      $inst swapMaster $master
+      dict set before $name [list [$master getName] [$inst getLocation] [$inst getOrient]]
+      incr swapped
+    }
+    puts "ECO: Vt round $round: [dict size $cells] cells to SLVT"
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_tns -digits 1
+  }
 }
+puts "cells swapped to SLVT: $swapped"
 
 # hold: a buffer in front of each endpoint under the margin
 set hold_pins {}
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max $hold_margin] {
+foreach path [expr {$repair_hold ? [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $hold_margin] : {}}] {
   set name [get_full_name [get_property $path endpoint]]
   if {[lsearch -exact $hold_pins $name] < 0} { lappend hold_pins $name }
 }

@@ -17,13 +17,16 @@ again from synthesis by `make` on a new machine (route 5), its routed
 database passes `signoff` (SIGNOFF PASS, `runs/signoff_4.rst`) with
 slack within 6 ps of the earlier signed-off route 4. The top `athi_ll`
 (route 3, `runs/athi_ll_route_3.rst`) is now routed to the router's end
-with no violation, filled and written to GDS, and sign-off's routing check
-passes it with no marker, short or open net. Run by groups (`--only`, so
-no sign-off), the routed top misses setup by 79.8 ps on 160 endpoints of
-the crossbar, hold by 7.7 ps on two scan inputs, slew on 2,472 pins and
-IR drop (3.42% VDD, 3.86% VSS against 2%); its decks, clocks and a whole
-run are still to come. Its last whole run (`runs/signoff_3.rst`) read
-route 2's unfinished routing. This version also
+with no violation, filled and written to GDS; sign-off's routing and lvs
+checks pass it with no marker, short or open net. A routed-database ECO
+that moves cells of failing paths from LVT to SLVT, keeping every wire,
+took setup from -79.8 ps on 160 endpoints to -8.0 ps on 5. Run by groups
+(`--only`, so no sign-off), the top still misses setup by 8.0 ps, hold by
+7.7 ps on two scan inputs, shift removal by 10.3 ps, slew on 2,414 pins
+and IR drop (3.42% VDD, 3.86% VSS against 2%), and the flat `core_clk`
+tree misses its insertion and skew limits; its clocks and drc checks and
+a whole run are still to come. Its last whole run (`runs/signoff_3.rst`)
+read route 2's unfinished routing. This version also
 holds the specification, the protocol models and the full RTL with its
 testbench at 100% line and branch coverage. The open items below and in
 `signoff/pending` list every failing check with its figure. RTL freeze is
@@ -47,13 +50,13 @@ records say which commit each ran on.
 | partition routing | no violation | 0 router and 0 DRC markers, no short (route 5, 5 router passes after the ECO) | `runs/signoff_4.rst`, `runs/athi_port_route_5.rst` |
 | partition power and IR drop | IR at most 1% of the 3% | 39.14 mW (TT workload), 0.81% (route 5) | `runs/signoff_4.rst` |
 | top slack after clock tree, flow's constraints | met at sign-off | -7.7 ps setup (one endpoint), +5.0 ps hold; on the global routes after their repair -11.3 ps and +5.0 ps (route 3) | `runs/athi_ll_route_3.rst` |
-| top slack, routed, sign-off | not negative | func setup -79.8 ps (SS, 160 endpoints), hold -7.7 ps (SS, 2 endpoints), shift removal -10.3 ps (FF), on route 3 routed to the router's end (sign-off's checks by groups, no routed-database ECO yet) | `runs/athi_ll_route_3.rst` |
-| top routing | no violation | 0 router violations after eight passes, sign-off's routing check: no marker, short or open (route 3) | `runs/athi_ll_route_3.rst` |
+| top slack, routed, sign-off | not negative | func setup -8.0 ps (SS, 5 endpoints; -79.8 ps on 160 before the LVT-to-SLVT ECO), hold -7.7 ps (SS, 2 endpoints), shift removal -10.3 ps (FF), route 3 (sign-off's checks by groups) | `runs/athi_ll_route_3.rst` |
+| top routing | no violation | 0 router violations after eight passes; sign-off's routing and lvs checks: no marker, short or open (route 3) | `runs/athi_ll_route_3.rst` |
 | top IR drop | 2% of the 3% | 3.42% VDD, 3.86% VSS (route 3, routed; sign-off's ir check by itself) | `runs/athi_ll_route_3.rst` |
-| `core_clk` insertion and skew, flat, slow corner | 595 ps (250 in a partition), 100 ps | 1,341.1 ps (281.9 in a partition), 797.9 ps on the unfinished top routing (athi_ll route 2); 742.2 ps, 355.2 ps and 225.9 ps before routing | `make check-clocks`, `runs/signoff_3.rst` |
+| `core_clk` insertion and skew, flat, slow corner | 595 ps (250 in a partition), 100 ps | 711.1 ps (280.1 in a partition), skew 178.9 ps on the routed top (athi_ll route 3, before its ECO) | `make check-clocks`, `runs/athi_ll_route_3.rst` |
 | `core_clk` in the routed partition alone | 250 ps | 264.2 ps latency, 25.2 ps skew (route 5; sign-off's clocks check passes) | `runs/signoff_4.rst` |
-| lane clocks, flat, slow corner | 350 ps, 80 ps | 202.5 ps, 22.3 ps | `make check-clocks` on the routed pass |
-| transmit clocks, flat, slow corner | 250 ps, 80 ps | 112.0 ps, 10.3 ps | `make check-clocks` on the routed pass |
+| lane clocks, flat, slow corner | 350 ps, 80 ps | 202.7 ps, 22.9 ps (athi_ll route 3) | `make check-clocks`, `runs/athi_ll_route_3.rst` |
+| transmit clocks, flat, slow corner | 250 ps, 80 ps | 111.4 ps, 10.1 ps (athi_ll route 3) | `make check-clocks`, `runs/athi_ll_route_3.rst` |
 | partition utilization | 52% | 50.7% placed (`make check-figures`), 55.2% routed (route 5, sign-off's figure) | `make check-figures`, `runs/signoff_4.rst` |
 | top channels | at most 12 um | 6.48 um (six channels) | `make check-figures` |
 | Gray pointer crossings (48) | 800 ps delay, 250 ps skew | 155.1 ps and 111.8 ps worst at the slow corner, 84.5 ps and 63.0 ps at the fast (flat, signed-off partition in the routed top) | `make check-gray`, `runs/signoff_3.rst` |
@@ -65,16 +68,18 @@ Open items, each with its reason in the run records and a row in
 `signoff/pending`:
 
 - Top timing and slew on the routed top (route 3, `runs/athi_ll_route_3.rst`,
-  sign-off's checks by groups): func setup -79.8 ps at SS on 160 endpoints
-  (a crossbar select register's fanout into the output flit registers,
-  with 118 ps of skew against the path), hold -7.7 ps on `scan_in[5]` and
-  `scan_in[6]` into `u_port0`, removal -10.3 ps at FF on the register
-  clock's reset synchronizer in shift, slew over 0.32 ns on 2,472 pins at
-  SS and capacitance on 13 pins. No routed-database ECO of the top has run
-  yet; `flow/athi_ll/route_eco.tcl` (resizing, hold buffers, only the
-  changed nets routed again) is written and was tried only on a copy of
-  the partition, and it is not yet part of `make`. The slew misses call
-  for design repair in the top's global routing hook.
+  sign-off's checks by groups, after the routed-database ECO): func setup
+  -8.0 ps at SS on 5 allocator endpoints, hold -7.7 ps on `scan_in[5]` and
+  `scan_in[6]` into `u_port0`, shift removal -10.3 ps at FF on the register
+  clock's reset synchronizer, slew over 0.32 ns on 2,414 pins at SS and
+  capacitance on 13 pins. The ECO (`flow/athi_ll/route_eco.tcl`, part of
+  `make athi_ll-route`) swaps Vt only; its hold buffers need an
+  incremental detailed routing whose time at the top is not yet measured,
+  and are switched off. The slew misses call for design repair in the
+  top's global routing hook.
+- Flat `core_clk` on the routed top (`make check-clocks`, slow corner):
+  insertion 711.1 ps against 595, skew 178.9 ps against 100, 280.1 ps
+  inside a partition against 250. The lane and transmit clocks meet theirs.
 - `make athi_ll-check`'s floorplan check, run on route 3's placement, finds
   the crossbar and allocator centred 56.6 um east of the band's middle,
   against 48.5 um allowed, since the register files now fill the band's
@@ -88,26 +93,16 @@ Open items, each with its reason in the run records and a row in
   the fast corner. The repair on the global routes ran on the routed views
   and ended with hold at +5.0 ps, but the tree's own repair did not see
   them (`runs/athi_port_route_5.rst`).
-- Top IR drop. The whole run read 8.80% on VDD and 13.27% on VSS with the
-  grid of the routed pass. The committed grid (M8 doubled, three M9 straps
-  under each bump column) with each bump as a 16 um pad gives 3.40% and
-  5.92% on the same routing (`runs/athi_ll_grid_1.rst`). The top's 2% is
-  still missed: VSS has no bump column west of x = 75 um, and M8, already
-  near its densest, takes about 12 mV alone at the west end.
-- Top sign-off (`runs/signoff_3.rst`, its first whole run, on route 2)
-  also fails slack, clocks (core_clk port skew 0.498 ns at the 364 mesh
-  port registers, clock slew 1.42 ns), electrical and lvs, all on the
-  unfinished routing. Two of its findings are answered in the committed
-  files but not yet judged on a routed top: the scan ports now get a buffer
-  at placement (`scan_in[67]` had none), and in shift mode the reset pins
-  are timed as synchronous inputs of their domains at the 4 ns scan budget,
-  so that `reg_ack` is no longer held to 800 ps from `core_rst_n` through
-  the test-mode bypass (the early run on the top's netlist passes sdc,
-  constrained and exceptions, `runs/signoff_4.rst`). Setup after route 3's
-  tree was -7.7 ps at one allocator endpoint.
-- The project's flat timing fails at every corner and mode on the
-  unfinished top routing (slow func setup -851.7 ps, hold -638.5 ps), and
-  the flat `core_clk` figures are far off for the same reason.
+- Top IR drop on the routed top (route 3, sign-off's ir check by itself):
+  3.42% on VDD (23.9 mV at `u_port1`) and 3.86% on VSS (27 mV at the west
+  injection queue register file) against the top's 2%. VSS has no bump
+  column west of x = 75 um, and M8, already near its densest, takes about
+  12 mV alone at the west end (`runs/athi_ll_grid_1.rst`).
+- The top's clocks and drc checks have not yet run on a finished routing;
+  its last whole run (`runs/signoff_3.rst`, route 2) failed clocks on
+  `core_clk` port skew at the mesh port registers.
+- The project's flat timing has not run on the routed top; on route 2's
+  unfinished routing it failed at every corner and mode.
 - The top's own logic is 47,545 cells against the plan's 36,000 (the size
   check's bar is 54,000).
 
@@ -115,8 +110,8 @@ RTL freeze is declared at commit "Staging: clock gate enables no longer wait
 for the crossbar's flit valid", the last change to `rtl/`. The routed
 partition met setup at sign-off, the crossings of both levels pass with
 their schemes listed, and the bench passes at both levels, so none of them
-called for another RTL change; the top's routed timing comes from an
-unfinished routing and was met before routing. From here on, an RTL change
+called for another RTL change; the routed top's last setup misses (8.0 ps
+on 5 endpoints after its ECO) are left to physical repair. From here on, an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit.
 
