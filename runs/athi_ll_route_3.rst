@@ -242,9 +242,25 @@ clock's synchronizer ``u_reg_reset.stage1`` from ``reg_rst_n`` (2 of 6
 endpoints): the pin reaches the flop's reset sooner than the flop's clock
 does. Func and the other shift figures are unchanged.
 
-``--only drc,lvs`` (``-j 8``): lvs passes (the GDS's metal and vias traced
-to the cells' and partitions' pins; it failed only on its pending row, now
-removed).
+``--only drc,lvs`` (``-j 8``, 58 minutes for drc): lvs passes (the GDS's
+metal and vias traced to the cells' and partitions' pins), and drc passes
+on the 275 of the die's 1,372 windows that the deck ran on (237,234
+markers lie in 18 rules that stock blocks break too, which it does not
+judge); each failed only on its pending row, now removed.
+
+The rest of the first group, each over an hour on one thread a mode:
+constrained and exceptions pass; clocks misses only clock slew, 109.1 ps
+against 60 at TT on 44 of 8,229 clock pins, at
+``u_xbar_data.g_output[7].flit_register`` behind the output's clock gate
+(port skew at the mesh port registers, 0.498 ns on route 2, now passes);
+sdc fails in shift on the transmit clocks: sign-off reads their mean
+arrival 588.8 ps later than the reference that the SDC takes from
+``at_mean_arrival``, so the tx reset pins' input delays read [-0.589,
+3.411] ns against [0, 4] and the transmit outputs' output delays [0.589,
+1.402] ns against a minimum of 0. The early run on the netlist with the
+committed constraints, with ideal clocks, passes sdc, constrained and
+exceptions (``--early 1_2_yosys.v``). Why the routed top's transmit clocks
+read so late in shift has not been worked out.
 
 The project's flat clock check on this routing (``make check-clocks`` with
 the routed top's netlist and SPEF from the group run, slow corner):

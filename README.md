@@ -23,9 +23,10 @@ that moves cells of failing paths from LVT to SLVT, keeping every wire,
 took setup from -79.8 ps on 160 endpoints to -8.0 ps on 5. Run by groups
 (`--only`, so no sign-off), the top still misses setup by 8.0 ps, hold by
 7.7 ps on two scan inputs, shift removal by 10.3 ps, slew on 2,414 pins
-and IR drop (3.42% VDD, 3.86% VSS against 2%), and the flat `core_clk`
-tree misses its insertion and skew limits; its clocks and drc checks and
-a whole run are still to come. Its last whole run (`runs/signoff_3.rst`)
+and IR drop (3.42% VDD, 3.86% VSS against 2%), clock slew on 44 pins and
+shift port delays on the transmit clocks, and the flat `core_clk` tree
+misses its insertion and skew limits; drc (275 windows) and lvs pass. A
+whole run is still to come. Its last whole run (`runs/signoff_3.rst`)
 read route 2's unfinished routing. This version also
 holds the specification, the protocol models and the full RTL with its
 testbench at 100% line and branch coverage. The open items below and in
@@ -98,9 +99,11 @@ Open items, each with its reason in the run records and a row in
   injection queue register file) against the top's 2%. VSS has no bump
   column west of x = 75 um, and M8, already near its densest, takes about
   12 mV alone at the west end (`runs/athi_ll_grid_1.rst`).
-- The top's clocks and drc checks have not yet run on a finished routing;
-  its last whole run (`runs/signoff_3.rst`, route 2) failed clocks on
-  `core_clk` port skew at the mesh port registers.
+- On the routed top, sign-off's clocks check misses only clock slew
+  (109.1 ps against 60 at TT on 44 pins behind one crossbar output's clock
+  gate), drc passes on its 275 windows, and sdc fails in shift on the
+  transmit clocks, whose mean arrival it reads 588.8 ps later than the
+  SDC's reference; the cause has not been read (`runs/athi_ll_route_3.rst`).
 - The project's flat timing has not run on the routed top; on route 2's
   unfinished routing it failed at every corner and mode.
 - The top's own logic is 47,545 cells against the plan's 36,000 (the size
