@@ -268,6 +268,9 @@ the routed top's netlist and SPEF from the group run, slow corner):
 280.1 ps inside a partition against its 250 (264.2 ps in the partition's
 own run); the lane clocks 202.7 ps with 22.9 ps of skew, the transmit
 clocks 111.4 ps with 10.1 ps, the register clock 203.8 ps with 14.9 ps.
+At the typical corner ``core_clk`` reads 528.0 ps, skew 135.9 ps and 209.9
+ps in a partition, at the fast one 425.9 ps, 115.2 ps and 169.6 ps: skew
+misses at every corner, insertion only at the slow one.
 
 Routed-database ECO
 -------------------
