@@ -305,6 +305,15 @@ hold -7.7 ps on the two scan inputs, shift removal -10.3 ps at FF, slew
 over 0.32 ns on 2,414 pins at SS, capacitance on 13 pins. The decks ran on
 the GDS from before the swaps.
 
+The project's flat timing (``make check-flat-timing`` with the ECO's
+netlist and SPEF, both levels, every partition instance) at the slow corner
+in func mode: setup -17.2 ps at ``u_port6/u_tx_gearbox.g_entry[7].data[7]``
+(a scan input inside a partition, TNS -41.3 ps) and hold -12.9 ps at
+``u_eject_queue.ready_seen[1]`` (TNS -48.6 ps), both on ``core_clk``,
+where the top's register tree and the partitions' trees meet; the register
+port's 800 ps crossings keep +9.1 ps. The other corners and shift mode were
+still running at hand-in and are not recorded.
+
 The ECO script's hold part was tried on a copy of the routed partition
 (margin 8 ps, 226 hold buffers): the legalizer moved none of the locked
 cells, 451 nets lost their wires, and incremental global routing passed

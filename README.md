@@ -104,8 +104,9 @@ Open items, each with its reason in the run records and a row in
   gate), drc passes on its 275 windows, and sdc fails in shift on the
   transmit clocks, whose mean arrival it reads 588.8 ps later than the
   SDC's reference; the cause has not been read (`runs/athi_ll_route_3.rst`).
-- The project's flat timing has not run on the routed top; on route 2's
-  unfinished routing it failed at every corner and mode.
+- The project's flat timing on the routed top after its ECO, slow corner,
+  func mode: setup -17.2 ps and hold -12.9 ps on `core_clk`; the other
+  corners and shift mode have not ended yet (`runs/athi_ll_route_3.rst`).
 - The top's own logic is 47,545 cells against the plan's 36,000 (the size
   check's bar is 54,000).
 
