@@ -165,7 +165,9 @@ if {$shift} {
     foreach lane $lanes {
       lappend reset_clocks p${port}_rx_rst_n$lane p${port}_rx_lclk$lane
     }
-    lappend reset_clocks p${port}_tx_rst_n p${port}_tx_pclk
+    # the transmit reset reaches only core_clk synchronizers in the partition (its view relates the pin to core_clk),
+    # whose output then releases the transmit clock's own synchronizer
+    lappend reset_clocks p${port}_tx_rst_n core_clk
   }
   foreach {pin clock} $reset_clocks {
     set outside [at_mean_arrival $clock]

@@ -107,11 +107,22 @@ export HOLD_SLACK_MARGIN    = 5
 export SETUP_SLACK_MARGIN   = 0
 export TNS_END_PERCENT      = 100
 
-# routed-database ECO (flow/athi_ll/route_eco.tcl): cells of failing setup paths go from LVT to SLVT, which keeps
-# every wire (athi_ll route 3: -79.8 ps to -8.0 ps, 543 cells). Hold buffers need an incremental detailed routing,
-# whose time at the top has not been measured, so they are left out for now.
-export ATHI_ECO_SETUP = 1
-export ATHI_ECO_HOLD  = 0
+# routed-database ECO (flow/athi_ll/route_eco.tcl) on the extracted wires. It changes only cell flavours, which
+# keeps every footprint, pin and wire:
+# - the LVT drivers of nets over the slew or capacitance limit go to SLVT (athi_ll route 3 left 2,414 pins over
+#   0.32 ns at SS on 513 nets, since its flow leaves out repair_design after global routing);
+# - the combinational cells of failing setup paths go from LVT to SLVT (athi_ll route 3: -79.8 to -8.0 ps, 543 cells).
+# Its other repairs (stronger sizes and buffers for slew, hold buffers, delay cells, clock buffers) change wires, and
+# the incremental detailed routing that they need fails here, in a session of its own on the routed database: the
+# router's first pass met 1.6 million violations by 40% of the top (903 changed cells, 2,077 nets to route), and on a
+# copy of the partition (226 hold buffers) 330,100 by 30%, whether or not the untouched nets kept their global
+# routing guides; with the guides cleared it then reported the untouched nets' wires broken and crashed
+# (runs/athi_ll_route_3.rst). They stay off (with ATHI_ECO_REROUTE = 0 the script stops if any is asked for).
+export ATHI_ECO_SLEW       = 1
+export ATHI_ECO_SLEW_MODE  = vt
+export ATHI_ECO_SETUP      = 1
+export ATHI_ECO_HOLD       = 0
+export ATHI_ECO_REROUTE    = 0
 
 # final report: the flow's drop analysis needs a resistance on M8 and M9
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/athi_ll/supply_rc.tcl

@@ -1,17 +1,24 @@
-# Routed-database ECO of the top: the repairs that only the extracted wires show, routed again incrementally.
+# Routed-database ECO of the top: the repairs that only the extracted wires show.
 # Run with the flow's 'run' target after detailed routing. It keeps 5_2_route.odb as 5_2_route_pre_eco.odb, reads
 # that, and writes 5_2_route.odb again, from which the flow's fill, final routing report and finish run as before.
 # Unlike the partition's ECO (flow/route_eco.tcl), which removes every wire and routes the block again, it keeps
 # the wires of every net that it does not touch: the top's detailed routing takes hours.
 #
-# Repairs, on parasitics extracted from the routed wires and read for each corner:
-# - hold: an endpoint under ATHI_ECO_HOLD_MARGIN (ps) at any corner gets a buffer of its own in front of the pin,
-#   placed at the pin, if its setup slack is at least ATHI_ECO_HOLD_SETUP_FLOOR (ps);
-# - setup: with ATHI_ECO_SETUP = 1, the resizer resizes cells on failing paths (no buffering, no pin swaps), since
-#   a resized cell keeps its nets and the extracted wires still stand for them.
+# Repairs, on parasitics extracted from the routed wires and read for each corner, in this order:
+# - clock slew (ATHI_ECO_CLOCK_SLEW, ps at the slow corner): the register clock pins over it on one leaf net move to
+#   a clock buffer (ATHI_ECO_CLOCK_BUFFER) at their centroid;
+# - electrical (ATHI_ECO_SLEW = 1): drivers of nets over a slew or capacitance limit take a stronger size of their
+#   family, or a buffer at the pin where there is none; with ATHI_ECO_SLEW_MODE = vt only an LVT driver's flavour
+#   changes, to SLVT, which keeps its wires;
+# - setup (ATHI_ECO_SETUP = 1): the combinational cells of failing paths go from LVT to SLVT, which keeps the wires;
+# - hold (ATHI_ECO_HOLD = 1): an endpoint under ATHI_ECO_HOLD_MARGIN (ps) at either corner gets a buffer of its own
+#   in front of the pin, placed at the pin, if its setup slack is at least ATHI_ECO_HOLD_SETUP_FLOOR (ps); the pins
+#   named in ATHI_ECO_DELAY_PINS get a delay cell whatever their slack here.
 # New and resized cells are legalized with every other cell locked. The nets on their pins lose their wires, and
 # global routing (incremental, with the top's layer settings, flow/athi_ll/fastroute.tcl) and detailed routing
-# route only those again.
+# route those again, only with ATHI_ECO_REROUTE = 1; otherwise the script stops there. Nets added here have no
+# extracted wires, so the later steps see them without wire load. (The incremental detailed routing failed on this
+# OpenROAD: see the top's configuration.)
 source $::env(SCRIPTS_DIR)/load.tcl
 set pre $::env(RESULTS_DIR)/5_2_route_pre_eco.odb
 if {![file exists $pre]} {
@@ -65,6 +72,202 @@ proc eco_name {stem} {
   return ${stem}_$n
 }
 
+# electrical: the driver of each net with a pin over its slew limit, or of an output over its capacitance limit,
+# takes a stronger cell of its own family (same function and pins, same flavour) where the library has one, over up
+# to ATHI_ECO_SLEW_ROUNDS rounds, each judged on the extracted wires, which a resized driver keeps. A driver that has
+# no stronger size (a partition's output pin, a top input port, or a cell at its family's largest) gets a buffer
+# (ATHI_ECO_SLEW_BUFFER) at its pin that takes over all its loads.
+proc eco_limit_pins {kind} {
+  set file [file join $::env(REPORTS_DIR) 5_2_route_eco_$kind.rpt]
+  report_check_types -$kind -violators > $file
+  set pins {}
+  set in [open $file]
+  foreach line [split [read $in] \n] {
+    if {[string match *VIOLATED* $line]} { lappend pins [lindex $line 0] }
+  }
+  close $in
+  return [lsort -unique $pins]
+}
+proc eco_driver {name} {
+  # the net's driving pin: an instance's output or a top input port
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set port [get_ports -quiet $name]
+    if {$port eq ""} { return "" }
+    return [list port $name]
+  }
+  if {[get_property $pin direction] eq "output"} { return [list pin $name] }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} { return "" }
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    return [list pin [get_full_name $driver]]
+  }
+  foreach port [get_ports -quiet -of_objects $net -filter "direction==input"] {
+    return [list port [get_full_name $port]]
+  }
+  return ""
+}
+proc eco_strength {name} {
+  if {![regexp {x(\d*)(p\d+)?f?_ASAP7_75t_(R|L|SL)$} $name -> whole part]} { return 0 }
+  set value [expr {$whole eq "" ? 0 : $whole}]
+  if {$part ne ""} { set value [expr {$value + [string range $part 1 end] / pow(10, [string length $part] - 1)}] }
+  return $value
+}
+proc eco_family {master} {
+  # the stronger sizes of a master's family, weakest first: same stem and flavour, same pins, not barred in the flow
+  set name [$master getName]
+  if {![regexp {^(.*)x(\d*)(p\d+)?f?_ASAP7_75t_(R|L|SL)$} $name -> stem - - flavour]} { return {} }
+  set pins [lsort [lmap mterm [$master getMTerms] { $mterm getName }]]
+  set own [eco_strength $name]
+  set found {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach other [$lib getMasters] {
+      set other_name [$other getName]
+      if {![regexp {^(.*)x(\d*)(p\d+)?f?_ASAP7_75t_(R|L|SL)$} $other_name -> other_stem - - other_flavour]} continue
+      if {$other_stem ne $stem || $other_flavour ne $flavour} continue
+      if {[string match *x1p* $other_name] || [string match *xp* $other_name]} continue
+      if {[lsort [lmap mterm [$other getMTerms] { $mterm getName }]] ne $pins} continue
+      set strength [eco_strength $other_name]
+      if {$strength > $own} { lappend found [list $strength $other_name $other] }
+    }
+  }
+  return [lmap entry [lsort -real -index 0 $found] { lindex $entry 2 }]
+}
+proc eco_buffer_driver {kind name cell} {
+  # a buffer at the driving pin or port, which takes over every load of its net
+  set block [ord::get_db_block]
+  if {$kind eq "port"} {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+  } else {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    set net [$iterm getNet]
+    set box [$iterm getBBox]
+  }
+  set tag [eco_name eco_slew]
+  set new [odb::dbNet_create $block eco_net_$tag]
+  set inst [odb::dbInst_create $block $cell $tag]
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    $load disconnect
+    $load connect $new
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      $bterm disconnect
+      $bterm connect $new
+    }
+  }
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $new
+  $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+# clock slew: a leaf net whose register clock pins are over the limit hands those pins to a new clock buffer at their
+# centroid, so that the long wire to them is driven through one input pin
+set clock_buffers 0
+set clock_limit [env_or ATHI_ECO_CLOCK_SLEW {}]
+if {$clock_limit ne ""} {
+  set clock_cell [[ord::get_db] findMaster [env_or ATHI_ECO_CLOCK_BUFFER BUFx12_ASAP7_75t_L]]
+  set leaves [dict create]
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $clock_limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+  }
+  dict for {name iterms} $leaves {
+    set net [$block findNet $name]
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set tag [eco_name eco_clock]
+    set new [odb::dbNet_create $block eco_net_$tag]
+    $new setSigType CLOCK
+    set inst [odb::dbInst_create $block $clock_cell $tag]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $new
+    }
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $new
+    $inst setLocation [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]
+    $inst setPlacementStatus PLACED
+    puts "ECO: clock slew: [llength $iterms] clock pins of $name over $clock_limit ps to [$clock_cell getName] $tag"
+    incr clock_buffers
+  }
+}
+puts "clock buffers for slew: $clock_buffers"
+
+set upsized 0
+set slew_buffers 0
+if {[env_or ATHI_ECO_SLEW 0]} {
+  set slew_cell [[ord::get_db] findMaster [env_or ATHI_ECO_SLEW_BUFFER BUFx6f_ASAP7_75t_L]]
+  set slew_mode [env_or ATHI_ECO_SLEW_MODE resize]
+  if {$slew_mode ni {resize vt}} { error "ECO: ATHI_ECO_SLEW_MODE is $slew_mode, not resize or vt" }
+  set limit_ratio [dict create]
+  for {set round 1} {$round <= [env_or ATHI_ECO_SLEW_ROUNDS 3]} {incr round} {
+    set drivers [dict create]
+    foreach kind {max_slew max_capacitance} {
+      foreach name [eco_limit_pins $kind] {
+        set driver [eco_driver $name]
+        if {$driver ne ""} { dict set drivers $driver 1 }
+      }
+    }
+    puts "ECO: slew round $round: [dict size $drivers] drivers of nets over a slew or capacitance limit"
+    if {![dict size $drivers]} break
+    set last [expr {$round == [env_or ATHI_ECO_SLEW_ROUNDS 3]}]
+    set swaps 0
+    foreach driver [dict keys $drivers] {
+      lassign $driver kind name
+      set stronger {}
+      if {$kind eq "pin"} {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+        if {![[$inst getMaster] isBlock] && ![string match eco_slew_* [$inst getName]]} {
+          set stronger [eco_family [$inst getMaster]]
+        }
+      }
+      if {$slew_mode eq "vt"} {
+        # flavour only: an LVT driver goes to SLVT, which keeps its footprint and its wires
+        if {$kind ne "pin"} continue
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]]
+        set master_name [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_L $master_name]} continue
+        set master [[ord::get_db] findMaster [string range $master_name 0 end-1]SL]
+        if {$master eq "NULL"} continue
+        $inst swapMaster $master
+        dict set before [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+        incr swaps
+        incr upsized
+      } elseif {[llength $stronger]} {
+        # twice the drive, or the strongest there is
+        set own [eco_strength [[$inst getMaster] getName]]
+        set pick [lindex $stronger end]
+        foreach master $stronger {
+          if {[eco_strength [$master getName]] >= 2 * $own} { set pick $master; break }
+        }
+        # a stronger size has another footprint: the cell counts as changed, is legalized and its nets routed again
+        $inst swapMaster $pick
+        incr swaps
+        incr upsized
+      } elseif {$round == 1 && !($kind eq "pin" && [string match eco_slew_* [lindex [split $name /] 0]])} {
+        eco_buffer_driver $kind $name $slew_cell
+        puts "ECO: slew: [$slew_cell getName] after $name"
+        incr slew_buffers
+      }
+    }
+    puts "ECO: slew round $round: $swaps drivers resized"
+    if {!$swaps} break
+  }
+}
+puts "drivers resized for slew or capacitance: $upsized, buffers: $slew_buffers"
+
 # setup: the combinational cells of each failing path go from LVT to SLVT. ASAP7's flavours share one footprint
 # and pin layout, so a swap keeps the wires, and the extracted parasitics still hold. (The resizer cannot run
 # here: once incremental routing has started, it rebuilds parasitics from global routes that a detail-routed
@@ -111,13 +314,25 @@ puts "ECO: [llength $hold_pins] hold endpoints under $hold_margin ps"
 if {[llength $hold_pins] > $hold_limit} {
   error "ECO: [llength $hold_pins] hold endpoints under $hold_margin ps, over the limit of $hold_limit"
 }
+# Endpoints that the flow's constraints do not time for hold but a sign-off mode does (ATHI_ECO_DELAY_PINS, each
+# with its reason in the configuration) get a delay cell in front, whatever their slack here.
+set delay_pins {}
+foreach name [env_or ATHI_ECO_DELAY_PINS {}] {
+  if {![llength [get_pins -quiet $name]]} { error "ECO: ATHI_ECO_DELAY_PINS names $name, which is no pin" }
+  lappend delay_pins $name
+}
+set delay_master [[ord::get_db] findMaster [env_or ATHI_ECO_DELAY_CELL HB4xp67_ASAP7_75t_L]]
+if {[llength $delay_pins] && $delay_master eq "NULL"} { error "ECO: no delay cell [env_or ATHI_ECO_DELAY_CELL {}]" }
 set master [[ord::get_db] findMaster $hold_cell]
 set held 0
-foreach name $hold_pins {
+foreach name [concat $delay_pins [lmap name $hold_pins { expr {$name in $delay_pins ? [continue] : $name} }]] {
   set pin [get_pins $name]
   set hold_slack [get_property $pin slack_min]
   set setup_slack [get_property $pin slack_max]
-  if {$setup_slack < $hold_setup_floor} {
+  set cell $master
+  if {[lsearch -exact $delay_pins $name] >= 0} {
+    set cell $delay_master
+  } elseif {$setup_slack < $hold_setup_floor} {
     puts "ECO: hold at $name ($hold_slack ps), setup slack $setup_slack ps under $hold_setup_floor, left"
     continue
   }
@@ -132,12 +347,12 @@ foreach name $hold_pins {
   set new [odb::dbNet_create $block eco_net_$tag]
   $iterm disconnect
   $iterm connect $new
-  set inst [odb::dbInst_create $block $master $tag]
+  set inst [odb::dbInst_create $block $cell $tag]
   [$inst findITerm A] connect $net
   [$inst findITerm Y] connect $new
   $inst setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   $inst setPlacementStatus PLACED
-  puts "ECO: hold at $name ($hold_slack ps, setup $setup_slack ps): $hold_cell in front"
+  puts "ECO: hold at $name ($hold_slack ps, setup $setup_slack ps): [$cell getName] in front"
   incr held
 }
 puts "hold buffers inserted: $held"
@@ -184,9 +399,12 @@ foreach net [dict values $touched] {
 }
 puts "ECO: [llength $changed] cells new or resized, $moved new, resized or moved, [dict size $touched] nets rerouted"
 
+if {[dict size $touched] && ![env_or ATHI_ECO_REROUTE 0]} {
+  error "ECO: [dict size $touched] nets lost their wires, but ATHI_ECO_REROUTE is off"
+}
 if {[dict size $touched]} {
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -droute_end_iter [env_or ATHI_ECO_DRT_END_ITER 64] -verbose 1
 } else {
   puts "ECO: nothing to repair, the routing stands"
 }
