@@ -328,5 +328,74 @@ buffers with an incremental detailed routing; design repair in the global
 routing hook for the slew misses in the next routing; the ``core_clk``
 trunk against the flat clock limits.
 
+Routed-database ECO with wire changes, tried
+--------------------------------------------
+
+The ECO script gained the repairs that the group runs called for, each
+switched by the top's configuration: drivers of nets over the slew or
+capacitance limit take a stronger size of their family (a buffer at the
+driving pin where the family has none, such as a partition's output or an
+input port), a BUFx2 in front of each endpoint under 8 ps of hold, a delay
+cell (HB4xp67) in front of both reset pins of the register clock's
+synchronizer for the shift removal miss, and, not run at the top, a clock
+buffer at the centroid of a leaf's register clock pins over a slew limit.
+Run from the routed database on 14 threads::
+
+    step                      result
+    slew, round 1 to 3        522, 30 and 22 drivers over a limit; 485
+                              resized (mostly BUFx2 with 24 loads, INVx1,
+                              SDFHx1 outputs, AO21x1), 63 buffers
+    setup, Vt rounds 1 to 4   320 cells to SLVT; setup -79.8 to -8.0 ps,
+                              TNS -2,762.5 to -22.9 ps
+    hold                      382 endpoints under 8 ps (worst -8.3 ps); 378
+                              buffers, 4 left for their setup slack (under
+                              30 ps), 2 delay cells
+    legalization              903 cells, 1.8 um at most, no locked cell moved
+    nets to route again       2,077
+
+Incremental global routing passed. The detailed router's first pass then
+met 0 violations at 10% of the die, 610,722 at 20%, 1,263,439 at 30% and
+1,625,788 at 40%, after 30 minutes and at 22 GB; a fresh routing of the
+whole top met 12,790 by the same point. It was stopped. On a copy of the
+routed partition (226 hold buffers, 451 nets, 12 threads, first pass only)
+the same script met 330,081 violations by 30%. With the guides of every
+untouched net cleared before the detailed routing (2,833 guides left of
+270,235), it again met 330,100 by 30% and 729,598 by 80%, then reported
+"checkConnectivity break" on many untouched nets and crashed. The
+incremental detailed routing of this OpenROAD, run in a session of its
+own on a routed database, does not serve, so these repairs are switched
+off (``ATHI_ECO_REROUTE = 0`` makes the script stop if one is asked for)
+and wait for the next routing of the top, where the flow can make them
+before detailed routing.
+
+Routed-database ECO, flavours only
+----------------------------------
+
+The committed form (commit "Top ECO: LVT drivers of nets over the slew or
+capacitance limit go to SLVT ...") changes only cell flavours, which keep
+every footprint, pin and wire: the LVT drivers of nets over the slew or
+capacitance limit go to SLVT, then the failing setup paths' cells as
+before. 3 minutes on 8 threads, then fill, final report and GDS (7 minutes)::
+
+    step                      result
+    slew, round 1             522 drivers over a limit, 429 LVT ones to SLVT
+    slew, round 2             296 drivers still over a limit, none LVT
+    setup, Vt rounds 1 to 4   434 cells to SLVT (377, 21, 34, 2); setup
+                              -79.8 to -8.0 ps, TNS -2,762.5 to -23.5 ps
+    hold                      -7.7 ps, not repaired
+
+A whole sign-off run on its first result failed lvs: 8 wires and vias of
+the database, on M2 at scan flops such as
+``u_xbar_alloc.g_output[6].u_tx_arbiter.credit_count[5]``, were missing
+from the GDS. The ECO session's extraction had reordered the wires of the
+database that it then wrote: DEF written from it lost the router's patches
+(``RECT`` on M2) that the routed database holds. The ECO now extracts in a
+child session that reads the routed database and writes only the SPEF, and
+starts the incremental global routing only when it may reroute. The NETS
+section of DEF written from its result equals that of the routed database
+line for line (1,731,360 lines); only the 863 cells' masters differ. The
+earlier form's result had not been through lvs: its decks ran on the GDS
+from before the swaps.
+
 Picture: ``runs/pictures/athi_ll_route_3.png`` (the routed and filled top;
 the partitions are drawn from their abstracts).

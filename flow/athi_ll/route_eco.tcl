@@ -47,10 +47,21 @@ foreach inst [$block getInsts] {
 }
 
 # parasitics of the routed wires, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# The extraction runs in a session of its own: it reorders the wires of the database that it reads, which drops the
+# router's patches (RECT) from them, and a GDS written from such a database missed 8 wires and vias that the
+# database held (sign-off's lvs, runs/athi_ll_route_3.rst).
 set spef $::env(RESULTS_DIR)/5_2_route_eco.spef
-write_spef $spef
+set extract $::env(OBJECTS_DIR)/5_2_route_eco_extract.tcl
+set out [open $extract w]
+puts $out [list read_db $pre]
+puts $out "define_process_corner -ext_model_index 0 X"
+puts $out [list extract_parasitics -ext_model_file $::env(RCX_RULES)]
+puts $out [list write_spef $spef]
+close $out
+exec [info nameofexecutable] -no_init -no_splash -exit $extract >@ stdout 2>@ stderr
+if {![file exists $spef]} {
+  error "ECO: the extraction wrote no $spef"
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
@@ -59,8 +70,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# router state for the incremental routing, taken before any edit
-global_route -start_incremental
+# router state for the incremental routing, taken before any edit, when the ECO may reroute
+if {[env_or ATHI_ECO_REROUTE 0]} {
+  global_route -start_incremental
+}
 
 proc eco_name {stem} {
   set block [ord::get_db_block]
