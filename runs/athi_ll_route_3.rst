@@ -397,5 +397,26 @@ line for line (1,731,360 lines); only the 863 cells' masters differ. The
 earlier form's result had not been through lvs: its decks ran on the GDS
 from before the swaps.
 
+Sign-off's first whole run on this result is *Sign-off 5*
+(``runs/signoff_5.rst``): 23 checks pass, among them routing, lvs, drc,
+sdc, constrained and exceptions; slack, electrical, clocks and ir stay
+open. sdc now passes in shift: the transmit reset pins are timed against
+``core_clk``, the only clock they reach inside the partition (its view
+relates ``tx_rst_n`` to ``core_clk`` alone). While they were timed against
+the transmit clocks, those clocks had a path into ``core_clk`` in shift,
+and sign-off read every pin timed by a transmit clock, the transmit
+outputs and the transmit chains' scan ports too, against ``core_clk``'s
+mean arrival (588.8 ps).
+
+Next: the top's next routing, with the repairs that change wires made
+before detailed routing: design repair (slew and capacitance) in the
+global routing hook, including a buffer tree for the ``test_mode`` port, a
+hold margin that covers what the flat check reads worse than the top
+alone, clock buffers at the far flops of the crossbar outputs' gated
+leaves, and a delay cell ahead of the register clock's reset synchronizer;
+the partition's reset bounds in shift, which the flat check composes with
+the top's 4 ns input delays; and the ``core_clk`` trunk against the flat
+clock limits.
+
 Picture: ``runs/pictures/athi_ll_route_3.png`` (the routed and filled top;
 the partitions are drawn from their abstracts).

@@ -179,6 +179,14 @@ and macro area.
      - 0
      - 0 (router), 0 (sign-off's routing check)
      - 8,923 (sign-off cell area)
+   * - `athi_ll route 3 <athi_ll_route_3.rst>`_, after its flavour ECO (`signoff_5.rst`_)
+     - 863 cells LVT to SLVT, wires kept; fill, GDS; sign-off's first whole run on the routed top
+     - -8.0 (sign-off, func SS)
+     - -23.5 (func SS)
+     - -7.7 (SS, two scan inputs); shift removal -10.3 (FF)
+     - 0
+     - 0 (router, sign-off's routing), drc and lvs pass
+     - 8,923 (sign-off cell area)
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the
@@ -186,8 +194,9 @@ specification's protocol model section. The flat clock check of both levels
 after their trees is `clock_check_1.rst`_, the sign-off of the first routed pass
 of both levels is `signoff_1.rst`_, and that of the partition after its ECO is
 `signoff_2.rst`_, the top's first whole run with the partition's third
-routing is `signoff_3.rst`_, and the partition rebuilt by ``make`` is
-signed off again in `signoff_4.rst`_.
+routing is `signoff_3.rst`_, the partition rebuilt by ``make`` is
+signed off again in `signoff_4.rst`_, and the routed top's first whole run,
+after its flavour ECO, is `signoff_5.rst`_.
 
 .. _mutants_1.rst: mutants_1.rst
 .. _mutants_2.rst: mutants_2.rst
@@ -197,3 +206,4 @@ signed off again in `signoff_4.rst`_.
 .. _signoff_2.rst: signoff_2.rst
 .. _signoff_3.rst: signoff_3.rst
 .. _signoff_4.rst: signoff_4.rst
+.. _signoff_5.rst: signoff_5.rst

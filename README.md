@@ -8,31 +8,34 @@ of one hardened partition (`athi_port`) and a top (`athi_ll`) that holds the
 crossbar, its allocator, the mesh queues and the register port: about 210,000
 cells and 40 SRAM macros.
 
-![athi_ll route 3 placed and globally routed: the eight partitions, the band and its register files in one row at the west end](runs/pictures/athi_ll_route_3_grt.png)
+![athi_ll route 3 routed and filled, as run through sign-off in Sign-off 5 (its ECO changed only cell flavours): the eight partitions, drawn from their abstracts, and the band with its register files in one row at the west end](runs/pictures/athi_ll_route_3.png)
 
 ![athi_port route 5, rebuilt by make and signed off](runs/pictures/athi_port_route_5.png)
 
 The design is **not signed off**. The partition `athi_port` is: built
 again from synthesis by `make` on a new machine (route 5), its routed
-database passes `signoff` (SIGNOFF PASS, `runs/signoff_4.rst`) with
-slack within 6 ps of the earlier signed-off route 4. The top `athi_ll`
-(route 3, `runs/athi_ll_route_3.rst`) is now routed to the router's end
-with no violation, filled and written to GDS; sign-off's routing and lvs
-checks pass it with no marker, short or open net. A routed-database ECO
-that moves cells of failing paths from LVT to SLVT, keeping every wire,
-took setup from -79.8 ps on 160 endpoints to -8.0 ps on 5. Run by groups
-(`--only`, so no sign-off), the top still misses setup by 8.0 ps, hold by
-7.7 ps on two scan inputs, shift removal by 10.3 ps, slew on 2,414 pins
-and IR drop (3.42% VDD, 3.86% VSS against 2%), clock slew on 44 pins and
-shift port delays on the transmit clocks, and the flat `core_clk` tree
-misses its insertion and skew limits; drc (275 windows) and lvs pass. A
-whole run is still to come. Its last whole run (`runs/signoff_3.rst`)
-read route 2's unfinished routing. This version also
-holds the specification, the protocol models and the full RTL with its
-testbench at 100% line and branch coverage. The open items below and in
-`signoff/pending` list every failing check with its figure. RTL freeze is
-declared (see below). The figures below come from the runs named; the run
-records say which commit each ran on.
+database passes `signoff` (SIGNOFF PASS, `runs/signoff_4.rst`). The top
+`athi_ll` (route 3, `runs/athi_ll_route_3.rst`) is routed to the router's
+end with no violation, and a routed-database ECO that changes only cell
+flavours (863 cells from LVT to SLVT, every wire kept) took setup from
+-79.8 ps to -8.0 ps and the pins over the slew limit from 2,414 to 1,028.
+Its first whole run (`runs/signoff_5.rst`) passes 23 checks, among them
+routing, drc, lvs, sdc, constrained, exceptions, crossings, power and the
+partition's level, and leaves open slack (setup -8.0 ps on 5 endpoints,
+hold -7.7 ps on two scan inputs, shift removal -10.3 ps), electrical (slew
+on 1,028 pins, capacitance on 13), clock slew on 44 pins and IR drop
+(3.42% VDD, 3.86% VSS against 2%). The run's verdict is FAIL only because
+two pending rows, for sdc and levels, had nothing left to fail; they are
+removed, and levels alone passes again. The repairs that are left need
+wires changed, and this OpenROAD's incremental detailed routing fails on a
+routed database in a session of its own, so they wait for the top's next
+routing. The project's flat checks miss the `core_clk` tree's insertion
+and skew and flat timing. This version also holds the specification, the
+protocol models and the full RTL with its testbench at 100% line and
+branch coverage. The open items below and in `signoff/pending` list every
+failing check with its figure. RTL freeze is declared (see below). The
+figures below come from the runs named; the run records say which commit
+each ran on.
 
 ## Targets and results
 
@@ -51,36 +54,54 @@ records say which commit each ran on.
 | partition routing | no violation | 0 router and 0 DRC markers, no short (route 5, 5 router passes after the ECO) | `runs/signoff_4.rst`, `runs/athi_port_route_5.rst` |
 | partition power and IR drop | IR at most 1% of the 3% | 39.14 mW (TT workload), 0.81% (route 5) | `runs/signoff_4.rst` |
 | top slack after clock tree, flow's constraints | met at sign-off | -7.7 ps setup (one endpoint), +5.0 ps hold; on the global routes after their repair -11.3 ps and +5.0 ps (route 3) | `runs/athi_ll_route_3.rst` |
-| top slack, routed, sign-off | not negative | func setup -8.0 ps (SS, 5 endpoints; -79.8 ps on 160 before the LVT-to-SLVT ECO), hold -7.7 ps (SS, 2 endpoints), shift removal -10.3 ps (FF), route 3 (sign-off's checks by groups) | `runs/athi_ll_route_3.rst` |
-| top routing | no violation | 0 router violations after eight passes; sign-off's routing and lvs checks: no marker, short or open (route 3) | `runs/athi_ll_route_3.rst` |
-| top IR drop | 2% of the 3% | 3.42% VDD, 3.86% VSS (route 3, routed; sign-off's ir check by itself) | `runs/athi_ll_route_3.rst` |
-| `core_clk` insertion and skew, flat, slow corner | 595 ps (250 in a partition), 100 ps | 711.1 ps (280.1 in a partition), skew 178.9 ps on the routed top (athi_ll route 3, before its ECO) | `make check-clocks`, `runs/athi_ll_route_3.rst` |
+| top slack, routed, sign-off | not negative | func setup -8.0 ps (SS, 5 endpoints; -79.8 ps on 160 before the flavour ECO), hold -7.7 ps (SS, 2 endpoints), shift removal -10.3 ps (FF), route 3 after its ECO, whole run | `runs/signoff_5.rst` |
+| top routing | no violation | 0 router violations after eight passes; sign-off's routing, lvs and drc (275 windows) pass, whole run (route 3) | `runs/signoff_5.rst` |
+| top slew and capacitance | Liberty's (0.32 ns, 46.08 fF) | 1,028 pins over 0.32 ns at SS (2,414 before the ECO's driver swaps), 13 outputs over 46.08 fF (route 3 after its ECO, whole run) | `runs/signoff_5.rst` |
+| top IR drop | 2% of the 3% | 3.42% VDD, 3.86% VSS (route 3 after its ECO, whole run) | `runs/signoff_5.rst` |
+| `core_clk` insertion and skew, flat, slow corner | 595 ps (250 in a partition), 100 ps | 711.1 ps (280.1 in a partition), skew 178.9 ps (route 3 after its ECO) | `make check-clocks`, `runs/signoff_5.rst` |
 | `core_clk` in the routed partition alone | 250 ps | 264.2 ps latency, 25.2 ps skew (route 5; sign-off's clocks check passes) | `runs/signoff_4.rst` |
-| lane clocks, flat, slow corner | 350 ps, 80 ps | 202.7 ps, 22.9 ps (athi_ll route 3) | `make check-clocks`, `runs/athi_ll_route_3.rst` |
-| transmit clocks, flat, slow corner | 250 ps, 80 ps | 111.4 ps, 10.1 ps (athi_ll route 3) | `make check-clocks`, `runs/athi_ll_route_3.rst` |
+| lane clocks, flat, slow corner | 350 ps, 80 ps | 202.7 ps, 22.9 ps (route 3 after its ECO) | `make check-clocks`, `runs/signoff_5.rst` |
+| transmit clocks, flat, slow corner | 250 ps, 80 ps | 111.4 ps, 10.1 ps (route 3 after its ECO) | `make check-clocks`, `runs/signoff_5.rst` |
 | partition utilization | 52% | 50.7% placed (`make check-figures`), 55.2% routed (route 5, sign-off's figure) | `make check-figures`, `runs/signoff_4.rst` |
 | top channels | at most 12 um | 6.48 um (six channels) | `make check-figures` |
-| Gray pointer crossings (48) | 800 ps delay, 250 ps skew | 155.1 ps and 111.8 ps worst at the slow corner, 84.5 ps and 63.0 ps at the fast (flat, signed-off partition in the routed top) | `make check-gray`, `runs/signoff_3.rst` |
+| Gray pointer crossings (48) | 800 ps delay, 250 ps skew | 156.1 ps and 112.4 ps worst at the slow corner (flat, signed-off partition in route 3 after its ECO) | `make check-gray`, `runs/signoff_5.rst` |
 | scan flush of the routed partition | every chain shifts in order | 8 of 8 chains, 6,113 flops, 8,148 shift cycles: pass (route 5) | `make scan-flush-athi_port` |
-| scan flush of the routed top | every chain shifts in order | 68 of 68 chains, 57,127 flops: pass | `make scan-flush-athi_ll`, `runs/signoff_3.rst` |
-| SLVT share | at most 32% | partition 5.4%, top 8.3%, all 6.0% of 278,590 cells (routed pass) | `make check-slvt` |
+| scan flush of the routed top | every chain shifts in order | 68 of 68 chains, 57,127 flops, 46,774 shift cycles: pass (route 3 after its ECO) | `make scan-flush-athi_ll`, `runs/signoff_5.rst` |
+| SLVT share | at most 32% | partition 5.4%, top 10.0%, all 6.4% of 281,503 cells (route 3 after its ECO) | `make check-slvt`, `runs/signoff_5.rst` |
 
 Open items, each with its reason in the run records and a row in
 `signoff/pending`:
 
-- Top timing and slew on the routed top (route 3, `runs/athi_ll_route_3.rst`,
-  sign-off's checks by groups, after the routed-database ECO): func setup
-  -8.0 ps at SS on 5 allocator endpoints, hold -7.7 ps on `scan_in[5]` and
+- Top slack, slew and clock slew (route 3 after its flavour ECO, whole
+  run, `runs/signoff_5.rst`): func setup -8.0 ps at SS on 5 allocator
+  endpoints (every combinational cell on them already SLVT; 102.5 ps of
+  clock skew against the worst path), hold -7.7 ps on `scan_in[5]` and
   `scan_in[6]` into `u_port0`, shift removal -10.3 ps at FF on the register
-  clock's reset synchronizer, slew over 0.32 ns on 2,414 pins at SS and
-  capacitance on 13 pins. The ECO (`flow/athi_ll/route_eco.tcl`, part of
-  `make athi_ll-route`) swaps Vt only; its hold buffers need an
-  incremental detailed routing whose time at the top is not yet measured,
-  and are switched off. The slew misses call for design repair in the
-  top's global routing hook.
-- Flat `core_clk` on the routed top (`make check-clocks`, slow corner):
-  insertion 711.1 ps against 595, skew 178.9 ps against 100, 280.1 ps
-  inside a partition against 250. The lane and transmit clocks meet theirs.
+  clock's reset synchronizer, slew over 0.32 ns on 1,028 pins at SS
+  (1.295 ns at worst, on the `test_mode` port's 15 loads), capacitance on 13
+  flop outputs, and clock slew of 109.1 ps against 60 at TT on 44 pins
+  behind one crossbar output's clock gate. Each wants a buffer, a stronger
+  size or a delay cell. The ECO script has them (`flow/athi_ll/route_eco.tcl`),
+  but the incremental detailed routing they need fails on this OpenROAD in
+  a session of its own (1.6 million violations by 40% of the top's first
+  pass; on a copy of the partition a crash), so they are off and wait for
+  the top's next routing, whose flow can make them before detailed routing
+  (`runs/athi_ll_route_3.rst`).
+- Top IR drop: 3.42% on VDD (23.9 mV at `u_port1`) and 3.86% on VSS (27 mV
+  at the west injection queue register file) against the top's 2%, and
+  4.67% for both levels against 3% (`make check-figures`). Each rail's bump
+  columns stand 100 um apart and VSS has no column west of x = 75 um.
+- Flat checks on route 3 after its ECO with the partition of route 5
+  (`runs/signoff_5.rst`): `core_clk` insertion 711.1 ps against 595, skew
+  178.9 ps against 100, 280.1 ps inside a partition against 250 (slow
+  corner, `make check-clocks`); the lane and transmit clocks meet theirs.
+  Flat timing (`make check-flat-timing`, every corner and mode): func setup
+  -17.2 ps at the slow corner, func hold -12.9, -10.6 and -16.7 ps at slow,
+  typical and fast, where the top's register tree meets the partitions'.
+  In shift, the partition's 800 ps bound to its reset synchronizers, set in
+  every mode, meets the top's 4 ns input delays on the reset pins
+  (recovery -4,268 ps), and hold misses by up to 317.3 ps inside the
+  partitions' receive deskew, not yet read.
 - `make athi_ll-check`'s floorplan check, run on route 3's placement, finds
   the crossbar and allocator centred 56.6 um east of the band's middle,
   against 48.5 um allowed, since the register files now fill the band's
@@ -91,22 +112,7 @@ Open items, each with its reason in the run records and a row in
   `runs/athi_ll_route_3.rst`).
 - Route 3's tree was built on the partition's clock-tree views, not its
   routed ones; the routed partition's outputs come up to 49 ps earlier at
-  the fast corner. The repair on the global routes ran on the routed views
-  and ended with hold at +5.0 ps, but the tree's own repair did not see
-  them (`runs/athi_port_route_5.rst`).
-- Top IR drop on the routed top (route 3, sign-off's ir check by itself):
-  3.42% on VDD (23.9 mV at `u_port1`) and 3.86% on VSS (27 mV at the west
-  injection queue register file) against the top's 2%. VSS has no bump
-  column west of x = 75 um, and M8, already near its densest, takes about
-  12 mV alone at the west end (`runs/athi_ll_grid_1.rst`).
-- On the routed top, sign-off's clocks check misses only clock slew
-  (109.1 ps against 60 at TT on 44 pins behind one crossbar output's clock
-  gate), drc passes on its 275 windows, and sdc fails in shift on the
-  transmit clocks, whose mean arrival it reads 588.8 ps later than the
-  SDC's reference; the cause has not been read (`runs/athi_ll_route_3.rst`).
-- The project's flat timing on the routed top after its ECO, slow corner,
-  func mode: setup -17.2 ps and hold -12.9 ps on `core_clk`; the other
-  corners and shift mode have not ended yet (`runs/athi_ll_route_3.rst`).
+  the fast corner (`runs/athi_port_route_5.rst`).
 - The top's own logic is 47,545 cells against the plan's 36,000 (the size
   check's bar is 54,000).
 
