@@ -131,3 +131,32 @@ check-figures           partition utilization 50.7% placed, 55.2% routed;
 59,959), both levels 6.4% of 281,503 cells, against 32%.
 ``make scan-flush-athi_ll`` on the ECO's database: 68 of 68 chains, 57,127
 flops, 46,774 shift cycles, pass.
+
+The shift misses of the flat check, read
+----------------------------------------
+
+The partition's constraints keep the 800 ps bounds from its reset pins and
+to its synchronizers' reset pins in every mode, while the top's time the
+reset pins in shift as synchronous inputs at the 4 ns scan budget; flat,
+the two meet at the partitions' synchronizers (recovery -4,268 ps).
+
+As a trial, not committed, the partition's constraints were given the
+top's treatment in shift (each reset pin a synchronous input at 4 ns:
+``core_rst_n`` and ``tx_rst_n`` against ``core_clk``, ``rx_rst_nL`` against
+its lane clock; the bounds only outside shift), and the partition alone
+was run through ``signoff run signoff/athi_port.toml --only
+slack,sdc,constrained,exceptions --out build/signoff/athi_port-shiftreset``:
+constrained and exceptions pass; shift removal misses by 93.1 ps at SS at
+``g_lane_reset[1].u_lane_core_reset.stage1`` from ``rx_rst_n1`` (20 of 22
+endpoints) and shift hold by 39.1 ps at ``u_rx_deskew.rd_count[11]`` from
+``rx_rst_n2`` (16 endpoints); sdc asks for a ``[[timing.port]]`` entry for
+the reset pins in shift. In test mode a lane's reset pin reaches
+``core_clk`` registers through the bypass of ``u_lane_core_reset``, so a
+delay against the lane clock alone counts ``core_clk``'s later arrival as
+hold. The same path gives the flat check's shift hold miss of 317.3 ps at
+``u_port5/u_rx_deskew.rd_count[15]``: the top times ``pN_rx_rst_nL``
+against the lane clock, whose registers see their clock about 500 ps
+before the partitions' ``core_clk`` registers. The lane reset pins want a
+delay against ``core_clk`` as well (``-add_delay``) at both levels, and the
+partition's bounds the top's form; both change the partition's signed-off
+constraints, so they wait for its next run.

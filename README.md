@@ -101,7 +101,11 @@ Open items, each with its reason in the run records and a row in
   In shift, the partition's 800 ps bound to its reset synchronizers, set in
   every mode, meets the top's 4 ns input delays on the reset pins
   (recovery -4,268 ps), and hold misses by up to 317.3 ps inside the
-  partitions' receive deskew, not yet read.
+  partitions' receive deskew, where the lane reset pins, timed against the
+  lane clocks, reach `core_clk` registers through the test-mode bypass. A
+  trial of the top's form in the partition's constraints, not committed,
+  read removal -93.1 ps and hold -39.1 ps in the partition alone
+  (`runs/signoff_5.rst`).
 - `make athi_ll-check`'s floorplan check, run on route 3's placement, finds
   the crossbar and allocator centred 56.6 um east of the band's middle,
   against 48.5 um allowed, since the register files now fill the band's
