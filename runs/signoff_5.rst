@@ -159,4 +159,8 @@ against the lane clock, whose registers see their clock about 500 ps
 before the partitions' ``core_clk`` registers. The lane reset pins want a
 delay against ``core_clk`` as well (``-add_delay``) at both levels, and the
 partition's bounds the top's form; both change the partition's signed-off
-constraints, so they wait for its next run.
+constraints, so they wait for its next run. The flat check in shift at
+the slow corner with that trial's constraints had no setup miss (the
+recovery miss gone), and hold misses of 380.6 ps (removal at
+``u_port5/g_lane_reset[3].u_lane_core_reset.stage2``) and 317.3 ps (at
+``rd_count[15]`` as before), both from the lane reset pins.
