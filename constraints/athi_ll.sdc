@@ -129,8 +129,9 @@ if {$mode eq "flow"} {
   set_false_path -hold -from [get_ports scan_en]
 
   # The allocator's reset copy and the scan enable reach over 10,000 loads across the band. Without a fanout
-  # limit, placement repair strung their buffers into chains of 40 along the wire (1.3 ns).
-  set_max_fanout 24 [current_design]
+  # limit, placement repair strung their buffers into chains of 40 along the wire (1.3 ns). At 24, buffers of
+  # 24 loads spread over up to 150 um broke the slew limit once routed (athi_ll route 3).
+  set_max_fanout 16 [current_design]
 }
 
 # crossings
@@ -153,28 +154,10 @@ set_max_delay 800 -ignore_clock_latency -from $answer_words -to [get_clocks reg_
 set_false_path -hold -from $answer_words -to [get_clocks reg_clk]
 
 # Reset pins are asynchronous and are released through a synchronizer in each domain.
-# They keep an 800 ps bound, which also covers the scan bypass of test mode; hold is not defined for them.
-# In shift the tester drives every reset pin in step with the scan clocks and holds it through a load, and test mode
-# hands it through the bypass to every register of its domain (the allocator's copy reaches over 10,000 loads).
-# There each pin is a synchronous input of its own domain at the scan ports' shift budget of 4 ns, hold included.
-# Through the bypass core_rst_n also reaches reg_ack, of reg_clk, without a register on the way; the register port's
-# outputs are not strobed during scan tests, so that crossing is not timed in shift.
+# They keep an 800 ps bound; hold is not defined for them.
+# The tester holds every reset pin deasserted while it shifts (interface manual, Scan), so shift holds them at 1.
 if {$shift} {
-  set reset_clocks [list core_rst_n core_clk reg_rst_n reg_clk]
-  foreach port $ports {
-    foreach lane $lanes {
-      lappend reset_clocks p${port}_rx_rst_n$lane p${port}_rx_lclk$lane
-    }
-    # the transmit reset reaches only core_clk synchronizers in the partition (its view relates the pin to core_clk),
-    # whose output then releases the transmit clock's own synchronizer
-    lappend reset_clocks p${port}_tx_rst_n core_clk
-  }
-  foreach {pin clock} $reset_clocks {
-    set outside [at_mean_arrival $clock]
-    set_input_delay {*}$outside -max 4000 [get_ports $pin]
-    set_input_delay {*}$outside -min 0 [get_ports $pin]
-  }
-  set_false_path -from [get_ports core_rst_n] -to $reg_outputs
+  set_case_analysis 1 $reset_ports
 } else {
   set_max_delay 800 -ignore_clock_latency -from $reset_ports
   set_false_path -hold -from $reset_ports
@@ -183,9 +166,7 @@ if {$shift} {
 # A reset carried from one domain into another clears its synchronizer asynchronously.
 # The bound covers that crossing; removal is left out because release is synchronized.
 # The top's synchronizers are cleared by the reset pins alone (core_rst_n also clears the register clock's copy of
-# the core reset). In shift those pins are synchronous inputs at the scan budget (above), and the bound would count
-# the 4 ns input delay against 800 ps, so there recovery and removal at the synchronizers are timed against the
-# pins' input delays instead.
+# the core reset), which shift holds.
 if {!$shift} {
   set_max_delay 800 -ignore_clock_latency -to [get_pins -of_objects $reset_sync -filter "name == RESETN"]
   set_false_path -hold -to [get_pins -of_objects $reset_sync -filter "name == RESETN"]

@@ -146,11 +146,18 @@ set_max_delay 800 -ignore_clock_latency -from $gearbox_words -to [get_clocks tx_
 set_false_path -hold -from $gearbox_words -to [get_clocks tx_pclk]
 
 # Reset pins are asynchronous and are released through a synchronizer in each domain.
-# They keep an 800 ps bound, which also covers the scan bypass of test mode; hold is not defined for them.
-set_max_delay 800 -ignore_clock_latency -from $reset_ports
-set_false_path -hold -from $reset_ports
+# They keep an 800 ps bound; hold is not defined for them.
+# The tester holds every reset pin deasserted while it shifts (interface manual, Scan), so shift holds them at 1.
+if {$shift} {
+  set_case_analysis 1 $reset_ports
+} else {
+  set_max_delay 800 -ignore_clock_latency -from $reset_ports
+  set_false_path -hold -from $reset_ports
+}
 
 # A reset carried from one domain into another clears its synchronizer asynchronously.
 # The bound covers that crossing; removal is left out because release is synchronized.
-set_max_delay 800 -ignore_clock_latency -to [get_pins -of_objects $reset_sync -filter "name == RESETN"]
-set_false_path -hold -to [get_pins -of_objects $reset_sync -filter "name == RESETN"]
+if {!$shift} {
+  set_max_delay 800 -ignore_clock_latency -to [get_pins -of_objects $reset_sync -filter "name == RESETN"]
+  set_false_path -hold -to [get_pins -of_objects $reset_sync -filter "name == RESETN"]
+}

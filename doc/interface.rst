@@ -521,7 +521,8 @@ Scan
 
 ``scan_en`` = 1 shifts every chain by one bit per rising edge of the chain's
 clock. ``test_mode`` = 1 opens every clock gate and makes every internal reset
-follow its reset pin directly. Chain ``8N + k`` belongs to port N: k = 0 to 2
+follow its reset pin directly. Every reset pin must be held deasserted (1)
+while ``scan_en`` is 1, so that a shift never clears a chain. Chain ``8N + k`` belongs to port N: k = 0 to 2
 on ``core_clk``, k = 3 to 6 on ``pN_rx_lclk0`` to ``pN_rx_lclk3``, k = 7 on
 ``pN_tx_pclk``. Chains 64 to 66 are the top's on ``core_clk`` and chain 67 on
 ``reg_clk``.

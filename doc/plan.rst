@@ -908,37 +908,53 @@ top, bumps to partition pins           2.0     14.0
 total                                  3.0     21.0
 =====================================  ======  =====
 
-The top takes the larger share because its current travels from bumps 50 to
-100 um apart, while a partition is fed at every M6 strap. Every SRAM
+The top takes the larger share because its current travels from bumps about
+94 um apart for each net, while a partition is fed at every M6 strap. Every SRAM
 counts 1.5 mW, 60 mW for the 40 macros. The partition's check is fed at its
 M6 supply pins. The top's check counts each partition as a macro with the
 power of the partition's own workload run.
 
 The feed points of the top are the sites of the chip's bump array over the
-block. This plan assumes a regular array of 50 um pitch on M9, with VDD and
-VSS on alternate columns. In block coordinates the VDD bumps are at
-(25 + 100i, 15 + 50j) and the VSS bumps at (75 + 100i, 15 + 50j) um, for
-i = 0 to 4 and j = 0 to 5. This gives 30 feed points per net on the
-500 x 276 um outline. The top's M9 straps of each net run through the columns
-of its bumps. The positions follow the outline if it changes, at the same
-pitch, and are replaced by the chip's bump map when it is known.
+block. This plan assumes a regular array about 50 um apart, with VDD and VSS
+on alternate columns and a column on each edge of the block, so that neither
+net feeds an end of the band from one side only. On the 485.136 um core that
+is 11 columns 46.9 um apart, the first centred 8 um in from the west edge so
+that its 16 um pad lies inside the block: VDD at x = 8 + 93.8i um (i = 0 to
+5) and VSS at x = 54.9 + 93.8i um (i = 0 to 4), in rows at y = 15 + 50j um
+(j = 0 to 5). The positions follow the outline if it changes, and are replaced
+by the chip's bump map when it is known.
 
 Each bump is taken as a 16 um square pad. Three M9 straps of its net, 1.6 um
 wide and 6 um apart, run under every bump column with the middle one centred
 on it, so the pad lands on all three. The feed points are where the pad
 covers them, on a 3 um grid along each strap (15 a bump, written into the
 top's sign-off configuration by ``scripts/bump_sites.py``). M8 carries the
-current across the columns in 1.6 um straps at a 5.4 um pitch for the pair,
-near the densest the kit allows, since its straps may be at most 2 um wide
-and need 1 um of space beside a wide neighbour.
+current across the columns in 2 um straps at a 6 um pitch for the pair, the
+densest the kit allows, since its straps may be at most 2 um wide and need
+1 um of space beside a wide neighbour.
 
-With this grid the drop at the top is set by the distance from a column to
-the point it feeds. VSS has no column west of x = 75 um, so the west end of
-the band is fed from one side over 65 um, and VDD likewise at the east end.
-At the kit's 0.4 ohm a square on M8, a hand estimate for that end (1.2 mA for
-each um of width over the block's height, 52 M8 straps of the net in
-parallel, fed from one side over 65 um) gives about 12 mV, nearly all of the
-top's 14 mV, on M8 alone.
+Below M8 the band's own grid sets most of the drop, because the band's west
+end, with the register files and the queues, draws the most current per area
+of the die. The top's M7 straps (0.544 um, which the band hardly routes on)
+and its M6 straps (0.416 um) therefore stand at a 2.7 um pitch for the pair,
+twice the partition's M6 pitch. The M5 straps keep the partition's width,
+since they must fit between the partitions' pins.
+
+The grid analysis draws a hardened block's current from the middle of each of
+its supply pin shapes. A partition's pins are whole M6 stripes, which would
+put its 56 mA on one line down its centre, so its abstract gives them in
+pieces of 10.8 um. Trials on the routed top of *athi_ll route 3* with the grid
+built again (``runs/athi_ll_grid_2.rst``) gave:
+
+=====================================================  ======  ======
+grid, feed points and partition pins                   VDD %   VSS %
+=====================================================  ======  ======
+route 3 (5 columns a net, whole pin stripes)           3.42    3.86
+the same, pins in pieces                               3.09    3.72
+a column on each edge, pins in pieces                  2.97    3.26
+and M8 at 2 um, M6 at 0.544 um, M7 at 5.4 um           2.06    2.32
+and M6 at 0.416 um and M7 at a 2.7 um pitch            1.72    1.78
+=====================================================  ======  ======
 
 Scan
 ----

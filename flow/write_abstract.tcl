@@ -41,5 +41,35 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${name}_$corner $::env(RESULTS_DIR)/${name}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$name.lef
+  set lef $::env(RESULTS_DIR)/$name.lef
+  write_abstract_lef -bloat_occupied_layers $lef
+
+  # Supply pin stripes are written as pieces of ATHI_SUPPLY_PIN_PIECE um. The top's grid analysis draws a block's
+  # current from the middle of each pin shape, so whole stripes put all of it on one line down the partition's
+  # centre; in pieces it is drawn along the stripes, as the partition's cells draw it. The union is unchanged.
+  if {[info exists ::env(ATHI_SUPPLY_PIN_PIECE)]} {
+    set piece $::env(ATHI_SUPPLY_PIN_PIECE)
+    set in [open $lef]
+    set lines [split [read $in] \n]
+    close $in
+    set pin ""
+    set out {}
+    foreach line $lines {
+      if {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+      } elseif {[regexp {^\s*END (\S+)} $line -> ended] && $ended eq $pin} {
+        set pin ""
+      }
+      if {$pin in {VDD VSS} && [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]
+          && $x1 - $x0 > $y1 - $y0} {
+        for {set x $x0} {$x < $x1 - 1e-6} {set x [expr {$x + $piece}]} {
+          lappend out [format "%sRECT  %.3f %s %.3f %s ;" $indent $x $y0 [expr {min($x + $piece, $x1)}] $y1]
+        }
+      } else {
+        lappend out $line
+      }
+    }
+    set file [open $lef w]
+    puts -nonewline $file [join $out \n]
+    close $file
+  }
 }

@@ -25,13 +25,13 @@ athi_port,bench_single_pool_flits_per_kcycle,796.7
 athi_port,cell_area_um2,4401.85
 athi_port,core_area_um2,10112.7
 athi_port,die_area_um2,10553.6
-athi_port,excepted_endpoints,4226
-athi_port,exceptions,16
+athi_port,excepted_endpoints,1284
+athi_port,exceptions,17
 athi_port,hold_slack_ns,0.003825
 athi_port,max_delays_ns,1.3
 athi_port,period_ns,1
 athi_port,power_mw,39.136
 athi_port,setup_slack_ns,0.004635
 athi_port,synth_cells,24277
-athi_port,timed_endpoints,26130
+athi_port,timed_endpoints,26108
 athi_port,wire_length_um,148400

@@ -2,32 +2,49 @@
 """Writes the top's IR feed points into signoff/athi_ll.toml.
 
 Each bump of the assumed array (doc/plan.rst, Power grid and IR drop) is a square pad over the three M9 straps
-of its net that flow/athi_ll/pdn.tcl centres on the bump's column. The feed points are where the pad covers
+of its net that flow/athi_ll/pdn.tcl centres on the bump's column. Columns alternate VDD and VSS from one edge
+of the core to the other, as flow/athi_ll/pdn.tcl places them. The feed points are where the pad covers
 those straps, on a 3 um grid along them. With --check the file is compared instead of written.
 """
 import argparse
 import re
 import sys
 
-BUMP_PITCH = 50.0
+CONFIG = "flow/athi_ll/config.mk"
+TARGET_PITCH = 50.0
 FIRST_ROW = 15.0
+ROW_PITCH = 50.0
 ROWS = 6
-COLUMNS = 5
 PAD = 16.0
 STRAP_OFFSETS = (-6.0, 0.0, 6.0)
+STRAP_WIDTH = 1.6
 STEP = 3.0
 
 
-def points(first_column):
+def core_span(config):
+    match = re.search(r"^export CORE_AREA\s*\??=\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", open(config).read(), re.M)
+    if not match:
+        sys.exit(f"{config}: no CORE_AREA")
+    return float(match.group(1)), float(match.group(3))
+
+
+def columns(left, right):
+    count = int(round((right - left - PAD) / TARGET_PITCH)) + 1
+    if count % 2 == 0:
+        count += 1
+    pitch = (right - left - PAD) / (count - 1)
+    return [left + PAD / 2 + pitch * column for column in range(count)]
+
+
+def points(xs):
     along = [k * STEP for k in range(-int(PAD / 2 // STEP), int(PAD / 2 // STEP) + 1)]
     result = []
-    for column in range(COLUMNS):
-        x = first_column + 2 * BUMP_PITCH * column
+    for x in xs:
         for row in range(ROWS):
-            y = FIRST_ROW + BUMP_PITCH * row
+            y = FIRST_ROW + ROW_PITCH * row
             for dx in STRAP_OFFSETS:
                 for dy in along:
-                    result.append(f'["M9", {x + dx:.1f}, {y + dy:.1f}]')
+                    result.append(f'["M9", {x + dx:.3f}, {y + dy:.1f}]')
     return result
 
 
@@ -39,8 +56,9 @@ def main():
 
     text = open(args.toml).read()
     updated = text
-    for net, first in (("VDD", BUMP_PITCH / 2), ("VSS", 3 * BUMP_PITCH / 2)):
-        line = f"sources.{net} = [{', '.join(points(first))}]"
+    xs = columns(*core_span(CONFIG))
+    for net, sites in (("VDD", xs[0::2]), ("VSS", xs[1::2])):
+        line = f"sources.{net} = [{', '.join(points(sites))}]"
         updated, count = re.subn(rf"^sources\.{net} = \[.*\]$", line, updated, flags=re.M)
         if count != 1:
             sys.exit(f"{args.toml}: expected one sources.{net} line, found {count}")

@@ -19,14 +19,14 @@ lef = "build/athi_port/results/asap7/athi_port/base/athi_port.lef"
 gds = "build/athi_port/results/asap7/athi_port/base/6_final.gds"
 lib = { slow = "build/athi_port/results/asap7/athi_port/base/athi_port_slow.lib", typical = "build/athi_port/results/asap7/athi_port/base/athi_port_typical.lib", fast = "build/athi_port/results/asap7/athi_port/base/athi_port_fast.lib" }
 
-# The chip's bump sites over the block, 50 um apart, VDD and VSS on alternate columns (specification, "Power grid
-# and IR drop"). Each bump is a 16 um pad on the three M9 straps of its net; the sources lines are written by
-# scripts/bump_sites.py.
+# The chip's bump sites over the block, about 50 um apart, VDD and VSS on alternate columns with a column on each
+# edge (specification, "Power grid and IR drop"). Each bump is a 16 um pad on the three M9 straps of its net; the
+# sources lines are written by scripts/bump_sites.py.
 [power]
 # the workload with the register port at its signed-off 10 ns period (the bench runs it at 2.5 ns otherwise)
 workload = "test=workload +reg_period_ns=10"
-sources.VDD = [["M9", 19.0, 9.0], ["M9", 19.0, 12.0], ["M9", 19.0, 15.0], ["M9", 19.0, 18.0], ["M9", 19.0, 21.0], ["M9", 25.0, 9.0], ["M9", 25.0, 12.0], ["M9", 25.0, 15.0], ["M9", 25.0, 18.0], ["M9", 25.0, 21.0], ["M9", 31.0, 9.0], ["M9", 31.0, 12.0], ["M9", 31.0, 15.0], ["M9", 31.0, 18.0], ["M9", 31.0, 21.0], ["M9", 19.0, 59.0], ["M9", 19.0, 62.0], ["M9", 19.0, 65.0], ["M9", 19.0, 68.0], ["M9", 19.0, 71.0], ["M9", 25.0, 59.0], ["M9", 25.0, 62.0], ["M9", 25.0, 65.0], ["M9", 25.0, 68.0], ["M9", 25.0, 71.0], ["M9", 31.0, 59.0], ["M9", 31.0, 62.0], ["M9", 31.0, 65.0], ["M9", 31.0, 68.0], ["M9", 31.0, 71.0], ["M9", 19.0, 109.0], ["M9", 19.0, 112.0], ["M9", 19.0, 115.0], ["M9", 19.0, 118.0], ["M9", 19.0, 121.0], ["M9", 25.0, 109.0], ["M9", 25.0, 112.0], ["M9", 25.0, 115.0], ["M9", 25.0, 118.0], ["M9", 25.0, 121.0], ["M9", 31.0, 109.0], ["M9", 31.0, 112.0], ["M9", 31.0, 115.0], ["M9", 31.0, 118.0], ["M9", 31.0, 121.0], ["M9", 19.0, 159.0], ["M9", 19.0, 162.0], ["M9", 19.0, 165.0], ["M9", 19.0, 168.0], ["M9", 19.0, 171.0], ["M9", 25.0, 159.0], ["M9", 25.0, 162.0], ["M9", 25.0, 165.0], ["M9", 25.0, 168.0], ["M9", 25.0, 171.0], ["M9", 31.0, 159.0], ["M9", 31.0, 162.0], ["M9", 31.0, 165.0], ["M9", 31.0, 168.0], ["M9", 31.0, 171.0], ["M9", 19.0, 209.0], ["M9", 19.0, 212.0], ["M9", 19.0, 215.0], ["M9", 19.0, 218.0], ["M9", 19.0, 221.0], ["M9", 25.0, 209.0], ["M9", 25.0, 212.0], ["M9", 25.0, 215.0], ["M9", 25.0, 218.0], ["M9", 25.0, 221.0], ["M9", 31.0, 209.0], ["M9", 31.0, 212.0], ["M9", 31.0, 215.0], ["M9", 31.0, 218.0], ["M9", 31.0, 221.0], ["M9", 19.0, 259.0], ["M9", 19.0, 262.0], ["M9", 19.0, 265.0], ["M9", 19.0, 268.0], ["M9", 19.0, 271.0], ["M9", 25.0, 259.0], ["M9", 25.0, 262.0], ["M9", 25.0, 265.0], ["M9", 25.0, 268.0], ["M9", 25.0, 271.0], ["M9", 31.0, 259.0], ["M9", 31.0, 262.0], ["M9", 31.0, 265.0], ["M9", 31.0, 268.0], ["M9", 31.0, 271.0], ["M9", 119.0, 9.0], ["M9", 119.0, 12.0], ["M9", 119.0, 15.0], ["M9", 119.0, 18.0], ["M9", 119.0, 21.0], ["M9", 125.0, 9.0], ["M9", 125.0, 12.0], ["M9", 125.0, 15.0], ["M9", 125.0, 18.0], ["M9", 125.0, 21.0], ["M9", 131.0, 9.0], ["M9", 131.0, 12.0], ["M9", 131.0, 15.0], ["M9", 131.0, 18.0], ["M9", 131.0, 21.0], ["M9", 119.0, 59.0], ["M9", 119.0, 62.0], ["M9", 119.0, 65.0], ["M9", 119.0, 68.0], ["M9", 119.0, 71.0], ["M9", 125.0, 59.0], ["M9", 125.0, 62.0], ["M9", 125.0, 65.0], ["M9", 125.0, 68.0], ["M9", 125.0, 71.0], ["M9", 131.0, 59.0], ["M9", 131.0, 62.0], ["M9", 131.0, 65.0], ["M9", 131.0, 68.0], ["M9", 131.0, 71.0], ["M9", 119.0, 109.0], ["M9", 119.0, 112.0], ["M9", 119.0, 115.0], ["M9", 119.0, 118.0], ["M9", 119.0, 121.0], ["M9", 125.0, 109.0], ["M9", 125.0, 112.0], ["M9", 125.0, 115.0], ["M9", 125.0, 118.0], ["M9", 125.0, 121.0], ["M9", 131.0, 109.0], ["M9", 131.0, 112.0], ["M9", 131.0, 115.0], ["M9", 131.0, 118.0], ["M9", 131.0, 121.0], ["M9", 119.0, 159.0], ["M9", 119.0, 162.0], ["M9", 119.0, 165.0], ["M9", 119.0, 168.0], ["M9", 119.0, 171.0], ["M9", 125.0, 159.0], ["M9", 125.0, 162.0], ["M9", 125.0, 165.0], ["M9", 125.0, 168.0], ["M9", 125.0, 171.0], ["M9", 131.0, 159.0], ["M9", 131.0, 162.0], ["M9", 131.0, 165.0], ["M9", 131.0, 168.0], ["M9", 131.0, 171.0], ["M9", 119.0, 209.0], ["M9", 119.0, 212.0], ["M9", 119.0, 215.0], ["M9", 119.0, 218.0], ["M9", 119.0, 221.0], ["M9", 125.0, 209.0], ["M9", 125.0, 212.0], ["M9", 125.0, 215.0], ["M9", 125.0, 218.0], ["M9", 125.0, 221.0], ["M9", 131.0, 209.0], ["M9", 131.0, 212.0], ["M9", 131.0, 215.0], ["M9", 131.0, 218.0], ["M9", 131.0, 221.0], ["M9", 119.0, 259.0], ["M9", 119.0, 262.0], ["M9", 119.0, 265.0], ["M9", 119.0, 268.0], ["M9", 119.0, 271.0], ["M9", 125.0, 259.0], ["M9", 125.0, 262.0], ["M9", 125.0, 265.0], ["M9", 125.0, 268.0], ["M9", 125.0, 271.0], ["M9", 131.0, 259.0], ["M9", 131.0, 262.0], ["M9", 131.0, 265.0], ["M9", 131.0, 268.0], ["M9", 131.0, 271.0], ["M9", 219.0, 9.0], ["M9", 219.0, 12.0], ["M9", 219.0, 15.0], ["M9", 219.0, 18.0], ["M9", 219.0, 21.0], ["M9", 225.0, 9.0], ["M9", 225.0, 12.0], ["M9", 225.0, 15.0], ["M9", 225.0, 18.0], ["M9", 225.0, 21.0], ["M9", 231.0, 9.0], ["M9", 231.0, 12.0], ["M9", 231.0, 15.0], ["M9", 231.0, 18.0], ["M9", 231.0, 21.0], ["M9", 219.0, 59.0], ["M9", 219.0, 62.0], ["M9", 219.0, 65.0], ["M9", 219.0, 68.0], ["M9", 219.0, 71.0], ["M9", 225.0, 59.0], ["M9", 225.0, 62.0], ["M9", 225.0, 65.0], ["M9", 225.0, 68.0], ["M9", 225.0, 71.0], ["M9", 231.0, 59.0], ["M9", 231.0, 62.0], ["M9", 231.0, 65.0], ["M9", 231.0, 68.0], ["M9", 231.0, 71.0], ["M9", 219.0, 109.0], ["M9", 219.0, 112.0], ["M9", 219.0, 115.0], ["M9", 219.0, 118.0], ["M9", 219.0, 121.0], ["M9", 225.0, 109.0], ["M9", 225.0, 112.0], ["M9", 225.0, 115.0], ["M9", 225.0, 118.0], ["M9", 225.0, 121.0], ["M9", 231.0, 109.0], ["M9", 231.0, 112.0], ["M9", 231.0, 115.0], ["M9", 231.0, 118.0], ["M9", 231.0, 121.0], ["M9", 219.0, 159.0], ["M9", 219.0, 162.0], ["M9", 219.0, 165.0], ["M9", 219.0, 168.0], ["M9", 219.0, 171.0], ["M9", 225.0, 159.0], ["M9", 225.0, 162.0], ["M9", 225.0, 165.0], ["M9", 225.0, 168.0], ["M9", 225.0, 171.0], ["M9", 231.0, 159.0], ["M9", 231.0, 162.0], ["M9", 231.0, 165.0], ["M9", 231.0, 168.0], ["M9", 231.0, 171.0], ["M9", 219.0, 209.0], ["M9", 219.0, 212.0], ["M9", 219.0, 215.0], ["M9", 219.0, 218.0], ["M9", 219.0, 221.0], ["M9", 225.0, 209.0], ["M9", 225.0, 212.0], ["M9", 225.0, 215.0], ["M9", 225.0, 218.0], ["M9", 225.0, 221.0], ["M9", 231.0, 209.0], ["M9", 231.0, 212.0], ["M9", 231.0, 215.0], ["M9", 231.0, 218.0], ["M9", 231.0, 221.0], ["M9", 219.0, 259.0], ["M9", 219.0, 262.0], ["M9", 219.0, 265.0], ["M9", 219.0, 268.0], ["M9", 219.0, 271.0], ["M9", 225.0, 259.0], ["M9", 225.0, 262.0], ["M9", 225.0, 265.0], ["M9", 225.0, 268.0], ["M9", 225.0, 271.0], ["M9", 231.0, 259.0], ["M9", 231.0, 262.0], ["M9", 231.0, 265.0], ["M9", 231.0, 268.0], ["M9", 231.0, 271.0], ["M9", 319.0, 9.0], ["M9", 319.0, 12.0], ["M9", 319.0, 15.0], ["M9", 319.0, 18.0], ["M9", 319.0, 21.0], ["M9", 325.0, 9.0], ["M9", 325.0, 12.0], ["M9", 325.0, 15.0], ["M9", 325.0, 18.0], ["M9", 325.0, 21.0], ["M9", 331.0, 9.0], ["M9", 331.0, 12.0], ["M9", 331.0, 15.0], ["M9", 331.0, 18.0], ["M9", 331.0, 21.0], ["M9", 319.0, 59.0], ["M9", 319.0, 62.0], ["M9", 319.0, 65.0], ["M9", 319.0, 68.0], ["M9", 319.0, 71.0], ["M9", 325.0, 59.0], ["M9", 325.0, 62.0], ["M9", 325.0, 65.0], ["M9", 325.0, 68.0], ["M9", 325.0, 71.0], ["M9", 331.0, 59.0], ["M9", 331.0, 62.0], ["M9", 331.0, 65.0], ["M9", 331.0, 68.0], ["M9", 331.0, 71.0], ["M9", 319.0, 109.0], ["M9", 319.0, 112.0], ["M9", 319.0, 115.0], ["M9", 319.0, 118.0], ["M9", 319.0, 121.0], ["M9", 325.0, 109.0], ["M9", 325.0, 112.0], ["M9", 325.0, 115.0], ["M9", 325.0, 118.0], ["M9", 325.0, 121.0], ["M9", 331.0, 109.0], ["M9", 331.0, 112.0], ["M9", 331.0, 115.0], ["M9", 331.0, 118.0], ["M9", 331.0, 121.0], ["M9", 319.0, 159.0], ["M9", 319.0, 162.0], ["M9", 319.0, 165.0], ["M9", 319.0, 168.0], ["M9", 319.0, 171.0], ["M9", 325.0, 159.0], ["M9", 325.0, 162.0], ["M9", 325.0, 165.0], ["M9", 325.0, 168.0], ["M9", 325.0, 171.0], ["M9", 331.0, 159.0], ["M9", 331.0, 162.0], ["M9", 331.0, 165.0], ["M9", 331.0, 168.0], ["M9", 331.0, 171.0], ["M9", 319.0, 209.0], ["M9", 319.0, 212.0], ["M9", 319.0, 215.0], ["M9", 319.0, 218.0], ["M9", 319.0, 221.0], ["M9", 325.0, 209.0], ["M9", 325.0, 212.0], ["M9", 325.0, 215.0], ["M9", 325.0, 218.0], ["M9", 325.0, 221.0], ["M9", 331.0, 209.0], ["M9", 331.0, 212.0], ["M9", 331.0, 215.0], ["M9", 331.0, 218.0], ["M9", 331.0, 221.0], ["M9", 319.0, 259.0], ["M9", 319.0, 262.0], ["M9", 319.0, 265.0], ["M9", 319.0, 268.0], ["M9", 319.0, 271.0], ["M9", 325.0, 259.0], ["M9", 325.0, 262.0], ["M9", 325.0, 265.0], ["M9", 325.0, 268.0], ["M9", 325.0, 271.0], ["M9", 331.0, 259.0], ["M9", 331.0, 262.0], ["M9", 331.0, 265.0], ["M9", 331.0, 268.0], ["M9", 331.0, 271.0], ["M9", 419.0, 9.0], ["M9", 419.0, 12.0], ["M9", 419.0, 15.0], ["M9", 419.0, 18.0], ["M9", 419.0, 21.0], ["M9", 425.0, 9.0], ["M9", 425.0, 12.0], ["M9", 425.0, 15.0], ["M9", 425.0, 18.0], ["M9", 425.0, 21.0], ["M9", 431.0, 9.0], ["M9", 431.0, 12.0], ["M9", 431.0, 15.0], ["M9", 431.0, 18.0], ["M9", 431.0, 21.0], ["M9", 419.0, 59.0], ["M9", 419.0, 62.0], ["M9", 419.0, 65.0], ["M9", 419.0, 68.0], ["M9", 419.0, 71.0], ["M9", 425.0, 59.0], ["M9", 425.0, 62.0], ["M9", 425.0, 65.0], ["M9", 425.0, 68.0], ["M9", 425.0, 71.0], ["M9", 431.0, 59.0], ["M9", 431.0, 62.0], ["M9", 431.0, 65.0], ["M9", 431.0, 68.0], ["M9", 431.0, 71.0], ["M9", 419.0, 109.0], ["M9", 419.0, 112.0], ["M9", 419.0, 115.0], ["M9", 419.0, 118.0], ["M9", 419.0, 121.0], ["M9", 425.0, 109.0], ["M9", 425.0, 112.0], ["M9", 425.0, 115.0], ["M9", 425.0, 118.0], ["M9", 425.0, 121.0], ["M9", 431.0, 109.0], ["M9", 431.0, 112.0], ["M9", 431.0, 115.0], ["M9", 431.0, 118.0], ["M9", 431.0, 121.0], ["M9", 419.0, 159.0], ["M9", 419.0, 162.0], ["M9", 419.0, 165.0], ["M9", 419.0, 168.0], ["M9", 419.0, 171.0], ["M9", 425.0, 159.0], ["M9", 425.0, 162.0], ["M9", 425.0, 165.0], ["M9", 425.0, 168.0], ["M9", 425.0, 171.0], ["M9", 431.0, 159.0], ["M9", 431.0, 162.0], ["M9", 431.0, 165.0], ["M9", 431.0, 168.0], ["M9", 431.0, 171.0], ["M9", 419.0, 209.0], ["M9", 419.0, 212.0], ["M9", 419.0, 215.0], ["M9", 419.0, 218.0], ["M9", 419.0, 221.0], ["M9", 425.0, 209.0], ["M9", 425.0, 212.0], ["M9", 425.0, 215.0], ["M9", 425.0, 218.0], ["M9", 425.0, 221.0], ["M9", 431.0, 209.0], ["M9", 431.0, 212.0], ["M9", 431.0, 215.0], ["M9", 431.0, 218.0], ["M9", 431.0, 221.0], ["M9", 419.0, 259.0], ["M9", 419.0, 262.0], ["M9", 419.0, 265.0], ["M9", 419.0, 268.0], ["M9", 419.0, 271.0], ["M9", 425.0, 259.0], ["M9", 425.0, 262.0], ["M9", 425.0, 265.0], ["M9", 425.0, 268.0], ["M9", 425.0, 271.0], ["M9", 431.0, 259.0], ["M9", 431.0, 262.0], ["M9", 431.0, 265.0], ["M9", 431.0, 268.0], ["M9", 431.0, 271.0]]
-sources.VSS = [["M9", 69.0, 9.0], ["M9", 69.0, 12.0], ["M9", 69.0, 15.0], ["M9", 69.0, 18.0], ["M9", 69.0, 21.0], ["M9", 75.0, 9.0], ["M9", 75.0, 12.0], ["M9", 75.0, 15.0], ["M9", 75.0, 18.0], ["M9", 75.0, 21.0], ["M9", 81.0, 9.0], ["M9", 81.0, 12.0], ["M9", 81.0, 15.0], ["M9", 81.0, 18.0], ["M9", 81.0, 21.0], ["M9", 69.0, 59.0], ["M9", 69.0, 62.0], ["M9", 69.0, 65.0], ["M9", 69.0, 68.0], ["M9", 69.0, 71.0], ["M9", 75.0, 59.0], ["M9", 75.0, 62.0], ["M9", 75.0, 65.0], ["M9", 75.0, 68.0], ["M9", 75.0, 71.0], ["M9", 81.0, 59.0], ["M9", 81.0, 62.0], ["M9", 81.0, 65.0], ["M9", 81.0, 68.0], ["M9", 81.0, 71.0], ["M9", 69.0, 109.0], ["M9", 69.0, 112.0], ["M9", 69.0, 115.0], ["M9", 69.0, 118.0], ["M9", 69.0, 121.0], ["M9", 75.0, 109.0], ["M9", 75.0, 112.0], ["M9", 75.0, 115.0], ["M9", 75.0, 118.0], ["M9", 75.0, 121.0], ["M9", 81.0, 109.0], ["M9", 81.0, 112.0], ["M9", 81.0, 115.0], ["M9", 81.0, 118.0], ["M9", 81.0, 121.0], ["M9", 69.0, 159.0], ["M9", 69.0, 162.0], ["M9", 69.0, 165.0], ["M9", 69.0, 168.0], ["M9", 69.0, 171.0], ["M9", 75.0, 159.0], ["M9", 75.0, 162.0], ["M9", 75.0, 165.0], ["M9", 75.0, 168.0], ["M9", 75.0, 171.0], ["M9", 81.0, 159.0], ["M9", 81.0, 162.0], ["M9", 81.0, 165.0], ["M9", 81.0, 168.0], ["M9", 81.0, 171.0], ["M9", 69.0, 209.0], ["M9", 69.0, 212.0], ["M9", 69.0, 215.0], ["M9", 69.0, 218.0], ["M9", 69.0, 221.0], ["M9", 75.0, 209.0], ["M9", 75.0, 212.0], ["M9", 75.0, 215.0], ["M9", 75.0, 218.0], ["M9", 75.0, 221.0], ["M9", 81.0, 209.0], ["M9", 81.0, 212.0], ["M9", 81.0, 215.0], ["M9", 81.0, 218.0], ["M9", 81.0, 221.0], ["M9", 69.0, 259.0], ["M9", 69.0, 262.0], ["M9", 69.0, 265.0], ["M9", 69.0, 268.0], ["M9", 69.0, 271.0], ["M9", 75.0, 259.0], ["M9", 75.0, 262.0], ["M9", 75.0, 265.0], ["M9", 75.0, 268.0], ["M9", 75.0, 271.0], ["M9", 81.0, 259.0], ["M9", 81.0, 262.0], ["M9", 81.0, 265.0], ["M9", 81.0, 268.0], ["M9", 81.0, 271.0], ["M9", 169.0, 9.0], ["M9", 169.0, 12.0], ["M9", 169.0, 15.0], ["M9", 169.0, 18.0], ["M9", 169.0, 21.0], ["M9", 175.0, 9.0], ["M9", 175.0, 12.0], ["M9", 175.0, 15.0], ["M9", 175.0, 18.0], ["M9", 175.0, 21.0], ["M9", 181.0, 9.0], ["M9", 181.0, 12.0], ["M9", 181.0, 15.0], ["M9", 181.0, 18.0], ["M9", 181.0, 21.0], ["M9", 169.0, 59.0], ["M9", 169.0, 62.0], ["M9", 169.0, 65.0], ["M9", 169.0, 68.0], ["M9", 169.0, 71.0], ["M9", 175.0, 59.0], ["M9", 175.0, 62.0], ["M9", 175.0, 65.0], ["M9", 175.0, 68.0], ["M9", 175.0, 71.0], ["M9", 181.0, 59.0], ["M9", 181.0, 62.0], ["M9", 181.0, 65.0], ["M9", 181.0, 68.0], ["M9", 181.0, 71.0], ["M9", 169.0, 109.0], ["M9", 169.0, 112.0], ["M9", 169.0, 115.0], ["M9", 169.0, 118.0], ["M9", 169.0, 121.0], ["M9", 175.0, 109.0], ["M9", 175.0, 112.0], ["M9", 175.0, 115.0], ["M9", 175.0, 118.0], ["M9", 175.0, 121.0], ["M9", 181.0, 109.0], ["M9", 181.0, 112.0], ["M9", 181.0, 115.0], ["M9", 181.0, 118.0], ["M9", 181.0, 121.0], ["M9", 169.0, 159.0], ["M9", 169.0, 162.0], ["M9", 169.0, 165.0], ["M9", 169.0, 168.0], ["M9", 169.0, 171.0], ["M9", 175.0, 159.0], ["M9", 175.0, 162.0], ["M9", 175.0, 165.0], ["M9", 175.0, 168.0], ["M9", 175.0, 171.0], ["M9", 181.0, 159.0], ["M9", 181.0, 162.0], ["M9", 181.0, 165.0], ["M9", 181.0, 168.0], ["M9", 181.0, 171.0], ["M9", 169.0, 209.0], ["M9", 169.0, 212.0], ["M9", 169.0, 215.0], ["M9", 169.0, 218.0], ["M9", 169.0, 221.0], ["M9", 175.0, 209.0], ["M9", 175.0, 212.0], ["M9", 175.0, 215.0], ["M9", 175.0, 218.0], ["M9", 175.0, 221.0], ["M9", 181.0, 209.0], ["M9", 181.0, 212.0], ["M9", 181.0, 215.0], ["M9", 181.0, 218.0], ["M9", 181.0, 221.0], ["M9", 169.0, 259.0], ["M9", 169.0, 262.0], ["M9", 169.0, 265.0], ["M9", 169.0, 268.0], ["M9", 169.0, 271.0], ["M9", 175.0, 259.0], ["M9", 175.0, 262.0], ["M9", 175.0, 265.0], ["M9", 175.0, 268.0], ["M9", 175.0, 271.0], ["M9", 181.0, 259.0], ["M9", 181.0, 262.0], ["M9", 181.0, 265.0], ["M9", 181.0, 268.0], ["M9", 181.0, 271.0], ["M9", 269.0, 9.0], ["M9", 269.0, 12.0], ["M9", 269.0, 15.0], ["M9", 269.0, 18.0], ["M9", 269.0, 21.0], ["M9", 275.0, 9.0], ["M9", 275.0, 12.0], ["M9", 275.0, 15.0], ["M9", 275.0, 18.0], ["M9", 275.0, 21.0], ["M9", 281.0, 9.0], ["M9", 281.0, 12.0], ["M9", 281.0, 15.0], ["M9", 281.0, 18.0], ["M9", 281.0, 21.0], ["M9", 269.0, 59.0], ["M9", 269.0, 62.0], ["M9", 269.0, 65.0], ["M9", 269.0, 68.0], ["M9", 269.0, 71.0], ["M9", 275.0, 59.0], ["M9", 275.0, 62.0], ["M9", 275.0, 65.0], ["M9", 275.0, 68.0], ["M9", 275.0, 71.0], ["M9", 281.0, 59.0], ["M9", 281.0, 62.0], ["M9", 281.0, 65.0], ["M9", 281.0, 68.0], ["M9", 281.0, 71.0], ["M9", 269.0, 109.0], ["M9", 269.0, 112.0], ["M9", 269.0, 115.0], ["M9", 269.0, 118.0], ["M9", 269.0, 121.0], ["M9", 275.0, 109.0], ["M9", 275.0, 112.0], ["M9", 275.0, 115.0], ["M9", 275.0, 118.0], ["M9", 275.0, 121.0], ["M9", 281.0, 109.0], ["M9", 281.0, 112.0], ["M9", 281.0, 115.0], ["M9", 281.0, 118.0], ["M9", 281.0, 121.0], ["M9", 269.0, 159.0], ["M9", 269.0, 162.0], ["M9", 269.0, 165.0], ["M9", 269.0, 168.0], ["M9", 269.0, 171.0], ["M9", 275.0, 159.0], ["M9", 275.0, 162.0], ["M9", 275.0, 165.0], ["M9", 275.0, 168.0], ["M9", 275.0, 171.0], ["M9", 281.0, 159.0], ["M9", 281.0, 162.0], ["M9", 281.0, 165.0], ["M9", 281.0, 168.0], ["M9", 281.0, 171.0], ["M9", 269.0, 209.0], ["M9", 269.0, 212.0], ["M9", 269.0, 215.0], ["M9", 269.0, 218.0], ["M9", 269.0, 221.0], ["M9", 275.0, 209.0], ["M9", 275.0, 212.0], ["M9", 275.0, 215.0], ["M9", 275.0, 218.0], ["M9", 275.0, 221.0], ["M9", 281.0, 209.0], ["M9", 281.0, 212.0], ["M9", 281.0, 215.0], ["M9", 281.0, 218.0], ["M9", 281.0, 221.0], ["M9", 269.0, 259.0], ["M9", 269.0, 262.0], ["M9", 269.0, 265.0], ["M9", 269.0, 268.0], ["M9", 269.0, 271.0], ["M9", 275.0, 259.0], ["M9", 275.0, 262.0], ["M9", 275.0, 265.0], ["M9", 275.0, 268.0], ["M9", 275.0, 271.0], ["M9", 281.0, 259.0], ["M9", 281.0, 262.0], ["M9", 281.0, 265.0], ["M9", 281.0, 268.0], ["M9", 281.0, 271.0], ["M9", 369.0, 9.0], ["M9", 369.0, 12.0], ["M9", 369.0, 15.0], ["M9", 369.0, 18.0], ["M9", 369.0, 21.0], ["M9", 375.0, 9.0], ["M9", 375.0, 12.0], ["M9", 375.0, 15.0], ["M9", 375.0, 18.0], ["M9", 375.0, 21.0], ["M9", 381.0, 9.0], ["M9", 381.0, 12.0], ["M9", 381.0, 15.0], ["M9", 381.0, 18.0], ["M9", 381.0, 21.0], ["M9", 369.0, 59.0], ["M9", 369.0, 62.0], ["M9", 369.0, 65.0], ["M9", 369.0, 68.0], ["M9", 369.0, 71.0], ["M9", 375.0, 59.0], ["M9", 375.0, 62.0], ["M9", 375.0, 65.0], ["M9", 375.0, 68.0], ["M9", 375.0, 71.0], ["M9", 381.0, 59.0], ["M9", 381.0, 62.0], ["M9", 381.0, 65.0], ["M9", 381.0, 68.0], ["M9", 381.0, 71.0], ["M9", 369.0, 109.0], ["M9", 369.0, 112.0], ["M9", 369.0, 115.0], ["M9", 369.0, 118.0], ["M9", 369.0, 121.0], ["M9", 375.0, 109.0], ["M9", 375.0, 112.0], ["M9", 375.0, 115.0], ["M9", 375.0, 118.0], ["M9", 375.0, 121.0], ["M9", 381.0, 109.0], ["M9", 381.0, 112.0], ["M9", 381.0, 115.0], ["M9", 381.0, 118.0], ["M9", 381.0, 121.0], ["M9", 369.0, 159.0], ["M9", 369.0, 162.0], ["M9", 369.0, 165.0], ["M9", 369.0, 168.0], ["M9", 369.0, 171.0], ["M9", 375.0, 159.0], ["M9", 375.0, 162.0], ["M9", 375.0, 165.0], ["M9", 375.0, 168.0], ["M9", 375.0, 171.0], ["M9", 381.0, 159.0], ["M9", 381.0, 162.0], ["M9", 381.0, 165.0], ["M9", 381.0, 168.0], ["M9", 381.0, 171.0], ["M9", 369.0, 209.0], ["M9", 369.0, 212.0], ["M9", 369.0, 215.0], ["M9", 369.0, 218.0], ["M9", 369.0, 221.0], ["M9", 375.0, 209.0], ["M9", 375.0, 212.0], ["M9", 375.0, 215.0], ["M9", 375.0, 218.0], ["M9", 375.0, 221.0], ["M9", 381.0, 209.0], ["M9", 381.0, 212.0], ["M9", 381.0, 215.0], ["M9", 381.0, 218.0], ["M9", 381.0, 221.0], ["M9", 369.0, 259.0], ["M9", 369.0, 262.0], ["M9", 369.0, 265.0], ["M9", 369.0, 268.0], ["M9", 369.0, 271.0], ["M9", 375.0, 259.0], ["M9", 375.0, 262.0], ["M9", 375.0, 265.0], ["M9", 375.0, 268.0], ["M9", 375.0, 271.0], ["M9", 381.0, 259.0], ["M9", 381.0, 262.0], ["M9", 381.0, 265.0], ["M9", 381.0, 268.0], ["M9", 381.0, 271.0], ["M9", 469.0, 9.0], ["M9", 469.0, 12.0], ["M9", 469.0, 15.0], ["M9", 469.0, 18.0], ["M9", 469.0, 21.0], ["M9", 475.0, 9.0], ["M9", 475.0, 12.0], ["M9", 475.0, 15.0], ["M9", 475.0, 18.0], ["M9", 475.0, 21.0], ["M9", 481.0, 9.0], ["M9", 481.0, 12.0], ["M9", 481.0, 15.0], ["M9", 481.0, 18.0], ["M9", 481.0, 21.0], ["M9", 469.0, 59.0], ["M9", 469.0, 62.0], ["M9", 469.0, 65.0], ["M9", 469.0, 68.0], ["M9", 469.0, 71.0], ["M9", 475.0, 59.0], ["M9", 475.0, 62.0], ["M9", 475.0, 65.0], ["M9", 475.0, 68.0], ["M9", 475.0, 71.0], ["M9", 481.0, 59.0], ["M9", 481.0, 62.0], ["M9", 481.0, 65.0], ["M9", 481.0, 68.0], ["M9", 481.0, 71.0], ["M9", 469.0, 109.0], ["M9", 469.0, 112.0], ["M9", 469.0, 115.0], ["M9", 469.0, 118.0], ["M9", 469.0, 121.0], ["M9", 475.0, 109.0], ["M9", 475.0, 112.0], ["M9", 475.0, 115.0], ["M9", 475.0, 118.0], ["M9", 475.0, 121.0], ["M9", 481.0, 109.0], ["M9", 481.0, 112.0], ["M9", 481.0, 115.0], ["M9", 481.0, 118.0], ["M9", 481.0, 121.0], ["M9", 469.0, 159.0], ["M9", 469.0, 162.0], ["M9", 469.0, 165.0], ["M9", 469.0, 168.0], ["M9", 469.0, 171.0], ["M9", 475.0, 159.0], ["M9", 475.0, 162.0], ["M9", 475.0, 165.0], ["M9", 475.0, 168.0], ["M9", 475.0, 171.0], ["M9", 481.0, 159.0], ["M9", 481.0, 162.0], ["M9", 481.0, 165.0], ["M9", 481.0, 168.0], ["M9", 481.0, 171.0], ["M9", 469.0, 209.0], ["M9", 469.0, 212.0], ["M9", 469.0, 215.0], ["M9", 469.0, 218.0], ["M9", 469.0, 221.0], ["M9", 475.0, 209.0], ["M9", 475.0, 212.0], ["M9", 475.0, 215.0], ["M9", 475.0, 218.0], ["M9", 475.0, 221.0], ["M9", 481.0, 209.0], ["M9", 481.0, 212.0], ["M9", 481.0, 215.0], ["M9", 481.0, 218.0], ["M9", 481.0, 221.0], ["M9", 469.0, 259.0], ["M9", 469.0, 262.0], ["M9", 469.0, 265.0], ["M9", 469.0, 268.0], ["M9", 469.0, 271.0], ["M9", 475.0, 259.0], ["M9", 475.0, 262.0], ["M9", 475.0, 265.0], ["M9", 475.0, 268.0], ["M9", 475.0, 271.0], ["M9", 481.0, 259.0], ["M9", 481.0, 262.0], ["M9", 481.0, 265.0], ["M9", 481.0, 268.0], ["M9", 481.0, 271.0]]
+sources.VDD = [["M9", 2.000, 9.0], ["M9", 2.000, 12.0], ["M9", 2.000, 15.0], ["M9", 2.000, 18.0], ["M9", 2.000, 21.0], ["M9", 8.000, 9.0], ["M9", 8.000, 12.0], ["M9", 8.000, 15.0], ["M9", 8.000, 18.0], ["M9", 8.000, 21.0], ["M9", 14.000, 9.0], ["M9", 14.000, 12.0], ["M9", 14.000, 15.0], ["M9", 14.000, 18.0], ["M9", 14.000, 21.0], ["M9", 2.000, 59.0], ["M9", 2.000, 62.0], ["M9", 2.000, 65.0], ["M9", 2.000, 68.0], ["M9", 2.000, 71.0], ["M9", 8.000, 59.0], ["M9", 8.000, 62.0], ["M9", 8.000, 65.0], ["M9", 8.000, 68.0], ["M9", 8.000, 71.0], ["M9", 14.000, 59.0], ["M9", 14.000, 62.0], ["M9", 14.000, 65.0], ["M9", 14.000, 68.0], ["M9", 14.000, 71.0], ["M9", 2.000, 109.0], ["M9", 2.000, 112.0], ["M9", 2.000, 115.0], ["M9", 2.000, 118.0], ["M9", 2.000, 121.0], ["M9", 8.000, 109.0], ["M9", 8.000, 112.0], ["M9", 8.000, 115.0], ["M9", 8.000, 118.0], ["M9", 8.000, 121.0], ["M9", 14.000, 109.0], ["M9", 14.000, 112.0], ["M9", 14.000, 115.0], ["M9", 14.000, 118.0], ["M9", 14.000, 121.0], ["M9", 2.000, 159.0], ["M9", 2.000, 162.0], ["M9", 2.000, 165.0], ["M9", 2.000, 168.0], ["M9", 2.000, 171.0], ["M9", 8.000, 159.0], ["M9", 8.000, 162.0], ["M9", 8.000, 165.0], ["M9", 8.000, 168.0], ["M9", 8.000, 171.0], ["M9", 14.000, 159.0], ["M9", 14.000, 162.0], ["M9", 14.000, 165.0], ["M9", 14.000, 168.0], ["M9", 14.000, 171.0], ["M9", 2.000, 209.0], ["M9", 2.000, 212.0], ["M9", 2.000, 215.0], ["M9", 2.000, 218.0], ["M9", 2.000, 221.0], ["M9", 8.000, 209.0], ["M9", 8.000, 212.0], ["M9", 8.000, 215.0], ["M9", 8.000, 218.0], ["M9", 8.000, 221.0], ["M9", 14.000, 209.0], ["M9", 14.000, 212.0], ["M9", 14.000, 215.0], ["M9", 14.000, 218.0], ["M9", 14.000, 221.0], ["M9", 2.000, 259.0], ["M9", 2.000, 262.0], ["M9", 2.000, 265.0], ["M9", 2.000, 268.0], ["M9", 2.000, 271.0], ["M9", 8.000, 259.0], ["M9", 8.000, 262.0], ["M9", 8.000, 265.0], ["M9", 8.000, 268.0], ["M9", 8.000, 271.0], ["M9", 14.000, 259.0], ["M9", 14.000, 262.0], ["M9", 14.000, 265.0], ["M9", 14.000, 268.0], ["M9", 14.000, 271.0], ["M9", 95.827, 9.0], ["M9", 95.827, 12.0], ["M9", 95.827, 15.0], ["M9", 95.827, 18.0], ["M9", 95.827, 21.0], ["M9", 101.827, 9.0], ["M9", 101.827, 12.0], ["M9", 101.827, 15.0], ["M9", 101.827, 18.0], ["M9", 101.827, 21.0], ["M9", 107.827, 9.0], ["M9", 107.827, 12.0], ["M9", 107.827, 15.0], ["M9", 107.827, 18.0], ["M9", 107.827, 21.0], ["M9", 95.827, 59.0], ["M9", 95.827, 62.0], ["M9", 95.827, 65.0], ["M9", 95.827, 68.0], ["M9", 95.827, 71.0], ["M9", 101.827, 59.0], ["M9", 101.827, 62.0], ["M9", 101.827, 65.0], ["M9", 101.827, 68.0], ["M9", 101.827, 71.0], ["M9", 107.827, 59.0], ["M9", 107.827, 62.0], ["M9", 107.827, 65.0], ["M9", 107.827, 68.0], ["M9", 107.827, 71.0], ["M9", 95.827, 109.0], ["M9", 95.827, 112.0], ["M9", 95.827, 115.0], ["M9", 95.827, 118.0], ["M9", 95.827, 121.0], ["M9", 101.827, 109.0], ["M9", 101.827, 112.0], ["M9", 101.827, 115.0], ["M9", 101.827, 118.0], ["M9", 101.827, 121.0], ["M9", 107.827, 109.0], ["M9", 107.827, 112.0], ["M9", 107.827, 115.0], ["M9", 107.827, 118.0], ["M9", 107.827, 121.0], ["M9", 95.827, 159.0], ["M9", 95.827, 162.0], ["M9", 95.827, 165.0], ["M9", 95.827, 168.0], ["M9", 95.827, 171.0], ["M9", 101.827, 159.0], ["M9", 101.827, 162.0], ["M9", 101.827, 165.0], ["M9", 101.827, 168.0], ["M9", 101.827, 171.0], ["M9", 107.827, 159.0], ["M9", 107.827, 162.0], ["M9", 107.827, 165.0], ["M9", 107.827, 168.0], ["M9", 107.827, 171.0], ["M9", 95.827, 209.0], ["M9", 95.827, 212.0], ["M9", 95.827, 215.0], ["M9", 95.827, 218.0], ["M9", 95.827, 221.0], ["M9", 101.827, 209.0], ["M9", 101.827, 212.0], ["M9", 101.827, 215.0], ["M9", 101.827, 218.0], ["M9", 101.827, 221.0], ["M9", 107.827, 209.0], ["M9", 107.827, 212.0], ["M9", 107.827, 215.0], ["M9", 107.827, 218.0], ["M9", 107.827, 221.0], ["M9", 95.827, 259.0], ["M9", 95.827, 262.0], ["M9", 95.827, 265.0], ["M9", 95.827, 268.0], ["M9", 95.827, 271.0], ["M9", 101.827, 259.0], ["M9", 101.827, 262.0], ["M9", 101.827, 265.0], ["M9", 101.827, 268.0], ["M9", 101.827, 271.0], ["M9", 107.827, 259.0], ["M9", 107.827, 262.0], ["M9", 107.827, 265.0], ["M9", 107.827, 268.0], ["M9", 107.827, 271.0], ["M9", 189.654, 9.0], ["M9", 189.654, 12.0], ["M9", 189.654, 15.0], ["M9", 189.654, 18.0], ["M9", 189.654, 21.0], ["M9", 195.654, 9.0], ["M9", 195.654, 12.0], ["M9", 195.654, 15.0], ["M9", 195.654, 18.0], ["M9", 195.654, 21.0], ["M9", 201.654, 9.0], ["M9", 201.654, 12.0], ["M9", 201.654, 15.0], ["M9", 201.654, 18.0], ["M9", 201.654, 21.0], ["M9", 189.654, 59.0], ["M9", 189.654, 62.0], ["M9", 189.654, 65.0], ["M9", 189.654, 68.0], ["M9", 189.654, 71.0], ["M9", 195.654, 59.0], ["M9", 195.654, 62.0], ["M9", 195.654, 65.0], ["M9", 195.654, 68.0], ["M9", 195.654, 71.0], ["M9", 201.654, 59.0], ["M9", 201.654, 62.0], ["M9", 201.654, 65.0], ["M9", 201.654, 68.0], ["M9", 201.654, 71.0], ["M9", 189.654, 109.0], ["M9", 189.654, 112.0], ["M9", 189.654, 115.0], ["M9", 189.654, 118.0], ["M9", 189.654, 121.0], ["M9", 195.654, 109.0], ["M9", 195.654, 112.0], ["M9", 195.654, 115.0], ["M9", 195.654, 118.0], ["M9", 195.654, 121.0], ["M9", 201.654, 109.0], ["M9", 201.654, 112.0], ["M9", 201.654, 115.0], ["M9", 201.654, 118.0], ["M9", 201.654, 121.0], ["M9", 189.654, 159.0], ["M9", 189.654, 162.0], ["M9", 189.654, 165.0], ["M9", 189.654, 168.0], ["M9", 189.654, 171.0], ["M9", 195.654, 159.0], ["M9", 195.654, 162.0], ["M9", 195.654, 165.0], ["M9", 195.654, 168.0], ["M9", 195.654, 171.0], ["M9", 201.654, 159.0], ["M9", 201.654, 162.0], ["M9", 201.654, 165.0], ["M9", 201.654, 168.0], ["M9", 201.654, 171.0], ["M9", 189.654, 209.0], ["M9", 189.654, 212.0], ["M9", 189.654, 215.0], ["M9", 189.654, 218.0], ["M9", 189.654, 221.0], ["M9", 195.654, 209.0], ["M9", 195.654, 212.0], ["M9", 195.654, 215.0], ["M9", 195.654, 218.0], ["M9", 195.654, 221.0], ["M9", 201.654, 209.0], ["M9", 201.654, 212.0], ["M9", 201.654, 215.0], ["M9", 201.654, 218.0], ["M9", 201.654, 221.0], ["M9", 189.654, 259.0], ["M9", 189.654, 262.0], ["M9", 189.654, 265.0], ["M9", 189.654, 268.0], ["M9", 189.654, 271.0], ["M9", 195.654, 259.0], ["M9", 195.654, 262.0], ["M9", 195.654, 265.0], ["M9", 195.654, 268.0], ["M9", 195.654, 271.0], ["M9", 201.654, 259.0], ["M9", 201.654, 262.0], ["M9", 201.654, 265.0], ["M9", 201.654, 268.0], ["M9", 201.654, 271.0], ["M9", 283.482, 9.0], ["M9", 283.482, 12.0], ["M9", 283.482, 15.0], ["M9", 283.482, 18.0], ["M9", 283.482, 21.0], ["M9", 289.482, 9.0], ["M9", 289.482, 12.0], ["M9", 289.482, 15.0], ["M9", 289.482, 18.0], ["M9", 289.482, 21.0], ["M9", 295.482, 9.0], ["M9", 295.482, 12.0], ["M9", 295.482, 15.0], ["M9", 295.482, 18.0], ["M9", 295.482, 21.0], ["M9", 283.482, 59.0], ["M9", 283.482, 62.0], ["M9", 283.482, 65.0], ["M9", 283.482, 68.0], ["M9", 283.482, 71.0], ["M9", 289.482, 59.0], ["M9", 289.482, 62.0], ["M9", 289.482, 65.0], ["M9", 289.482, 68.0], ["M9", 289.482, 71.0], ["M9", 295.482, 59.0], ["M9", 295.482, 62.0], ["M9", 295.482, 65.0], ["M9", 295.482, 68.0], ["M9", 295.482, 71.0], ["M9", 283.482, 109.0], ["M9", 283.482, 112.0], ["M9", 283.482, 115.0], ["M9", 283.482, 118.0], ["M9", 283.482, 121.0], ["M9", 289.482, 109.0], ["M9", 289.482, 112.0], ["M9", 289.482, 115.0], ["M9", 289.482, 118.0], ["M9", 289.482, 121.0], ["M9", 295.482, 109.0], ["M9", 295.482, 112.0], ["M9", 295.482, 115.0], ["M9", 295.482, 118.0], ["M9", 295.482, 121.0], ["M9", 283.482, 159.0], ["M9", 283.482, 162.0], ["M9", 283.482, 165.0], ["M9", 283.482, 168.0], ["M9", 283.482, 171.0], ["M9", 289.482, 159.0], ["M9", 289.482, 162.0], ["M9", 289.482, 165.0], ["M9", 289.482, 168.0], ["M9", 289.482, 171.0], ["M9", 295.482, 159.0], ["M9", 295.482, 162.0], ["M9", 295.482, 165.0], ["M9", 295.482, 168.0], ["M9", 295.482, 171.0], ["M9", 283.482, 209.0], ["M9", 283.482, 212.0], ["M9", 283.482, 215.0], ["M9", 283.482, 218.0], ["M9", 283.482, 221.0], ["M9", 289.482, 209.0], ["M9", 289.482, 212.0], ["M9", 289.482, 215.0], ["M9", 289.482, 218.0], ["M9", 289.482, 221.0], ["M9", 295.482, 209.0], ["M9", 295.482, 212.0], ["M9", 295.482, 215.0], ["M9", 295.482, 218.0], ["M9", 295.482, 221.0], ["M9", 283.482, 259.0], ["M9", 283.482, 262.0], ["M9", 283.482, 265.0], ["M9", 283.482, 268.0], ["M9", 283.482, 271.0], ["M9", 289.482, 259.0], ["M9", 289.482, 262.0], ["M9", 289.482, 265.0], ["M9", 289.482, 268.0], ["M9", 289.482, 271.0], ["M9", 295.482, 259.0], ["M9", 295.482, 262.0], ["M9", 295.482, 265.0], ["M9", 295.482, 268.0], ["M9", 295.482, 271.0], ["M9", 377.309, 9.0], ["M9", 377.309, 12.0], ["M9", 377.309, 15.0], ["M9", 377.309, 18.0], ["M9", 377.309, 21.0], ["M9", 383.309, 9.0], ["M9", 383.309, 12.0], ["M9", 383.309, 15.0], ["M9", 383.309, 18.0], ["M9", 383.309, 21.0], ["M9", 389.309, 9.0], ["M9", 389.309, 12.0], ["M9", 389.309, 15.0], ["M9", 389.309, 18.0], ["M9", 389.309, 21.0], ["M9", 377.309, 59.0], ["M9", 377.309, 62.0], ["M9", 377.309, 65.0], ["M9", 377.309, 68.0], ["M9", 377.309, 71.0], ["M9", 383.309, 59.0], ["M9", 383.309, 62.0], ["M9", 383.309, 65.0], ["M9", 383.309, 68.0], ["M9", 383.309, 71.0], ["M9", 389.309, 59.0], ["M9", 389.309, 62.0], ["M9", 389.309, 65.0], ["M9", 389.309, 68.0], ["M9", 389.309, 71.0], ["M9", 377.309, 109.0], ["M9", 377.309, 112.0], ["M9", 377.309, 115.0], ["M9", 377.309, 118.0], ["M9", 377.309, 121.0], ["M9", 383.309, 109.0], ["M9", 383.309, 112.0], ["M9", 383.309, 115.0], ["M9", 383.309, 118.0], ["M9", 383.309, 121.0], ["M9", 389.309, 109.0], ["M9", 389.309, 112.0], ["M9", 389.309, 115.0], ["M9", 389.309, 118.0], ["M9", 389.309, 121.0], ["M9", 377.309, 159.0], ["M9", 377.309, 162.0], ["M9", 377.309, 165.0], ["M9", 377.309, 168.0], ["M9", 377.309, 171.0], ["M9", 383.309, 159.0], ["M9", 383.309, 162.0], ["M9", 383.309, 165.0], ["M9", 383.309, 168.0], ["M9", 383.309, 171.0], ["M9", 389.309, 159.0], ["M9", 389.309, 162.0], ["M9", 389.309, 165.0], ["M9", 389.309, 168.0], ["M9", 389.309, 171.0], ["M9", 377.309, 209.0], ["M9", 377.309, 212.0], ["M9", 377.309, 215.0], ["M9", 377.309, 218.0], ["M9", 377.309, 221.0], ["M9", 383.309, 209.0], ["M9", 383.309, 212.0], ["M9", 383.309, 215.0], ["M9", 383.309, 218.0], ["M9", 383.309, 221.0], ["M9", 389.309, 209.0], ["M9", 389.309, 212.0], ["M9", 389.309, 215.0], ["M9", 389.309, 218.0], ["M9", 389.309, 221.0], ["M9", 377.309, 259.0], ["M9", 377.309, 262.0], ["M9", 377.309, 265.0], ["M9", 377.309, 268.0], ["M9", 377.309, 271.0], ["M9", 383.309, 259.0], ["M9", 383.309, 262.0], ["M9", 383.309, 265.0], ["M9", 383.309, 268.0], ["M9", 383.309, 271.0], ["M9", 389.309, 259.0], ["M9", 389.309, 262.0], ["M9", 389.309, 265.0], ["M9", 389.309, 268.0], ["M9", 389.309, 271.0], ["M9", 471.136, 9.0], ["M9", 471.136, 12.0], ["M9", 471.136, 15.0], ["M9", 471.136, 18.0], ["M9", 471.136, 21.0], ["M9", 477.136, 9.0], ["M9", 477.136, 12.0], ["M9", 477.136, 15.0], ["M9", 477.136, 18.0], ["M9", 477.136, 21.0], ["M9", 483.136, 9.0], ["M9", 483.136, 12.0], ["M9", 483.136, 15.0], ["M9", 483.136, 18.0], ["M9", 483.136, 21.0], ["M9", 471.136, 59.0], ["M9", 471.136, 62.0], ["M9", 471.136, 65.0], ["M9", 471.136, 68.0], ["M9", 471.136, 71.0], ["M9", 477.136, 59.0], ["M9", 477.136, 62.0], ["M9", 477.136, 65.0], ["M9", 477.136, 68.0], ["M9", 477.136, 71.0], ["M9", 483.136, 59.0], ["M9", 483.136, 62.0], ["M9", 483.136, 65.0], ["M9", 483.136, 68.0], ["M9", 483.136, 71.0], ["M9", 471.136, 109.0], ["M9", 471.136, 112.0], ["M9", 471.136, 115.0], ["M9", 471.136, 118.0], ["M9", 471.136, 121.0], ["M9", 477.136, 109.0], ["M9", 477.136, 112.0], ["M9", 477.136, 115.0], ["M9", 477.136, 118.0], ["M9", 477.136, 121.0], ["M9", 483.136, 109.0], ["M9", 483.136, 112.0], ["M9", 483.136, 115.0], ["M9", 483.136, 118.0], ["M9", 483.136, 121.0], ["M9", 471.136, 159.0], ["M9", 471.136, 162.0], ["M9", 471.136, 165.0], ["M9", 471.136, 168.0], ["M9", 471.136, 171.0], ["M9", 477.136, 159.0], ["M9", 477.136, 162.0], ["M9", 477.136, 165.0], ["M9", 477.136, 168.0], ["M9", 477.136, 171.0], ["M9", 483.136, 159.0], ["M9", 483.136, 162.0], ["M9", 483.136, 165.0], ["M9", 483.136, 168.0], ["M9", 483.136, 171.0], ["M9", 471.136, 209.0], ["M9", 471.136, 212.0], ["M9", 471.136, 215.0], ["M9", 471.136, 218.0], ["M9", 471.136, 221.0], ["M9", 477.136, 209.0], ["M9", 477.136, 212.0], ["M9", 477.136, 215.0], ["M9", 477.136, 218.0], ["M9", 477.136, 221.0], ["M9", 483.136, 209.0], ["M9", 483.136, 212.0], ["M9", 483.136, 215.0], ["M9", 483.136, 218.0], ["M9", 483.136, 221.0], ["M9", 471.136, 259.0], ["M9", 471.136, 262.0], ["M9", 471.136, 265.0], ["M9", 471.136, 268.0], ["M9", 471.136, 271.0], ["M9", 477.136, 259.0], ["M9", 477.136, 262.0], ["M9", 477.136, 265.0], ["M9", 477.136, 268.0], ["M9", 477.136, 271.0], ["M9", 483.136, 259.0], ["M9", 483.136, 262.0], ["M9", 483.136, 265.0], ["M9", 483.136, 268.0], ["M9", 483.136, 271.0]]
+sources.VSS = [["M9", 48.914, 9.0], ["M9", 48.914, 12.0], ["M9", 48.914, 15.0], ["M9", 48.914, 18.0], ["M9", 48.914, 21.0], ["M9", 54.914, 9.0], ["M9", 54.914, 12.0], ["M9", 54.914, 15.0], ["M9", 54.914, 18.0], ["M9", 54.914, 21.0], ["M9", 60.914, 9.0], ["M9", 60.914, 12.0], ["M9", 60.914, 15.0], ["M9", 60.914, 18.0], ["M9", 60.914, 21.0], ["M9", 48.914, 59.0], ["M9", 48.914, 62.0], ["M9", 48.914, 65.0], ["M9", 48.914, 68.0], ["M9", 48.914, 71.0], ["M9", 54.914, 59.0], ["M9", 54.914, 62.0], ["M9", 54.914, 65.0], ["M9", 54.914, 68.0], ["M9", 54.914, 71.0], ["M9", 60.914, 59.0], ["M9", 60.914, 62.0], ["M9", 60.914, 65.0], ["M9", 60.914, 68.0], ["M9", 60.914, 71.0], ["M9", 48.914, 109.0], ["M9", 48.914, 112.0], ["M9", 48.914, 115.0], ["M9", 48.914, 118.0], ["M9", 48.914, 121.0], ["M9", 54.914, 109.0], ["M9", 54.914, 112.0], ["M9", 54.914, 115.0], ["M9", 54.914, 118.0], ["M9", 54.914, 121.0], ["M9", 60.914, 109.0], ["M9", 60.914, 112.0], ["M9", 60.914, 115.0], ["M9", 60.914, 118.0], ["M9", 60.914, 121.0], ["M9", 48.914, 159.0], ["M9", 48.914, 162.0], ["M9", 48.914, 165.0], ["M9", 48.914, 168.0], ["M9", 48.914, 171.0], ["M9", 54.914, 159.0], ["M9", 54.914, 162.0], ["M9", 54.914, 165.0], ["M9", 54.914, 168.0], ["M9", 54.914, 171.0], ["M9", 60.914, 159.0], ["M9", 60.914, 162.0], ["M9", 60.914, 165.0], ["M9", 60.914, 168.0], ["M9", 60.914, 171.0], ["M9", 48.914, 209.0], ["M9", 48.914, 212.0], ["M9", 48.914, 215.0], ["M9", 48.914, 218.0], ["M9", 48.914, 221.0], ["M9", 54.914, 209.0], ["M9", 54.914, 212.0], ["M9", 54.914, 215.0], ["M9", 54.914, 218.0], ["M9", 54.914, 221.0], ["M9", 60.914, 209.0], ["M9", 60.914, 212.0], ["M9", 60.914, 215.0], ["M9", 60.914, 218.0], ["M9", 60.914, 221.0], ["M9", 48.914, 259.0], ["M9", 48.914, 262.0], ["M9", 48.914, 265.0], ["M9", 48.914, 268.0], ["M9", 48.914, 271.0], ["M9", 54.914, 259.0], ["M9", 54.914, 262.0], ["M9", 54.914, 265.0], ["M9", 54.914, 268.0], ["M9", 54.914, 271.0], ["M9", 60.914, 259.0], ["M9", 60.914, 262.0], ["M9", 60.914, 265.0], ["M9", 60.914, 268.0], ["M9", 60.914, 271.0], ["M9", 142.741, 9.0], ["M9", 142.741, 12.0], ["M9", 142.741, 15.0], ["M9", 142.741, 18.0], ["M9", 142.741, 21.0], ["M9", 148.741, 9.0], ["M9", 148.741, 12.0], ["M9", 148.741, 15.0], ["M9", 148.741, 18.0], ["M9", 148.741, 21.0], ["M9", 154.741, 9.0], ["M9", 154.741, 12.0], ["M9", 154.741, 15.0], ["M9", 154.741, 18.0], ["M9", 154.741, 21.0], ["M9", 142.741, 59.0], ["M9", 142.741, 62.0], ["M9", 142.741, 65.0], ["M9", 142.741, 68.0], ["M9", 142.741, 71.0], ["M9", 148.741, 59.0], ["M9", 148.741, 62.0], ["M9", 148.741, 65.0], ["M9", 148.741, 68.0], ["M9", 148.741, 71.0], ["M9", 154.741, 59.0], ["M9", 154.741, 62.0], ["M9", 154.741, 65.0], ["M9", 154.741, 68.0], ["M9", 154.741, 71.0], ["M9", 142.741, 109.0], ["M9", 142.741, 112.0], ["M9", 142.741, 115.0], ["M9", 142.741, 118.0], ["M9", 142.741, 121.0], ["M9", 148.741, 109.0], ["M9", 148.741, 112.0], ["M9", 148.741, 115.0], ["M9", 148.741, 118.0], ["M9", 148.741, 121.0], ["M9", 154.741, 109.0], ["M9", 154.741, 112.0], ["M9", 154.741, 115.0], ["M9", 154.741, 118.0], ["M9", 154.741, 121.0], ["M9", 142.741, 159.0], ["M9", 142.741, 162.0], ["M9", 142.741, 165.0], ["M9", 142.741, 168.0], ["M9", 142.741, 171.0], ["M9", 148.741, 159.0], ["M9", 148.741, 162.0], ["M9", 148.741, 165.0], ["M9", 148.741, 168.0], ["M9", 148.741, 171.0], ["M9", 154.741, 159.0], ["M9", 154.741, 162.0], ["M9", 154.741, 165.0], ["M9", 154.741, 168.0], ["M9", 154.741, 171.0], ["M9", 142.741, 209.0], ["M9", 142.741, 212.0], ["M9", 142.741, 215.0], ["M9", 142.741, 218.0], ["M9", 142.741, 221.0], ["M9", 148.741, 209.0], ["M9", 148.741, 212.0], ["M9", 148.741, 215.0], ["M9", 148.741, 218.0], ["M9", 148.741, 221.0], ["M9", 154.741, 209.0], ["M9", 154.741, 212.0], ["M9", 154.741, 215.0], ["M9", 154.741, 218.0], ["M9", 154.741, 221.0], ["M9", 142.741, 259.0], ["M9", 142.741, 262.0], ["M9", 142.741, 265.0], ["M9", 142.741, 268.0], ["M9", 142.741, 271.0], ["M9", 148.741, 259.0], ["M9", 148.741, 262.0], ["M9", 148.741, 265.0], ["M9", 148.741, 268.0], ["M9", 148.741, 271.0], ["M9", 154.741, 259.0], ["M9", 154.741, 262.0], ["M9", 154.741, 265.0], ["M9", 154.741, 268.0], ["M9", 154.741, 271.0], ["M9", 236.568, 9.0], ["M9", 236.568, 12.0], ["M9", 236.568, 15.0], ["M9", 236.568, 18.0], ["M9", 236.568, 21.0], ["M9", 242.568, 9.0], ["M9", 242.568, 12.0], ["M9", 242.568, 15.0], ["M9", 242.568, 18.0], ["M9", 242.568, 21.0], ["M9", 248.568, 9.0], ["M9", 248.568, 12.0], ["M9", 248.568, 15.0], ["M9", 248.568, 18.0], ["M9", 248.568, 21.0], ["M9", 236.568, 59.0], ["M9", 236.568, 62.0], ["M9", 236.568, 65.0], ["M9", 236.568, 68.0], ["M9", 236.568, 71.0], ["M9", 242.568, 59.0], ["M9", 242.568, 62.0], ["M9", 242.568, 65.0], ["M9", 242.568, 68.0], ["M9", 242.568, 71.0], ["M9", 248.568, 59.0], ["M9", 248.568, 62.0], ["M9", 248.568, 65.0], ["M9", 248.568, 68.0], ["M9", 248.568, 71.0], ["M9", 236.568, 109.0], ["M9", 236.568, 112.0], ["M9", 236.568, 115.0], ["M9", 236.568, 118.0], ["M9", 236.568, 121.0], ["M9", 242.568, 109.0], ["M9", 242.568, 112.0], ["M9", 242.568, 115.0], ["M9", 242.568, 118.0], ["M9", 242.568, 121.0], ["M9", 248.568, 109.0], ["M9", 248.568, 112.0], ["M9", 248.568, 115.0], ["M9", 248.568, 118.0], ["M9", 248.568, 121.0], ["M9", 236.568, 159.0], ["M9", 236.568, 162.0], ["M9", 236.568, 165.0], ["M9", 236.568, 168.0], ["M9", 236.568, 171.0], ["M9", 242.568, 159.0], ["M9", 242.568, 162.0], ["M9", 242.568, 165.0], ["M9", 242.568, 168.0], ["M9", 242.568, 171.0], ["M9", 248.568, 159.0], ["M9", 248.568, 162.0], ["M9", 248.568, 165.0], ["M9", 248.568, 168.0], ["M9", 248.568, 171.0], ["M9", 236.568, 209.0], ["M9", 236.568, 212.0], ["M9", 236.568, 215.0], ["M9", 236.568, 218.0], ["M9", 236.568, 221.0], ["M9", 242.568, 209.0], ["M9", 242.568, 212.0], ["M9", 242.568, 215.0], ["M9", 242.568, 218.0], ["M9", 242.568, 221.0], ["M9", 248.568, 209.0], ["M9", 248.568, 212.0], ["M9", 248.568, 215.0], ["M9", 248.568, 218.0], ["M9", 248.568, 221.0], ["M9", 236.568, 259.0], ["M9", 236.568, 262.0], ["M9", 236.568, 265.0], ["M9", 236.568, 268.0], ["M9", 236.568, 271.0], ["M9", 242.568, 259.0], ["M9", 242.568, 262.0], ["M9", 242.568, 265.0], ["M9", 242.568, 268.0], ["M9", 242.568, 271.0], ["M9", 248.568, 259.0], ["M9", 248.568, 262.0], ["M9", 248.568, 265.0], ["M9", 248.568, 268.0], ["M9", 248.568, 271.0], ["M9", 330.395, 9.0], ["M9", 330.395, 12.0], ["M9", 330.395, 15.0], ["M9", 330.395, 18.0], ["M9", 330.395, 21.0], ["M9", 336.395, 9.0], ["M9", 336.395, 12.0], ["M9", 336.395, 15.0], ["M9", 336.395, 18.0], ["M9", 336.395, 21.0], ["M9", 342.395, 9.0], ["M9", 342.395, 12.0], ["M9", 342.395, 15.0], ["M9", 342.395, 18.0], ["M9", 342.395, 21.0], ["M9", 330.395, 59.0], ["M9", 330.395, 62.0], ["M9", 330.395, 65.0], ["M9", 330.395, 68.0], ["M9", 330.395, 71.0], ["M9", 336.395, 59.0], ["M9", 336.395, 62.0], ["M9", 336.395, 65.0], ["M9", 336.395, 68.0], ["M9", 336.395, 71.0], ["M9", 342.395, 59.0], ["M9", 342.395, 62.0], ["M9", 342.395, 65.0], ["M9", 342.395, 68.0], ["M9", 342.395, 71.0], ["M9", 330.395, 109.0], ["M9", 330.395, 112.0], ["M9", 330.395, 115.0], ["M9", 330.395, 118.0], ["M9", 330.395, 121.0], ["M9", 336.395, 109.0], ["M9", 336.395, 112.0], ["M9", 336.395, 115.0], ["M9", 336.395, 118.0], ["M9", 336.395, 121.0], ["M9", 342.395, 109.0], ["M9", 342.395, 112.0], ["M9", 342.395, 115.0], ["M9", 342.395, 118.0], ["M9", 342.395, 121.0], ["M9", 330.395, 159.0], ["M9", 330.395, 162.0], ["M9", 330.395, 165.0], ["M9", 330.395, 168.0], ["M9", 330.395, 171.0], ["M9", 336.395, 159.0], ["M9", 336.395, 162.0], ["M9", 336.395, 165.0], ["M9", 336.395, 168.0], ["M9", 336.395, 171.0], ["M9", 342.395, 159.0], ["M9", 342.395, 162.0], ["M9", 342.395, 165.0], ["M9", 342.395, 168.0], ["M9", 342.395, 171.0], ["M9", 330.395, 209.0], ["M9", 330.395, 212.0], ["M9", 330.395, 215.0], ["M9", 330.395, 218.0], ["M9", 330.395, 221.0], ["M9", 336.395, 209.0], ["M9", 336.395, 212.0], ["M9", 336.395, 215.0], ["M9", 336.395, 218.0], ["M9", 336.395, 221.0], ["M9", 342.395, 209.0], ["M9", 342.395, 212.0], ["M9", 342.395, 215.0], ["M9", 342.395, 218.0], ["M9", 342.395, 221.0], ["M9", 330.395, 259.0], ["M9", 330.395, 262.0], ["M9", 330.395, 265.0], ["M9", 330.395, 268.0], ["M9", 330.395, 271.0], ["M9", 336.395, 259.0], ["M9", 336.395, 262.0], ["M9", 336.395, 265.0], ["M9", 336.395, 268.0], ["M9", 336.395, 271.0], ["M9", 342.395, 259.0], ["M9", 342.395, 262.0], ["M9", 342.395, 265.0], ["M9", 342.395, 268.0], ["M9", 342.395, 271.0], ["M9", 424.222, 9.0], ["M9", 424.222, 12.0], ["M9", 424.222, 15.0], ["M9", 424.222, 18.0], ["M9", 424.222, 21.0], ["M9", 430.222, 9.0], ["M9", 430.222, 12.0], ["M9", 430.222, 15.0], ["M9", 430.222, 18.0], ["M9", 430.222, 21.0], ["M9", 436.222, 9.0], ["M9", 436.222, 12.0], ["M9", 436.222, 15.0], ["M9", 436.222, 18.0], ["M9", 436.222, 21.0], ["M9", 424.222, 59.0], ["M9", 424.222, 62.0], ["M9", 424.222, 65.0], ["M9", 424.222, 68.0], ["M9", 424.222, 71.0], ["M9", 430.222, 59.0], ["M9", 430.222, 62.0], ["M9", 430.222, 65.0], ["M9", 430.222, 68.0], ["M9", 430.222, 71.0], ["M9", 436.222, 59.0], ["M9", 436.222, 62.0], ["M9", 436.222, 65.0], ["M9", 436.222, 68.0], ["M9", 436.222, 71.0], ["M9", 424.222, 109.0], ["M9", 424.222, 112.0], ["M9", 424.222, 115.0], ["M9", 424.222, 118.0], ["M9", 424.222, 121.0], ["M9", 430.222, 109.0], ["M9", 430.222, 112.0], ["M9", 430.222, 115.0], ["M9", 430.222, 118.0], ["M9", 430.222, 121.0], ["M9", 436.222, 109.0], ["M9", 436.222, 112.0], ["M9", 436.222, 115.0], ["M9", 436.222, 118.0], ["M9", 436.222, 121.0], ["M9", 424.222, 159.0], ["M9", 424.222, 162.0], ["M9", 424.222, 165.0], ["M9", 424.222, 168.0], ["M9", 424.222, 171.0], ["M9", 430.222, 159.0], ["M9", 430.222, 162.0], ["M9", 430.222, 165.0], ["M9", 430.222, 168.0], ["M9", 430.222, 171.0], ["M9", 436.222, 159.0], ["M9", 436.222, 162.0], ["M9", 436.222, 165.0], ["M9", 436.222, 168.0], ["M9", 436.222, 171.0], ["M9", 424.222, 209.0], ["M9", 424.222, 212.0], ["M9", 424.222, 215.0], ["M9", 424.222, 218.0], ["M9", 424.222, 221.0], ["M9", 430.222, 209.0], ["M9", 430.222, 212.0], ["M9", 430.222, 215.0], ["M9", 430.222, 218.0], ["M9", 430.222, 221.0], ["M9", 436.222, 209.0], ["M9", 436.222, 212.0], ["M9", 436.222, 215.0], ["M9", 436.222, 218.0], ["M9", 436.222, 221.0], ["M9", 424.222, 259.0], ["M9", 424.222, 262.0], ["M9", 424.222, 265.0], ["M9", 424.222, 268.0], ["M9", 424.222, 271.0], ["M9", 430.222, 259.0], ["M9", 430.222, 262.0], ["M9", 430.222, 265.0], ["M9", 430.222, 268.0], ["M9", 430.222, 271.0], ["M9", 436.222, 259.0], ["M9", 436.222, 262.0], ["M9", 436.222, 265.0], ["M9", 436.222, 268.0], ["M9", 436.222, 271.0]]
 
 [[mode]]
 name = "func"
@@ -71,11 +71,6 @@ modes = ["shift"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
 
-# the tester drives the reset pins in step with the scan clocks, at the scan ports' budget
-[[timing.port]]
-name = ["core_rst_n", "reg_rst_n", "p*_rx_rst_n*", "p*_tx_rst_n"]
-modes = ["shift"]
-input_ns = [0.0, 4.0]
 
 # clock-domain crossings (specification, "Clock domains and crossings")
 [[crossing]]

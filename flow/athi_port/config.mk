@@ -73,3 +73,8 @@ export TNS_END_PERCENT      = 100
 # The register files' hard strips keep cells off the pins' escape tracks during placement and repair; fill
 # goes into them, or the wells beside them would have no tap (sign-off's lvs on the first routed pass).
 export PRE_FILLCELL_TCL     = $(FLOW_DIR)/fill_strips.tcl
+
+# views for the top
+# The supply pin stripes of the abstract are written in pieces of the top's M7 strap pitch (flow/write_abstract.tcl):
+# the top's grid analysis draws a block's current from the middle of each pin shape.
+export ATHI_SUPPLY_PIN_PIECE = 10.8
