@@ -48,6 +48,45 @@ read_sdc $::env(ATHI_SDC)
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Registers behind a clock gate can be left on one wire buffer spread along the band: athi_ll route 3 had seven
+# flops over 120 um on one BUFx16f, at 109 ps of clock slew against sign-off's 60 at the typical corner. The
+# registers over ATHI_CLOCK_SLEW_LIMIT (ps, slow corner, on the placement's wires) on one net move to a clock
+# buffer of their own at their centroid, fed from that net.
+if {[info exists ::env(ATHI_CLOCK_SLEW_LIMIT)]} {
+  set slew_master [[ord::get_db] findMaster $::env(ATHI_MACRO_CLOCK_BUFFER)]
+  set slow_nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= $::env(ATHI_CLOCK_SLEW_LIMIT)} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    dict lappend slow_nets [[$iterm getNet] getName] $iterm
+  }
+  set index 0
+  dict for {name iterms} $slow_nets {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+    }
+    set buffer [odb::dbInst_create $block $slew_master clkbuf_slew_$index]
+    set net [odb::dbNet_create $block clknet_slew_$index]
+    $net setSigType CLOCK
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect [$block findNet $name]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x / [llength $iterms])}] [expr {round($y / [llength $iterms])}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [llength $iterms] clock pins of $name over $::env(ATHI_CLOCK_SLEW_LIMIT) ps to [$buffer getName]"
+    incr index
+  }
+  estimate_parasitics -placement
+}
+
 source $::env(FLOW_DIR)/cts_balance.tcl
 source $::env(FLOW_DIR)/scan_reorder.tcl
 

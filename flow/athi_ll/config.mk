@@ -63,6 +63,11 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 # Repair during placement starts from a clump at the centre, so its buffers are not kept.
 export GPL_KEEP_OVERFLOW    = 0
+# Placement repair judges slew and capacitance on estimated wires, which athi_ll route 3 found short of the routed
+# ones: 1,028 pins over 0.32 ns at SS after its ECO, nearly all on fanout buffers with 24 loads over 50 to 150 um.
+# Repair therefore aims 20% inside both limits.
+export SLEW_MARGIN           = 20
+export CAP_MARGIN            = 20
 # the stage reports take four minutes a stage at this size; timing is read by a script of its own
 export SKIP_REPORT_METRICS  = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/athi_ll/place_hook.tcl
@@ -88,6 +93,8 @@ export ATHI_BALANCE_MACROS  = {athi_port core_clk 247}
 # The tree builder already brings the top's registers near the partitions' flops (their pins at 310 to 350 ps
 # plus 247). Early groups are raised to that; a few late ones are left. 580 keeps 15 ps below the 595 ps limit.
 export ATHI_BALANCE_TARGET  = core_clk 580
+# registers behind one clock wire with more slew than this (ps, slow corner) get a clock buffer of their own
+export ATHI_CLOCK_SLEW_LIMIT = 65
 
 # routing: more horizontal capacity above M3 (flow/athi_ll/fastroute.tcl), read at the floorplan
 export FASTROUTE_TCL        = $(FLOW_DIR)/athi_ll/fastroute.tcl
@@ -104,7 +111,9 @@ export FAST_LIB_FILES       = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fake
 # Scan shift paths between neighbours on one leaf hold by 10 to 20 ps at the fast corner. A larger margin
 # would buffer every one of them.
 export HOLD_SLACK_MARGIN    = 5
-export SETUP_SLACK_MARGIN   = 0
+# Setup on the global routes read 80 ps better than sign-off on the routed top (athi_ll route 3), so repair aims 40 ps
+# beyond it.
+export SETUP_SLACK_MARGIN   = 40
 export TNS_END_PERCENT      = 100
 
 # routed-database ECO (flow/athi_ll/route_eco.tcl) on the extracted wires. It changes only cell flavours, which
@@ -121,6 +130,9 @@ export TNS_END_PERCENT      = 100
 export ATHI_ECO_SLEW       = 1
 export ATHI_ECO_SLEW_MODE  = vt
 export ATHI_ECO_SETUP      = 1
+# - the launching registers of paths that still fail go to SLVT unless their hold would drop under the margin
+#   (on route 3's routed database: 2 registers, -8.0 to -3.8 ps in the ECO's own timing)
+export ATHI_ECO_SETUP_REGISTERS = 1
 export ATHI_ECO_HOLD       = 0
 export ATHI_ECO_REROUTE    = 0
 

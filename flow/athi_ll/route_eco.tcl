@@ -10,7 +10,8 @@
 # - electrical (ATHI_ECO_SLEW = 1): drivers of nets over a slew or capacitance limit take a stronger size of their
 #   family, or a buffer at the pin where there is none; with ATHI_ECO_SLEW_MODE = vt only an LVT driver's flavour
 #   changes, to SLVT, which keeps its wires;
-# - setup (ATHI_ECO_SETUP = 1): the combinational cells of failing paths go from LVT to SLVT, which keeps the wires;
+# - setup (ATHI_ECO_SETUP = 1): the combinational cells of failing paths go from LVT to SLVT, which keeps the wires,
+#   and with ATHI_ECO_SETUP_REGISTERS = 1 the launching registers of the paths that still fail;
 # - hold (ATHI_ECO_HOLD = 1): an endpoint under ATHI_ECO_HOLD_MARGIN (ps) at either corner gets a buffer of its own
 #   in front of the pin, placed at the pin, if its setup slack is at least ATHI_ECO_HOLD_SETUP_FLOOR (ps); the pins
 #   named in ATHI_ECO_DELAY_PINS get a delay cell whatever their slack here.
@@ -314,7 +315,42 @@ if {$repair_setup} {
     report_tns -digits 1
   }
 }
-puts "cells swapped to SLVT: $swapped"
+# Where a path still fails with every combinational cell on it in SLVT, its launching register goes to SLVT as
+# well (ATHI_ECO_SETUP_REGISTERS = 1), for a faster clock to output; a register whose paths would then hold by less
+# than ATHI_ECO_HOLD_MARGIN at either corner goes back.
+set registers_swapped 0
+if {$repair_setup && [env_or ATHI_ECO_SETUP_REGISTERS 0]} {
+  set starts [dict create]
+  foreach path [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set start [get_property $path startpoint]
+    set cell [get_cells -quiet -of_objects $start]
+    if {$cell eq ""} continue
+    set lib_cell [get_property $cell ref_name]
+    if {![string match *_ASAP7_75t_L $lib_cell] || ![[[ord::get_db] findMaster $lib_cell] isSequential]} continue
+    dict set starts [get_full_name $cell] [list $cell $lib_cell]
+  }
+  dict for {name entry} $starts {
+    lassign $entry cell lib_cell
+    set inst [sta::sta_to_db_inst $cell]
+    set old [$inst getMaster]
+    set master [[ord::get_db] findMaster [string range $lib_cell 0 end-1]SL]
+    if {$master eq "NULL"} continue
+    $inst swapMaster $master
+    set worst_hold [get_property [lindex [find_timing_paths -path_delay min -from $cell] 0] slack]
+    if {$worst_hold ne "" && $worst_hold < $hold_margin} {
+      $inst swapMaster $old
+      puts "ECO: $name kept at [$old getName]: its hold would be $worst_hold"
+      continue
+    }
+    dict set before [$inst getName] [list [$master getName] [$inst getLocation] [$inst getOrient]]
+    incr registers_swapped
+  }
+  puts "ECO: [dict size $starts] launching registers of failing paths, $registers_swapped to SLVT"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
+}
+puts "cells swapped to SLVT: $swapped, registers: $registers_swapped"
 
 # hold: a buffer in front of each endpoint under the margin
 set hold_pins {}
