@@ -187,6 +187,30 @@ and macro area.
      - 0
      - 0 (router, sign-off's routing), drc and lvs pass
      - 8,923 (sign-off cell area)
+   * - `athi_ll grid 2 <athi_ll_grid_2.rst>`_
+     - grid of route 4 rebuilt on route 3's routed database; sign-off's power and IR: 1.72% VDD, 1.78% VSS
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `athi_port route 5 <athi_port_route_5.rst>`_, reset pins held in shift (`signoff_6.rst`_)
+     - route 5's database with the new constraints; SIGNOFF PASS
+     - +4.6 (sign-off, func SS); +124.1 (shift)
+     - 0
+     - +3.8 (sign-off, FF)
+     - 0
+     - 0
+     - 4,402 (sign-off cell area)
+   * - `athi_ll route 4 <athi_ll_route_4.rst>`_
+     - global routing and its repair (database lost before detailed routing)
+     - -40.1 (flow, global routes)
+     - -329.8
+     - +5.0 (flow)
+     - 0
+     -
+     -
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the
@@ -196,7 +220,10 @@ of both levels is `signoff_1.rst`_, and that of the partition after its ECO is
 `signoff_2.rst`_, the top's first whole run with the partition's third
 routing is `signoff_3.rst`_, the partition rebuilt by ``make`` is
 signed off again in `signoff_4.rst`_, and the routed top's first whole run,
-after its flavour ECO, is `signoff_5.rst`_.
+after its flavour ECO, is `signoff_5.rst`_. The partition signed off again with
+its reset pins held in shift, and the routed top's constraint checks on the
+same terms, are `signoff_6.rst`_. The top's next power grid, tried on route 3's
+database rebuilt with it, is `athi_ll_grid_2.rst`_ (after `athi_ll_grid_1.rst`_).
 
 .. _mutants_1.rst: mutants_1.rst
 .. _mutants_2.rst: mutants_2.rst
@@ -207,3 +234,6 @@ after its flavour ECO, is `signoff_5.rst`_.
 .. _signoff_3.rst: signoff_3.rst
 .. _signoff_4.rst: signoff_4.rst
 .. _signoff_5.rst: signoff_5.rst
+.. _signoff_6.rst: signoff_6.rst
+.. _athi_ll_grid_2.rst: athi_ll_grid_2.rst
+.. _athi_ll_grid_1.rst: athi_ll_grid_1.rst

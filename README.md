@@ -14,7 +14,9 @@ cells and 40 SRAM macros.
 
 The design is **not signed off**. The partition `athi_port` is: built
 again from synthesis by `make` on a new machine (route 5), its routed
-database passes `signoff` (SIGNOFF PASS, `runs/signoff_4.rst`). The top
+database passes `signoff` (SIGNOFF PASS, `runs/signoff_4.rst`), and passes
+again with every reset pin held deasserted in shift, as the scan protocol in
+the interface manual now states (SIGNOFF PASS, `runs/signoff_6.rst`). The top
 `athi_ll` (route 3, `runs/athi_ll_route_3.rst`) is routed to the router's
 end with no violation, and a routed-database ECO that changes only cell
 flavours (863 cells from LVT to SLVT, every wire kept) took setup from
@@ -24,7 +26,16 @@ routing, drc, lvs, sdc, constrained, exceptions, crossings, power and the
 partition's level, and leaves open slack (setup -8.0 ps on 5 endpoints,
 hold -7.7 ps on two scan inputs, shift removal -10.3 ps), electrical (slew
 on 1,028 pins, capacitance on 13), clock slew on 44 pins and IR drop
-(3.42% VDD, 3.86% VSS against 2%). The run's verdict is FAIL only because
+(3.42% VDD, 3.86% VSS against 2%). With the reset pins held in shift, the
+routed top's sdc, constrained and exceptions checks pass again and its
+shift removal miss is gone (`runs/signoff_6.rst`). A new grid for the top
+(bump columns on both edges, denser M6 to M8) reads 1.72% and 1.78% in
+sign-off on route 3's database rebuilt with it (`runs/athi_ll_grid_2.rst`).
+The top's next routing with that grid and a stricter repair (route 4,
+`runs/athi_ll_route_4.rst`) reached global routing with no overflow but
+setup -40.1 ps after repair, worse than route 3's -11.3 ps there; its
+databases were lost with the machine before its paths were read, and the
+partition is being built again from synthesis for it. The run's verdict is FAIL only because
 two pending rows, for sdc and levels, had nothing left to fail; they are
 removed, and levels alone passes again. The repairs that are left need
 wires changed, and this OpenROAD's incremental detailed routing fails on a
@@ -50,14 +61,14 @@ each ran on.
 | partition cells at first synthesis | 24,000 (estimate) | 24,081 (`EB_DEPTH` 12) | `runs/athi_port_synth_1.rst` |
 | top's own cells at synthesis | 36,000 planned (bar 54,000) | 47,545 | top synthesis, commit "Allocator: first-round grants made in the first stage" |
 | partition slack after clock tree, core_clk | met at sign-off | +0.52 ps (flow's constraints, placement D) | `runs/athi_port_route_1.rst` |
-| partition slack, routed, sign-off | not negative | func setup +4.6 ps (SS), hold +3.8 ps (FF), shift setup +14.4 ps (route 5, SIGNOFF PASS) | `runs/signoff_4.rst` |
+| partition slack, routed, sign-off | not negative | func setup +4.6 ps (SS), hold +3.8 ps (FF), shift setup +124.1 ps with the reset pins held in shift (+14.4 before) (route 5, SIGNOFF PASS) | `runs/signoff_6.rst`, `runs/signoff_4.rst` |
 | partition routing | no violation | 0 router and 0 DRC markers, no short (route 5, 5 router passes after the ECO) | `runs/signoff_4.rst`, `runs/athi_port_route_5.rst` |
 | partition power and IR drop | IR at most 1% of the 3% | 39.14 mW (TT workload), 0.81% (route 5) | `runs/signoff_4.rst` |
-| top slack after clock tree, flow's constraints | met at sign-off | -7.7 ps setup (one endpoint), +5.0 ps hold; on the global routes after their repair -11.3 ps and +5.0 ps (route 3) | `runs/athi_ll_route_3.rst` |
-| top slack, routed, sign-off | not negative | func setup -8.0 ps (SS, 5 endpoints; -79.8 ps on 160 before the flavour ECO), hold -7.7 ps (SS, 2 endpoints), shift removal -10.3 ps (FF), route 3 after its ECO, whole run | `runs/signoff_5.rst` |
+| top slack after clock tree, flow's constraints | met at sign-off | -7.7 ps setup (one endpoint), +5.0 ps hold; on the global routes after their repair -11.3 ps and +5.0 ps (route 3); route 4, with 40 ps of setup margin: -1.5 ps after the tree, -40.1 ps (269 endpoints) and +5.0 ps on the global routes | `runs/athi_ll_route_3.rst`, `runs/athi_ll_route_4.rst` |
+| top slack, routed, sign-off | not negative | func setup -8.0 ps (SS, 5 endpoints; -79.8 ps on 160 before the flavour ECO), hold -7.7 ps (SS, 2 endpoints), shift removal -10.3 ps (FF), route 3 after its ECO, whole run; with the reset pins held in shift the removal miss is gone and the rest stands (`--only slack,sdc,constrained,exceptions`) | `runs/signoff_5.rst`, `runs/signoff_6.rst` |
 | top routing | no violation | 0 router violations after eight passes; sign-off's routing, lvs and drc (275 windows) pass, whole run (route 3) | `runs/signoff_5.rst` |
 | top slew and capacitance | Liberty's (0.32 ns, 46.08 fF) | 1,028 pins over 0.32 ns at SS (2,414 before the ECO's driver swaps), 13 outputs over 46.08 fF (route 3 after its ECO, whole run) | `runs/signoff_5.rst` |
-| top IR drop | 2% of the 3% | 3.42% VDD, 3.86% VSS (route 3 after its ECO, whole run) | `runs/signoff_5.rst` |
+| top IR drop | 2% of the 3% | 3.42% VDD, 3.86% VSS (route 3 after its ECO, whole run); 1.72% VDD, 1.78% VSS with route 4's grid built on route 3's database (`--only power,ir`) | `runs/signoff_5.rst`, `runs/athi_ll_grid_2.rst` |
 | `core_clk` insertion and skew, flat, slow corner | 595 ps (250 in a partition), 100 ps | 711.1 ps (280.1 in a partition), skew 178.9 ps (route 3 after its ECO) | `make check-clocks`, `runs/signoff_5.rst` |
 | `core_clk` in the routed partition alone | 250 ps | 264.2 ps latency, 25.2 ps skew (route 5; sign-off's clocks check passes) | `runs/signoff_4.rst` |
 | lane clocks, flat, slow corner | 350 ps, 80 ps | 202.7 ps, 22.9 ps (route 3 after its ECO) | `make check-clocks`, `runs/signoff_5.rst` |
@@ -76,8 +87,9 @@ Open items, each with its reason in the run records and a row in
   run, `runs/signoff_5.rst`): func setup -8.0 ps at SS on 5 allocator
   endpoints (every combinational cell on them already SLVT; 102.5 ps of
   clock skew against the worst path), hold -7.7 ps on `scan_in[5]` and
-  `scan_in[6]` into `u_port0`, shift removal -10.3 ps at FF on the register
-  clock's reset synchronizer, slew over 0.32 ns on 1,028 pins at SS
+  `scan_in[6]` into `u_port0` (both still there with the reset pins held
+  in shift, `runs/signoff_6.rst`; the shift removal miss of -10.3 ps at FF
+  on the register clock's reset synchronizer is gone with them), slew over 0.32 ns on 1,028 pins at SS
   (1.295 ns at worst, on the `test_mode` port's 15 loads), capacitance on 13
   flop outputs, and clock slew of 109.1 ps against 60 at TT on 44 pins
   behind one crossbar output's clock gate. Each wants a buffer, a stronger
@@ -86,11 +98,20 @@ Open items, each with its reason in the run records and a row in
   a session of its own (1.6 million violations by 40% of the top's first
   pass; on a copy of the partition a crash), so they are off and wait for
   the top's next routing, whose flow can make them before detailed routing
-  (`runs/athi_ll_route_3.rst`).
+  (`runs/athi_ll_route_3.rst`). Route 4's flow repairs 20% inside the slew
+  and capacitance limits, gives over-slewed clock pins a buffer of their
+  own and moves the launching registers of failing paths to SLVT in its
+  ECO; its global routes read setup -40.1 ps, whose cause was not read
+  (`runs/athi_ll_route_4.rst`).
 - Top IR drop: 3.42% on VDD (23.9 mV at `u_port1`) and 3.86% on VSS (27 mV
   at the west injection queue register file) against the top's 2%, and
   4.67% for both levels against 3% (`make check-figures`). Each rail's bump
   columns stand 100 um apart and VSS has no column west of x = 75 um.
+  Route 4's grid (both rails' columns on both edges, 46.9 um apart, M6
+  and M7 at a 2.7 um pitch, M8 at 6 um, the partition's supply pins in
+  10.8 um pieces) read 1.72% and 1.78% on route 3's database rebuilt with
+  it (`runs/athi_ll_grid_2.rst`); the row stays until a routed top with
+  it is signed off.
 - Flat checks on route 3 after its ECO with the partition of route 5
   (`runs/signoff_5.rst`): `core_clk` insertion 711.1 ps against 595, skew
   178.9 ps against 100, 280.1 ps inside a partition against 250 (slow
@@ -98,14 +119,12 @@ Open items, each with its reason in the run records and a row in
   Flat timing (`make check-flat-timing`, every corner and mode): func setup
   -17.2 ps at the slow corner, func hold -12.9, -10.6 and -16.7 ps at slow,
   typical and fast, where the top's register tree meets the partitions'.
-  In shift, the partition's 800 ps bound to its reset synchronizers, set in
-  every mode, meets the top's 4 ns input delays on the reset pins
-  (recovery -4,268 ps), and hold misses by up to 317.3 ps inside the
-  partitions' receive deskew, where the lane reset pins, timed against the
-  lane clocks, reach `core_clk` registers through the test-mode bypass. A
-  trial of the top's form in the partition's constraints, not committed,
-  read removal -93.1 ps and hold -39.1 ps in the partition alone
-  (`runs/signoff_5.rst`).
+  In shift, with every reset pin held deasserted (`runs/signoff_6.rst`),
+  setup is met and the recovery and reset hold misses of Sign-off 5 are
+  gone; hold misses by 6.0, 7.8 and 13.7 ps at slow, typical and fast on
+  mesh input ports into the top's queue registers, whose budgets count
+  from the mean `core_clk` arrival, which flat takes in the partitions'
+  registers, clocked about 70 ps before the top's at the fast corner.
 - `make athi_ll-check`'s floorplan check, run on route 3's placement, finds
   the crossbar and allocator centred 56.6 um east of the band's middle,
   against 48.5 um allowed, since the register files now fill the band's
