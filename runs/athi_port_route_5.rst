@@ -61,3 +61,15 @@ so hold on the top's paths out of the partitions is worse on the final
 views than the top's tree repair saw; the abstract LEF is the same in both.
 
 Picture: ``runs/pictures/athi_port_route_5.png``. Sign-off: *Sign-off 4*.
+
+Rebuilt on a new machine
+------------------------
+
+On 2026-12-22 the machine was replaced and ``make athi_port-abstract`` built
+the partition again from synthesis to its three views at the committed thread
+counts (4 for the stages to the tree, 12 for routing and its ECO), in 67
+minutes of wall time with nothing else running. It came out as before: 1,013
+hold buffers after the tree, 118 in the routed-database ECO, the flow's final
+report at setup +5.47 ps and TNS 0, and 0 antenna violations. The routed
+database was not run through ``signoff`` again; the partition's sign-off
+stays *Sign-off 6*.
