@@ -44,7 +44,12 @@ global routes       after: setup -40.1 ps, TNS -329.8 ps on 269 endpoints,
 Setup on the global routes is 28.8 ps worse than route 3's -11.3 ps at the same
 point. Its worst paths were not read, so the cause is not known. The
 candidates that this run's changes give are the denser M6 grid (M6 usage 3.6
-points higher, fewer tracks for the long band-to-partition wires) and the
+points higher, fewer tracks for the long band-to-partition wires: the M6
+straps stand 2.7 um apart against route 3's 5.4 um, twice as many) and the
 larger buffer count from the 20% margins. The next run reads the paths on
 ``5_1_grt.odb`` (``estimate_parasitics -global_routing``) before detailed
 routing starts, and judges the M6 strap pitch from them.
+
+After the machine was replaced, the partition was built again (it reproduced
+route 5) and ``make athi_ll-cts`` started the top again on 2026-12-22 from
+synthesis; it had not reached global routing when the session stopped.
