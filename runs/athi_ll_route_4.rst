@@ -42,7 +42,8 @@ global routes       after: setup -40.1 ps, TNS -329.8 ps on 269 endpoints,
 ==================  =============================================================
 
 Setup on the global routes is 28.8 ps worse than route 3's -11.3 ps at the same
-point. Its worst paths were not read, so the cause is not known. The
+point. Its worst paths were read only after the rebuild below, which found the
+cause. The
 candidates that this run's changes give are the denser M6 grid (M6 usage 3.6
 points higher, fewer tracks for the long band-to-partition wires: the M6
 straps stand 2.7 um apart against route 3's 5.4 um, twice as many) and the
@@ -50,6 +51,37 @@ larger buffer count from the 20% margins. The next run reads the paths on
 ``5_1_grt.odb`` (``estimate_parasitics -global_routing``) before detailed
 routing starts, and judges the M6 strap pitch from them.
 
+Rebuilt, and the worst paths read
+---------------------------------
+
 After the machine was replaced, the partition was built again (it reproduced
-route 5) and ``make athi_ll-cts`` started the top again on 2026-12-22 from
-synthesis; it had not reached global routing when the session stopped.
+route 5), and on 2026-12-22 the top was built again from synthesis to global
+routing (``make athi_ll-cts`` at 8 threads, then ``do-5_1_grt`` at 14, as
+before). It reproduced the figures above: 7 clock-slew splits, 2,728 hold
+buffers, and on the global routes 249 buffers, 799 resized, 485 hold buffers,
+setup -40.1 ps, TNS -330.0 ps, hold +5.0 ps. Global routing took 18 minutes.
+
+The worst paths were read on ``5_1_grt.odb`` (``estimate_parasitics
+-global_routing``, slow corner, partition's slow view). Fifteen endpoints
+fail, and 13 of them start at one input port, ``mesh_ej_ready[3]``, and end
+on the read address of one pair of eject queue register files
+(``u_eject_queue.g_pair[1].g_half[0]`` and ``g_half[1]``, ``raddr_in``,
+-40.1 ps to -1.6 ps). The other two are the allocator paths known from
+route 3 (``inject_grant_class[0]`` to ``s1_grant[63]`` and ``[79]``: -11.0
+and -1.4 ps). The worst path::
+
+    clock network delay (input budget)       690.5
+    input external delay                     400.0   1090.5
+    mesh_ej_ready[3] port wire, 26.8 fF       94.1   1184.6
+    11 cells, 3 of them repair buffers       309.1   1493.7  raddr_in[1]
+    register file rclk arrival               533.6   (-30 uncertainty, -50 setup)
+    slack                                            -40.1
+
+So the miss is clock skew, not wire. The input budget counts from the mean
+``core_clk`` arrival (690.5 ps), but this register file is clocked 157 ps
+earlier (533.6 ps). The port's own wire (94.1 ps) adds to it. The M6 strap
+density named above is not on this path. For the next run, the candidates
+are: the register files' clock taken later (toward the mean, as the flat
+check also asks), the input budget of the eject ready ports counted from
+the register files' arrival, or the ready decode moved behind a register.
+Which of these the specification allows has not been decided.

@@ -204,7 +204,7 @@ and macro area.
      - 0
      - 4,402 (sign-off cell area)
    * - `athi_ll route 4 <athi_ll_route_4.rst>`_
-     - global routing and its repair (database lost before detailed routing)
+     - global routing and its repair, built again after the machine was replaced; worst paths read
      - -40.1 (flow, global routes)
      - -329.8
      - +5.0 (flow)

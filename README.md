@@ -33,9 +33,10 @@ shift removal miss is gone (`runs/signoff_6.rst`). A new grid for the top
 sign-off on route 3's database rebuilt with it (`runs/athi_ll_grid_2.rst`).
 The top's next routing with that grid and a stricter repair (route 4,
 `runs/athi_ll_route_4.rst`) reached global routing with no overflow but
-setup -40.1 ps after repair, worse than route 3's -11.3 ps there; its
-databases were lost with the machine before its paths were read, and the
-partition is being built again from synthesis for it. The run's verdict is FAIL only because
+setup -40.1 ps after repair, worse than route 3's -11.3 ps there. Built
+again on a new machine, it reproduced that, and its worst paths are one
+input port, `mesh_ej_ready[3]`, into a pair of eject queue register files
+clocked 157 ps before the mean arrival that the port's budget counts from. The run's verdict is FAIL only because
 two pending rows, for sdc and levels, had nothing left to fail; they are
 removed, and levels alone passes again. The repairs that are left need
 wires changed, and this OpenROAD's incremental detailed routing fails on a
@@ -101,7 +102,8 @@ Open items, each with its reason in the run records and a row in
   (`runs/athi_ll_route_3.rst`). Route 4's flow repairs 20% inside the slew
   and capacitance limits, gives over-slewed clock pins a buffer of their
   own and moves the launching registers of failing paths to SLVT in its
-  ECO; its global routes read setup -40.1 ps, whose cause was not read
+  ECO; its global routes read setup -40.1 ps, nearly all of it on
+  `mesh_ej_ready[3]` into register files clocked 157 ps early
   (`runs/athi_ll_route_4.rst`).
 - Top IR drop: 3.42% on VDD (23.9 mV at `u_port1`) and 3.86% on VSS (27 mV
   at the west injection queue register file) against the top's 2%, and
