@@ -627,7 +627,20 @@ and clock wires estimated on M5, followed by three steps of the project's own
   group at the slow corner and puts BUFx2 delay buffers ahead of the leaf
   buffer or gate of every group more than 20 ps early. A partition's
   ``core_clk`` pin counts at the top with its own tree's latency from its
-  slow view.
+  slow view. At the top, the target is the later of the median register
+  group and the latest partition's flops.
+- At the top, the partitions' ``core_clk`` pins are also taken off the clock
+  while the tree is built, and driven afterwards by a trunk of the project's
+  own (``flow/athi_ll/clock_trunk.tcl``): a BUFx24 at the pin drives the
+  tree builder's root and a BUFx16f, from which one BUFx16f runs down the
+  channel to the band, one to the middle of each half of the band and one to
+  each column of partitions, whose output drives the pins of the partition
+  above and the one below. The cross-bar of this H runs 19 um north of the
+  band's middle, clear of the register file row. Every partition pin is four
+  trunk buffers from the port buffer over the same length of wire; the
+  balancing step below then delays each column's buffer to the top's
+  registers (*athi_ll clock tree 2*). Left to the builder, the partitions'
+  pins came at 310 to 350 ps on placement wires and about 430 ps routed.
 - The scan chains are reordered along the built tree, keeping each chain's
   flops and its first and last flop, so that neighbours share a leaf
   (``flow/scan_reorder.tcl``). The shift paths then hold by 10 to 20 ps at the

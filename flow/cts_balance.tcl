@@ -14,6 +14,8 @@ proc ::balance_groups {clock} {
   # driving cell -> latest arrival (ps) of the registers on its output net
   set groups {}
   set ::balance_macro_pins 0
+  set ::balance_macro_groups {}
+  set ::balance_macro_drivers {}
   foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
     set arrival [get_property $pin arrival_max_rise]
     if {$arrival eq "" || $arrival eq "INF"} continue
@@ -51,9 +53,11 @@ proc ::balance_groups {clock} {
       if {$arrival eq "" || $arrival eq "INF"} continue
       if {$clock ni [lmap item [get_property $pin clocks] {get_name $item}]} continue
       set arrival [expr {$arrival + $latency}]
+      dict set ::balance_macro_groups [get_full_name $pin] $arrival
       set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
       if {$driver eq ""} continue
       set cell [get_cells -of_objects $driver]
+      dict set ::balance_macro_drivers $cell 1
       if {![dict exists $groups $cell] || [dict get $groups $cell] < $arrival} {
         dict set groups $cell $arrival
       }
@@ -69,7 +73,23 @@ foreach clock [lmap item [all_clocks] {get_name $item}] {
     # a clock's set target (ATHI_BALANCE_TARGET: {clock ps} ...) raises the early groups to it and leaves the
     # late ones; otherwise the latest group is the target
     set targets [expr {[info exists ::env(ATHI_BALANCE_TARGET)] ? $::env(ATHI_BALANCE_TARGET) : {}}]
-    if {[dict exists $targets $clock]} {
+    if {[dict exists $targets $clock] && [dict get $targets $clock] eq "macros"} {
+      # "macros": the later of the latest hardened block's registers (its pin plus its own latency) and the
+      # median register group, so that the top's registers and the partitions' flops meet and nothing waits for
+      # a late register group
+      if {![dict size $::balance_macro_groups]} {
+        error "balance: $clock has the target macros, but no block of ATHI_BALANCE_MACROS is on it"
+      }
+      set register_arrivals {}
+      dict for {cell arrival} $groups {
+        if {![dict exists $::balance_macro_drivers $cell]} {
+          lappend register_arrivals $arrival
+        }
+      }
+      set register_arrivals [lsort -real $register_arrivals]
+      set median [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+      set target [tcl::mathfunc::max $median {*}[dict values $::balance_macro_groups]]
+    } elseif {[dict exists $targets $clock]} {
       set target [dict get $targets $clock]
     } else {
       set target [tcl::mathfunc::max {*}[dict values $groups]]

@@ -1,3 +1,8 @@
+# the partitions' clock pins onto the project's own trunk (flow/athi_ll/clock_trunk.tcl)
+if {[info exists ::env(ATHI_TRUNK_PINS)]} {
+  source $::env(FLOW_DIR)/athi_ll/clock_trunk.tcl
+}
+
 # register file clock pins onto a buffer of their own beside them, fed from the input of the nearest leaf
 # buffer of their clock's tree, so that they are clocked as that leaf's registers are. A register file hung on
 # the leaf itself added up to 380 ps of wire at the top.
@@ -59,6 +64,8 @@ if {[info exists ::env(ATHI_CLOCK_SLEW_LIMIT)]} {
     if {[get_property $pin slew_max] <= $::env(ATHI_CLOCK_SLEW_LIMIT)} continue
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} continue
+    # a hardened block's clock pin leads to its own tree; the trunk drives the partitions' pins on purpose
+    if {[[[$iterm getInst] getMaster] getType] eq "BLOCK"} continue
     dict lappend slow_nets [[$iterm getNet] getName] $iterm
   }
   set index 0

@@ -90,9 +90,19 @@ export ATHI_BALANCE_CELL    = BUFx2_ASAP7_75t_L
 # a partition's core_clk pin counts with its own tree's latency, from the routed partition's slow view (max clock
 # tree path 247.4 ps, min 213.0)
 export ATHI_BALANCE_MACROS  = {athi_port core_clk 247}
-# The tree builder already brings the top's registers near the partitions' flops (their pins at 310 to 350 ps
-# plus 247). Early groups are raised to that; a few late ones are left. 580 keeps 15 ps below the 595 ps limit.
-export ATHI_BALANCE_TARGET  = core_clk 580
+# The partitions' clock pins are driven by the project's own trunk (flow/athi_ll/clock_trunk.tcl), not by the
+# tree builder, which had brought them to 310 to 350 ps on placement wires and about 430 ps routed (route 3).
+export ATHI_TRUNK_PINS      = athi_port:core_clk
+# 140 um apart, so one buffer each for the channel's 138 um, each half band's 119 um and each column's 59 um
+export ATHI_TRUNK_BUFFER    = BUFx16f_ASAP7_75t_L
+export ATHI_TRUNK_STEP      = 140
+# the cross-bar 19 um above the band's middle, just north of the register file row (33.6 um tall, centred)
+export ATHI_TRUNK_OFFSET    = 19
+# a BUFx24 at the core_clk pin drives the tree and the trunk, so the port's driving cell drives one input
+export ATHI_CLOCK_PORT_BUFFER = core_clk BUFx24_ASAP7_75t_L
+# Early register groups are raised to the partitions' flops (trunk arrival at the pin plus 247); late ones are
+# left.
+export ATHI_BALANCE_TARGET  = core_clk macros
 # registers behind one clock wire with more slew than this (ps, slow corner) get a clock buffer of their own
 export ATHI_CLOCK_SLEW_LIMIT = 65
 
