@@ -211,6 +211,14 @@ and macro area.
      - 0
      -
      -
+   * - `athi_ll clock tree 2 <athi_ll_cts_2.rst>`_
+     - own trunk to the partitions, port buffer; global routing and its repair
+     - +18.2 (flow, global routes)
+     - 0
+     - +1.8 (flow)
+     - 0
+     -
+     -
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the

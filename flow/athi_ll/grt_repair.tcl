@@ -5,6 +5,13 @@
 # Timing repair alone took 15 minutes on the global routes of athi_ll route 3, from -89.5 ps of setup to 0.0;
 # the top has no routed-database ECO before its detailed routing, which takes hours, so hold is repaired here too.
 log_cmd global_route -start_incremental
+# Port budgets count from the register nearest the mean clock arrival, which the global routes move: the
+# constraints are read again here, as sign-off reads them on its own parasitics. In athi_ll clock tree 2 the
+# repair, with the constraints as read after the tree on placement wires, left hold at +1.8 ps; its database,
+# read in a session of its own with the constraints read again on the global routes, showed -13.0 ps on the
+# mesh inputs of the injection queue.
+set ::clock_tree_built 1
+read_sdc $::env(ATHI_SDC)
 log_cmd estimate_parasitics -global_routing
 puts "before repair on the global routes:"
 report_worst_slack -max -digits 1
