@@ -167,7 +167,12 @@ hold showed -13.0 ps on mesh inputs of the injection queue
 constraints as read after the tree, had left +1.8 ps. Port budgets count
 from the register nearest the mean arrival, and the flow's repair on the
 global routes now reads the constraints again before it starts
-(``flow/athi_ll/grt_repair.tcl``); that change has not been run yet.
+(``flow/athi_ll/grt_repair.tcl``). Global routing with its repair was run
+again with that from the same ``4_cts.odb`` (14 threads, 36 minutes):
+before repair setup -54.4 ps, hold -42.5 ps, TNS -927.4 ps; after it setup
++10.3 ps, hold +4.4 ps, TNS 0 (246 buffers, 899 resized, 655 of them to
+another Vt, 705 hold buffers). This second ``5_1_grt.odb`` is the one to
+route.
 
 Not done in this run: detailed routing (about four hours at 14 threads),
 the ECO and sign-off. The databases are in the build cache only.
@@ -175,9 +180,8 @@ the ECO and sign-off. The databases are in the build cache only.
 Next
 ----
 
-- Detailed routing from this ``5_1_grt.odb`` (after the repair is run
-  again with the constraints read on the global routes), the ECO, finish
-  and the whole sign-off.
+- Detailed routing from the second ``5_1_grt.odb``, the ECO, finish and
+  the whole sign-off.
 - The register tree's latency: the tree builder's root 80 ps behind the
   port buffer on a long wire, six of its delay buffers (156 ps) and the
   x1 clock gates (87 ps a gate, ICG cells barred from repair) are where the

@@ -212,10 +212,10 @@ and macro area.
      -
      -
    * - `athi_ll clock tree 2 <athi_ll_cts_2.rst>`_
-     - own trunk to the partitions, port buffer; global routing and its repair
-     - +18.2 (flow, global routes)
+     - own trunk to the partitions, port buffer; global routing and its repair, the constraints read again on the global routes
+     - +10.3 (flow, global routes)
      - 0
-     - +1.8 (flow)
+     - +4.4 (flow)
      - 0
      -
      -

@@ -9,7 +9,7 @@ log_cmd global_route -start_incremental
 # constraints are read again here, as sign-off reads them on its own parasitics. In athi_ll clock tree 2 the
 # repair, with the constraints as read after the tree on placement wires, left hold at +1.8 ps; its database,
 # read in a session of its own with the constraints read again on the global routes, showed -13.0 ps on the
-# mesh inputs of the injection queue.
+# mesh inputs of the injection queue. Run again with the constraints read here: setup +10.3 ps, hold +4.4 ps.
 set ::clock_tree_built 1
 read_sdc $::env(ATHI_SDC)
 log_cmd estimate_parasitics -global_routing

@@ -40,7 +40,8 @@ clocked 157 ps before the mean arrival that the port's budget counts from.
 The top's clock tree now has a buffer at its pin and a trunk of the
 project's own to the partitions' pins (clock tree 2,
 `runs/athi_ll_cts_2.rst`): on the global routes after repair, setup is met
-for the first time at the top (+18.2 ps, TNS 0, hold +1.8 ps), the register
+for the first time at the top (+10.3 ps, TNS 0, hold +4.4 ps, with the
+port budgets read on the global routes), the register
 files arrive with the registers, and the partition pins lie within 13 ps of
 each other; it has not been routed in detail. The run's verdict is FAIL only because
 two pending rows, for sdc and levels, had nothing left to fail; they are
@@ -72,7 +73,7 @@ each ran on.
 | partition routing | no violation | 0 router and 0 DRC markers, no short (route 5, 5 router passes after the ECO) | `runs/signoff_4.rst`, `runs/athi_port_route_5.rst` |
 | partition power and IR drop | IR at most 1% of the 3% | 39.14 mW (TT workload), 0.81% (route 5) | `runs/signoff_4.rst` |
 | top slack after clock tree, flow's constraints | met at sign-off | -7.7 ps setup (one endpoint), +5.0 ps hold; on the global routes after their repair -11.3 ps and +5.0 ps (route 3); route 4, with 40 ps of setup margin: -1.5 ps after the tree, -40.1 ps (269 endpoints) and +5.0 ps on the global routes | `runs/athi_ll_route_3.rst`, `runs/athi_ll_route_4.rst` |
-| top slack on the global routes, clock tree 2 | met | +18.2 ps setup, TNS 0, +1.8 ps hold (flow's constraints, after repair; not routed in detail) | `runs/athi_ll_cts_2.rst` |
+| top slack on the global routes, clock tree 2 | met | +10.3 ps setup, TNS 0, +4.4 ps hold (flow's constraints read on the global routes, after repair; not routed in detail) | `runs/athi_ll_cts_2.rst` |
 | top slack, routed, sign-off | not negative | func setup -8.0 ps (SS, 5 endpoints; -79.8 ps on 160 before the flavour ECO), hold -7.7 ps (SS, 2 endpoints), shift removal -10.3 ps (FF), route 3 after its ECO, whole run; with the reset pins held in shift the removal miss is gone and the rest stands (`--only slack,sdc,constrained,exceptions`) | `runs/signoff_5.rst`, `runs/signoff_6.rst` |
 | top routing | no violation | 0 router violations after eight passes; sign-off's routing, lvs and drc (275 windows) pass, whole run (route 3) | `runs/signoff_5.rst` |
 | top slew and capacitance | Liberty's (0.32 ns, 46.08 fF) | 1,028 pins over 0.32 ns at SS (2,414 before the ECO's driver swaps), 13 outputs over 46.08 fF (route 3 after its ECO, whole run) | `runs/signoff_5.rst` |
@@ -147,11 +148,7 @@ Open items, each with its reason in the run records and a row in
   top's registers 686 to 823 ps), so the flat insertion and skew limits
   would still be missed; the top's register tree sets them now: the tree
   builder's root 80 ps behind the port buffer, six of its delay buffers
-  (156 ps) and the x1 clock gates. Its repair on the global routes read the
-  port budgets from a reference register chosen on placement wires; read
-  again on the global routes, hold is -13.0 ps on mesh inputs of the
-  injection queue. The repair now reads the constraints again first; that
-  has not been run.
+  (156 ps) and the x1 clock gates.
 - Route 3's tree was built on the partition's clock-tree views, not its
   routed ones; the routed partition's outputs come up to 49 ps earlier at
   the fast corner (`runs/athi_port_route_5.rst`).
