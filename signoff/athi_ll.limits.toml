@@ -81,3 +81,7 @@ min = 780
 [[goal]]
 figure = "bench_passthrough_ns"
 max = 26.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 135310
