@@ -263,6 +263,152 @@ These cases were worked through the specification after the review above.
        seen in ``core_clk``.
      - ``+test=latency`` on an idle link
 
+Review of the ``core_clk`` budget
+---------------------------------
+
+The latency budget in the specification (*Clocks*, *Latency budget of
+core_clk*) was reviewed from the requirements and the specification alone
+before the tree that follows it was built. Figures in the findings are the
+review's own arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - A window of 60 ps in latest arrivals spans about 99 ps once the
+       earliest register is read with the early derate, which leaves no
+       margin to 100 ps.
+     - serious
+     - The window is cut to 45 ps (trunk 10, partition tree 35), which
+       spans 89 ps read that way. The budget says which reading the checks
+       use.
+     - flat clock check at every corner (``make check-clocks``); hold count
+       of each run
+   * - K2
+     - With the top's registers at 510 ps, the mesh's 400 ps output delay
+       leaves 60 ps for the output path, if the delay counts from the edge
+       at the pin.
+     - serious
+     - The constraints count the mesh, register and PHY budgets from the
+       mean arrival at the registers behind the ports; the budget now says
+       so, and integration takes the latency as the clock's delay.
+     - sign-off slack of ``athi_ll``, mesh ports at SS and FF
+   * - K3
+     - The partition's 240 ps share has no figure behind it; the last flat
+       figure is 264 to 280 ps and no step chooses the clock gate cell.
+     - serious
+     - A step of the project's own sizes the gates after the tree is built;
+       the share is taken from a routed, flat, derated run.
+     - sign-off of ``athi_port``, flat clock check
+   * - K4
+     - The top balances against the partition's view (213 to 248 ps) while
+       the flat figure is 264 to 280 ps, so the top lands early.
+     - moderate
+     - The view is written with the pin's slew and the late derate and
+       must agree with the flat figure within 5 ps.
+     - flat clock check against the view
+   * - K5
+     - One column buffer drives a north and a south pin 19 ps apart, which
+       delaying that buffer cannot balance.
+     - moderate
+     - A driver of its own for each partition pin on equal wire; the share
+       confirmed on extracted wires.
+     - flat clock check after routing
+   * - K6
+     - The tree's target, the later of the top's median group and the
+       partitions' flops, let the top delay the trunk (clock tree 2: 686 to
+       823 ps).
+     - moderate
+     - The partitions are the reference and the trunk is never delayed; the
+       root chain is sized from the built tree; late top groups are
+       mended by sizing.
+     - flat insertion at SS
+   * - K7
+     - Cell-delay padding and a wire-delay trunk scale differently, so a
+       balance at SS can miss at FF.
+     - moderate
+     - The root chain uses the trunk's buffer with wire between stages, and
+       the balance is read at every corner.
+     - flat clock check at SS, TT and FF; hold count at FF
+   * - K8
+     - The partition's port budgets do not say which clock arrival they
+       assume, and the hold side of the window is not budgeted.
+     - moderate
+     - Open. The partition's constraints count from its own registers'
+       mean arrival; a source latency equal to the trunk share and a hold
+       budget at the pins are not written yet.
+     - flat timing (``make check-flat-timing``), hold at FF
+   * - K9
+     - Scan chains cross leaf groups up to 45 ps apart, against the plan's
+       claim of 10 to 20 ps of shift hold without buffers.
+     - moderate
+     - Open. The flow repairs hold in shift at FF; chain order across groups
+       is not yet set by arrival.
+     - shift hold in sign-off at both levels, scan flush
+   * - K10
+     - The core reset's release to about 57,000 flops over 365 um is a
+       one-cycle path that no port budget lists.
+     - moderate
+     - Open. Each partition synchronizes its own reset pin; the release is
+       timed by sign-off's recovery checks and by flat timing.
+     - flat timing on the reset pins, ``+test=resets_core``
+   * - K11
+     - The register files' model has typical timing only, so their figures
+       at SS and FF are estimates.
+     - minor
+     - Stated as estimates wherever their figures appear.
+     - sign-off reports, with that note
+   * - K12
+     - Clock gates ahead of their registers take that time from the enable
+       paths.
+     - minor
+     - Open. Gate enables are timed by sign-off's clock gating checks; no
+       separate budget is written.
+     - sign-off slack at SS
+
+Review of the closure
+---------------------
+
+These cases were worked through the landed design and its run records
+before the closure work on both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - id
+     - failing case
+     - covered by
+   * - C1
+     - The top's register tree sets ``core_clk`` insertion and skew.
+     - flat clock check at every corner (``make check-clocks``)
+   * - C2
+     - The partition's tree is over its 250 ps share in its own view
+       (264.2 ps in the partition's own flat run).
+     - sign-off of ``athi_port`` and the flat clock check
+   * - C3
+     - Design repair is left out after global routing, so slew and
+       capacitance are unmended on the routed wires.
+     - sign-off's electrical and clocks checks of ``athi_ll``
+   * - C4
+     - A detailed routing of nearly four hours makes a full rebuild longer
+       than a working session.
+     - the stage times of one ``make signoff``
+   * - C5
+     - The crossbar is placed away from the partitions' pins.
+     - the top's floorplan check, and the crossbar's wire lengths before
+       and after
+   * - C6
+     - The top's ECO cannot change wires.
+     - an ECO run that adds buffers and passes routing and lvs, or its
+       record
+
 Protocol models
 ---------------
 

@@ -577,17 +577,7 @@ The ``core_clk`` pin is on the north edge in the channel between ``u_port1``
 and ``u_port2``. The trunk runs 138 um down the channel to the centre of the
 band and splits symmetrically to the ``core_clk`` pin at the middle of each
 partition's inner edge, about 365 um to the farthest. The band's own sinks
-are balanced to the same latency. The insertion of 595 ps is split as
-follows:
-
-==================================================  ======
-share                                               ps
-==================================================  ======
-top trunk, pin to partition pin (estimate)          300
-partition tree, pin to register                     250
-margin for the 5% late derate and balancing         45
-insertion                                           595
-==================================================  ======
+are balanced to the partitions' flops.
 
 Each lane clock drives a local tree beside its pins, which serves only the
 lane's input registers, the elastic buffer (one clock gate per entry) and the
@@ -605,6 +595,84 @@ insertion counts in full against that window. A tree of 250 ps leaves 150 ps,
 of which the top's edge strip takes 40 ps (see `Partition port budgets`_) and
 clock to output and the output buffer get about 110 ps. A 350 ps tree would
 not close, so the transmit trees are held to 250 ps.
+
+Latency budget of ``core_clk``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget is set flat at the slow corner with the 5% late derate that
+sign-off and the flat clock check apply, and it holds every register of both
+levels in one window. The partitions' flops are the reference. They are
+reached through the trunk and the partition's own tree, with no balancing
+delay on either, so their arrival is the earliest that the floorplan allows,
+and no step delays the trunk to meet the top's registers. The top's register
+tree is then delayed to that window once, at its root, by a chain sized after
+the tree is built, and a late group of the top is mended by a stronger gate
+or buffer, never by delaying the others.
+
+==============================================  ==========  ==========
+share, slow corner, late derate                 latest ps   spread ps
+==============================================  ==========  ==========
+pin to the port buffer's output (BUFx24)        40          0
+port buffer to each partition pin (trunk)       230         10
+partition pin to its flops (own tree)           240         35
+partition flops                                 510         45
+top registers and register files               510         45
+insertion, every register                       510
+skew, latest arrivals                                       45
+limit                                           595         100
+margin                                          85          55
+==============================================  ==========  ==========
+
+The flat check and sign-off read insertion and skew from the latest
+arrivals. Read instead with the early derate on the earliest register
+(465 ps late is 421 ps early) against the latest, the window spans 89 ps,
+less about 4 ps of common path, which still meets 100 ps. Hold across the
+window is left to the flow's repair, whose count is recorded with each run.
+
+The shares come from these figures:
+
+- Trunk. *athi_ll clock tree 2* measured the pins at 250 to 265 ps from the
+  ``core_clk`` pin before balancing, on placement wires, with four BUFx16f
+  stages over 138 + 119 + 59 um. The last stage drives a north and a south
+  pin, which were 19 ps apart, because the cross-bar runs 19 um north of
+  the band's middle. The 10 ps spread calls for a driver of its own for each
+  partition pin, each on an equal length of wire from the column buffer.
+  The share must be confirmed on extracted wires: the tree builder's pins
+  came about 80 ps later routed than placed (*athi_ll route 3*).
+- Partition tree. Its slow view gives 213 to 248 ps, but flat and derated
+  the tree read 264 to 280 ps (*athi_ll route 3*), over its 250 ps. The
+  budget gives it 205 to 240 ps. The groups behind clock gates set the
+  latest arrival. Each gate is an ICGx1 of about 87 ps, because ICG cells
+  are kept from the resizer, and the gates are sized by a step of the
+  project's own after the tree is built. The view is written with the slew
+  that the trunk's last buffer delivers at the pin and with the late
+  derate, so that view and flat figure agree within 5 ps.
+- Top register tree. About 8,200 clock pins over a band of 485 by 83 um
+  need five buffer levels and one gate, an estimate of 270 to 300 ps from
+  the port buffer when the tree starts at its output. Clock tree 2 read 686
+  to 823 ps (137 ps of spread), because the builder's root sat 80 ps behind
+  the port buffer, it added six delay buffers of 156 ps in all, its gates
+  were ICGx1 and its target followed the top's median register group. The
+  root chain takes up the remaining gap, about 170 ps by this estimate,
+  and is sized from the built tree.
+- Corners. The trunk is mostly wire delay and the root chain is cell delay,
+  so they do not scale alike. The chain is therefore built of the trunk's
+  own buffer with wire between its stages, and the balance is read at the
+  typical and fast corners as well as the slow one. Route 3's skew (178.9,
+  135.9 and 115.2 ps at the slow, typical and fast corners) shows a miss
+  at the slow corner shrinking by a third at the fast one, which is a
+  different tree and no proof for this one.
+
+Interface timing follows the window. The constraints count the input and
+output delays of the mesh, register and PHY ports from the mean clock
+arrival at the registers behind them (``at_mean_arrival``), so the
+budgets in `Partition port budgets`_ and the mesh's 400 ps stand relative to
+that arrival, and the latency is handed to integration as the clock's
+source-to-register delay.
+
+The hold buffers that the top's tree calls for follow the skew: 4,319 after
+the tree and 705 more on the global routes in clock tree 2, with 175 ps of
+spread. A tree within this budget should need a small fraction of them.
 
 Clock tree construction
 ~~~~~~~~~~~~~~~~~~~~~~~
