@@ -512,6 +512,62 @@ module athi_tb;
     lane_delay_ns[port][late] = real'(DESKEW_WORDS - 1) * TX_PERIOD_NS;
   endfunction
 
+  // every lane of every port on a clock of its own, one lane of each port at each end of the tolerance. The far
+  // transmitters run at 800 MHz exactly, so a lane slips against its far end at its own ppm. The draw leaves out
+  // lanes within SLIP_PPM_FLOOR of 800 MHz, which would slip too seldom for a run of useful length.
+  localparam real SLIP_PPM_FLOOR = 100.0;
+
+  function automatic void plan_ppm_all();
+    real grid_phase;
+
+    // the far and transmit clocks share one phase, which keeps the count of distinct edges down; phases stay above
+    // zero because the run's own build schedules no #0
+    grid_phase = random_real(0.05, TX_PERIOD_NS);
+    for (int p = 0; p < PORTS; p++) begin
+      int fast;
+      int slow;
+      int early;
+      int late;
+      fast = random_below(LANES);
+      slow = (fast + 1 + random_below(LANES - 1)) % LANES;
+      early = random_below(LANES);
+      late = (early + 1 + random_below(LANES - 1)) % LANES;
+      tx_phase_ns[p] = grid_phase;
+      far_period_ns[p] = TX_PERIOD_NS;
+      far_phase_ns[p] = grid_phase;
+      for (int l = 0; l < LANES; l++) begin
+        real ppm;
+        if (l == fast) begin
+          ppm = LANE_PPM;
+        end else if (l == slow) begin
+          ppm = -LANE_PPM;
+        end else begin
+          ppm = random_real(SLIP_PPM_FLOOR, LANE_PPM);
+          if (random_below(2) == 0) ppm = -ppm;
+        end
+        lane_ppm[p][l] = ppm;
+        lane_period_ns[p][l] = TX_PERIOD_NS / (1.0 + ppm * 1.0e-6);
+        lane_phase_ns[p][l] = random_real(0.05, lane_period_ns[p][l]);
+
+        // the clock phase adds up to one word, so the drawn skew stops one word short of the deskew range
+        if (l == early) lane_skew_words[p][l] = 0.0;
+        else if (l == late) lane_skew_words[p][l] = real'(DESKEW_WORDS - 1);
+        else lane_skew_words[p][l] = random_real(0.0, real'(DESKEW_WORDS - 1));
+        lane_delay_ns[p][l] = lane_skew_words[p][l] * TX_PERIOD_NS;
+      end
+      phy_slips[p] = 1;
+    end
+  endfunction
+
+  // slips per ns, positive where the lane inserts IDLE
+  function automatic real slip_rate(int port, int lane);
+    return 1.0 / lane_period_ns[port][lane] - 1.0 / far_period_ns[port];
+  endfunction
+
+  function automatic real magnitude(real value);
+    return (value < 0.0) ? -value : value;
+  endfunction
+
   // traffic shapes
   function automatic void far_mix(int port, int rate, int network1_weight, int network0_weight);
     far_rate[port] = rate;
@@ -1687,6 +1743,114 @@ module athi_tb;
     check_errors_clear(8'hFF);
   endtask
 
+  function automatic longint lane_slips(int port, int lane);
+    longint net;
+    net = lane_inserted[port][lane] - lane_deleted[port][lane];
+    return (net < 0) ? -net : net;
+  endfunction
+
+  function automatic bit slips_reached(int slips_wanted);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int l = 0; l < LANES; l++) if (lane_slips(p, l) < longint'(slips_wanted)) return 0;
+    end
+    return 1;
+  endfunction
+
+  // every lane of every port at its own ppm with skew over the deskew range, until each lane has absorbed +slips
+  // clock slips (10 unless given). +run_ns ends the traffic at that time instead.
+  task automatic test_ppm_all();
+    string text;
+    int seed;
+    int slips_wanted;
+    bit fixed_run;
+    real run_ns;
+    real slowest;
+    real budget;
+    int far_permille;
+    int mesh_permille;
+    longint slips_min;
+    longint slips_max;
+    int withdrawn;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    if (!$value$plusargs("slips=%d", slips_wanted)) slips_wanted = 10;
+    plan_ppm_all();
+    slowest = 1.0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int l = 0; l < LANES; l++) if (magnitude(slip_rate(p, l)) < slowest) slowest = magnitude(slip_rate(p, l));
+    end
+    run_ns = real'(slips_wanted + 1) / slowest;
+    fixed_run = $value$plusargs("run_ns=%s", text);
+    if (fixed_run) run_ns = text.atoreal();
+    watchdog_ns = run_ns + 20000.0;
+
+    // rates that keep the scoreboard within its size over the run
+    budget = 0.75 * real'(MAX_FLITS) / run_ns;
+    far_permille = int'(850.0 * budget / (real'(PORTS) * LINK_FLITS_PER_KCYCLE / 1000.0));
+    if (far_permille > 1000) far_permille = 1000;
+    if (far_permille < 20) far_permille = 20;
+    mesh_permille = int'(150.0 * budget * core_period_ns);
+    if (mesh_permille > 600) mesh_permille = 600;
+    if (mesh_permille < 10) mesh_permille = 10;
+    note($sformatf("ppm_all: seed %0d, %0d slips asked per lane, traffic until %0.0f ns at the latest, far ends at %0d and mesh at %0d per mille",
+                   seed, slips_wanted, run_ns, far_permille, mesh_permille));
+
+    want_ring(1);
+    want_inject_spread();
+    bring_up();
+    for (int p = 0; p < PORTS; p++) far_mix(p, far_permille, 9, 1);
+    mesh_mix(mesh_permille, 0, 8);
+    window_open();
+    while ($realtime < run_ns && !finish_request && (fixed_run || !slips_reached(slips_wanted))) begin
+      #100;
+      if (int'($realtime) % 10000 < 100) note($sformatf("ppm_all: %0d flits delivered", sb_delivered));
+    end
+    note($sformatf("ppm_all: traffic stopped, %0d flits delivered", sb_delivered));
+    void'(window_minimum(8'hFF, 1));
+    drain(5000.0);
+    for (int p = 0; p < PORTS; p++) begin
+      if (dut_retrain_flits[p] != 0 || far_naks_received[p] != 0 || far_replays[p] != 0) begin
+        fail($sformatf("port %0d lost lane lock or a flit: %0d retrain flits and %0d naks from the dut, %0d replays",
+                       p, dut_retrain_flits[p], far_naks_received[p], far_replays[p]));
+      end
+    end
+    check_errors_clear(8'hFF);
+    for (int p = 0; p < PORTS; p++) reg_expect(port_address(p, REG_ERRORS), 32'hFFFF_FFFF, 32'h0, $sformatf("port %0d ERRORS", p));
+
+    // slips per lane, counted at the phy and held against the clocks
+    slips_min = 64'h7FFF_FFFF_FFFF_FFFF;
+    slips_max = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        longint net;
+        longint slips;
+        real expected;
+        net = lane_inserted[p][l] - lane_deleted[p][l];
+        slips = lane_slips(p, l);
+        expected = ($realtime - lane_first_ns[p][l]) * slip_rate(p, l);
+        $display("lane %0d %0d: ppm %s%0.1f, skew %0.2f words, slips %0d (inserted %0d, deleted %0d, %0.1f from the clocks)",
+                 p, l, lane_ppm[p][l] < 0.0 ? "-" : "+", magnitude(lane_ppm[p][l]), lane_skew_words[p][l], slips,
+                 lane_inserted[p][l], lane_deleted[p][l], magnitude(expected));
+        if (slips < slips_min) slips_min = slips;
+        if (slips > slips_max) slips_max = slips;
+        if (slips < longint'(slips_wanted)) begin
+          fail($sformatf("port %0d lane %0d absorbed %0d slips, fewer than the %0d asked for", p, l, slips, slips_wanted));
+        end
+        if (magnitude(real'(net) - expected) > 2.0) begin
+          fail($sformatf("port %0d lane %0d: %0d slips counted against %0.1f from the clocks", p, l, net, expected));
+        end
+      end
+    end
+    $display("slips per lane: min %0d, max %0d, asked %0d", slips_min, slips_max, slips_wanted);
+
+    // every flit that entered arrived, once and in order
+    withdrawn = 0;
+    for (int id = 1; id < sb_next_id; id++) if (sb_status[id] == SB_WITHDRAWN) withdrawn++;
+    $display("flits checked %0d (%0d offers withdrawn by the mesh before transfer, %0d lost)", sb_delivered, withdrawn,
+             sb_unresolved());
+    if (sb_delivered == 0) fail("no flit checked");
+    if (event_count != 0) fail($sformatf("%0d loss events in a run that allows none", event_count));
+  endtask
+
   // run selection
   string test_name;
 
@@ -1761,6 +1925,9 @@ module athi_tb;
       "link_faults": begin
         watchdog_ns = 16000.0;
         test_link_faults();
+      end
+      "ppm_all": begin
+        test_ppm_all();
       end
       default: fail($sformatf("unknown test %s", test_name));
     endcase

@@ -46,6 +46,7 @@ module athi_tb_far_end
     logic clk;
     logic [32:0] word_out;
     int read_index;
+    bit started;
 
     initial begin
       real start;
@@ -64,11 +65,30 @@ module athi_tb_far_end
     initial begin
       read_index = 0;
       word_out = WORD_IDLE;
+      started = 0;
     end
 
     // idle is inserted whenever the lane runs ahead of the far transmitter
     always @(negedge clk) begin
-      if (read_index != lane_write[l] && lane_time[l][read_index] <= $realtime) begin
+      if (phy_slips[PORT]) begin
+        int next_index;
+        next_index = (read_index + 1) % LANE_QUEUE;
+        if (read_index == lane_write[l] || lane_time[l][read_index] > $realtime) begin
+          word_out <= WORD_IDLE;
+          if (started) lane_inserted[PORT][l]++;
+        end else begin
+          if (lane_word[l][read_index] == WORD_IDLE && next_index != lane_write[l]
+              && lane_time[l][next_index] <= $realtime) begin
+            read_index = next_index;
+            lane_deleted[PORT][l]++;
+          end
+          word_out <= lane_word[l][read_index];
+          if (lane_tag[l][read_index] > 0) pin_in(lane_tag[l][read_index], $realtime);
+          read_index = (read_index + 1) % LANE_QUEUE;
+          if (!started) lane_first_ns[PORT][l] = $realtime;
+          started = 1;
+        end
+      end else if (read_index != lane_write[l] && lane_time[l][read_index] <= $realtime) begin
         word_out <= lane_word[l][read_index];
         if (lane_tag[l][read_index] > 0) pin_in(lane_tag[l][read_index], $realtime);
         read_index = (read_index + 1) % LANE_QUEUE;
@@ -380,7 +400,9 @@ module athi_tb_far_end
     bit have_flit;
     bit is_new;
     bit spoil;
+    int slot_write;
     far_cycle++;
+    slot_write = lane_write[0];
     consume();
 
     if (far_restart_request[PORT]) begin
@@ -419,6 +441,9 @@ module athi_tb_far_end
       else align_count++;
       extra_align = 0;
       last_align_sent = far_cycle;
+    end else if (phy_slips[PORT] && far_cycle == last_align_sent + 1) begin
+      // the slot after each ALIGN stays empty, so a slow lane has an IDLE to drop
+      align_count++;
     end else if (bad_code_request[PORT]) begin
       bad_code_request[PORT] = 0;
       push_bad_code();
@@ -523,6 +548,7 @@ module athi_tb_far_end
         if (state == STATE_UP) ack_delivered = seq_add(expected, -1);
       end
     end
+    if (phy_slips[PORT] && lane_write[0] == slot_write) push_control(WORD_IDLE);
   end
 
   function automatic logic [63:0] far_sizes();

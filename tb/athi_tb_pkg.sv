@@ -89,6 +89,15 @@ package athi_tb_pkg;
   real far_period_ns [PORTS];
   real far_phase_ns [PORTS];
 
+  // phy clock compensation on every lane: the far end fills every slot, so a lane faster than the far clock
+  // inserts IDLE when no word is due and a slower one drops an IDLE at its head once it is a word behind
+  bit phy_slips [PORTS];
+  real lane_ppm [PORTS][LANES];
+  real lane_skew_words [PORTS][LANES];
+  longint lane_inserted [PORTS][LANES];
+  longint lane_deleted [PORTS][LANES];
+  real lane_first_ns [PORTS][LANES];
+
   // error injection at the far end
   int corrupt_to_dut_permille [PORTS];
   int corrupt_from_dut_permille [PORTS];
