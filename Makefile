@@ -5,6 +5,8 @@ include flow/flow.mk
 include flow/scan_flush.mk
 include flow/xcheck.mk
 include flow/checks.mk
+include flow/handoff.mk
+include tb/bench.mk
 include model/Makefile
 
 RTL_FILES := rtl/common/athi_pkg.sv $(filter-out %/athi_pkg.sv,$(sort $(wildcard rtl/common/*.sv))) \

@@ -4,50 +4,92 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
+rm -f build/ci/*.result
 
 step() {
   local name=$1
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
+  echo running >"build/ci/$name.result"
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
+    echo ok >"build/ci/$name.result"
     echo "ok   $name ($((SECONDS - start)) s)"
   else
-    failed=$((failed + 1))
+    echo FAIL >"build/ci/$name.result"
     echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -n 60 "$log"
   fi
 }
 
-# the flow runs beside the benches: partition placement, its views, the top's synthesis
-flow_steps() {
-  make athi_port-place && make athi_port-abstract ABSTRACT_STAGE=3_place && make athi_ll-synth ABSTRACT_STAGE=3_place
+# a step whose input failed is not run, and fails
+after() {
+  local input=$1
+  shift
+  if [ "$(cat "build/ci/$input.result" 2>/dev/null)" = ok ]; then
+    "$@"
+  else
+    echo "not run: $input failed"
+    return 1
+  fi
 }
-( flow_steps >build/ci/flow.log 2>&1; echo $? >build/ci/flow.rc ) &
-flow=$!
 
-step lock signoff lock
-step gray-pointer make test-gray
-step xcheck-athi_port make xcheck-athi_port
-step xcheck-case make xcheck-case
-step function-athi_ll signoff run signoff/athi_ll.toml --only lock,design,bench,coverage,mutants -j 6 \
-  --out build/signoff/ci-athi_ll
-step function-athi_port signoff run signoff/athi_port.toml --only lock,design,bench,coverage,mutants -j 6 \
-  --out build/signoff/ci-athi_port
+# Three lanes run side by side with pinned threads, 12 in all: the flow with 4, the top's function checks with 5, the
+# partition's function checks and then its placed-database checks with 3. Adding a step means keeping that sum.
+port_place=build/athi_port/results/asap7/athi_port/base/3_place.odb
+top_netlist=build/athi_ll/results/asap7/athi_ll/base/1_2_yosys.v
 
-wait $flow
-step flow bash -c 'tail -n 40 build/ci/flow.log; test "$(cat build/ci/flow.rc)" = 0'
-step athi_port-check make athi_port-check
-step early-athi_port signoff run signoff/athi_port.toml --early build/athi_port/results/asap7/athi_port/base/3_place.odb \
-  -j 6 --out build/signoff/early-athi_port
-step early-athi_ll signoff run signoff/athi_ll.toml --early build/athi_ll/results/asap7/athi_ll/base/1_2_yosys.v \
-  -j 6 --out build/signoff/early-athi_ll
+# top function, 5 threads
+{
+  step lock signoff lock
+  step gray-pointer make test-gray
+  step xcheck-athi_port make xcheck-athi_port
+  step xcheck-case make xcheck-case
+  step function-athi_ll signoff run signoff/athi_ll.toml --only lock,design,bench,coverage,mutants -j 5 \
+    --out build/signoff/ci-athi_ll
+  step bench-ppm-short make bench-ppm-short
+} &
+top_function=$!
 
-step scan-flush-athi_port make scan-flush-athi_port \
-  SCAN_FLUSH_PORT=build/athi_port/results/asap7/athi_port/base/3_place.odb
+# partition function, 3 threads
+{
+  step function-athi_port signoff run signoff/athi_port.toml --only lock,design,bench,coverage,mutants -j 3 \
+    --out build/signoff/ci-athi_port
+} &
+port_function=$!
 
+# flow, 4 threads: partition placement, its views, the top's synthesis and its early sign-off
+step athi_port-place make athi_port-place FLOW_CORES=4
+{
+  step athi_port-abstract after athi_port-place make athi_port-abstract ABSTRACT_STAGE=3_place FLOW_CORES=4
+  step athi_ll-synth after athi_port-abstract make athi_ll-synth ABSTRACT_STAGE=3_place FLOW_CORES=4 TOP_CORES=4
+  step early-athi_ll after athi_ll-synth signoff run signoff/athi_ll.toml --early $top_netlist -j 4 \
+    --out build/signoff/early-athi_ll
+} &
+top_flow=$!
+
+# placed partition, on the threads that its function checks held
+wait $port_function
+step athi_port-check after athi_port-place make athi_port-check FLOW_CORES=3
+step early-athi_port after athi_port-place signoff run signoff/athi_port.toml --early $port_place -j 3 \
+  --out build/signoff/early-athi_port
+step scan-flush-athi_port after athi_port-place make scan-flush-athi_port SCAN_FLUSH_JOBS=3 SCAN_FLUSH_PORT=$port_place
+
+wait $top_function $top_flow
+
+# logs of the failed steps, once every lane has finished
+passed=0
+failed=0
+for result in build/ci/*.result; do
+  name=$(basename "$result" .result)
+  if [ "$(cat "$result")" = ok ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "--- $name (build/ci/$name.log)"
+    tail -n 60 "build/ci/$name.log"
+  fi
+done
+
+echo "ci: $((SECONDS / 60)) min $((SECONDS % 60)) s"
 echo "ci: $passed passed, $failed failed"
 test "$failed" = 0

@@ -4,39 +4,68 @@
 set -u
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff-logs
-passed=0
-failed=0
+rm -f build/signoff-logs/*.result
 
 step() {
   local name=$1
   shift
   local log=build/signoff-logs/$name.log
   local start=$SECONDS
+  local begin
+  begin=$(date +%T)
+  echo running >"build/signoff-logs/$name.result"
   if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "ok   $name ($((SECONDS - start)) s)"
+    echo ok >"build/signoff-logs/$name.result"
+    echo "ok   $name $begin to $(date +%T), $(((SECONDS - start + 30) / 60)) min"
   else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s)"
-    tail -n 30 "$log"
+    echo FAIL >"build/signoff-logs/$name.result"
+    echo "FAIL $name $begin to $(date +%T), $(((SECONDS - start + 30) / 60)) min"
   fi
 }
 
-# layout
+# partition
 step athi_port-final make athi_port-final
+
+# partition sign-off, 4 threads, beside the top's build, which takes 8 up to its clock tree
+{
+  step signoff-athi_port signoff run signoff/athi_port.toml -j 4 --out build/signoff/athi_port
+} &
+port_signoff=$!
 step athi_port-abstract make athi_port-abstract
+step athi_ll-cts make athi_ll-cts
+
+# The top's detailed routing takes 14 threads, so it starts only once the partition's sign-off has finished.
+wait $port_signoff
 step athi_ll-final make athi_ll-final
 
-# sign-off, partition first, since the top reads its views
-step signoff-athi_port signoff run signoff/athi_port.toml -j 4 --out build/signoff/athi_port
+# top sign-off, 8 threads, beside the checks that need no sign-off, 3
+{
+  step scan-flush-athi_port make scan-flush-athi_port SCAN_FLUSH_JOBS=3
+  step scan-flush-athi_ll make scan-flush-athi_ll SCAN_FLUSH_JOBS=3
+  step xcheck-athi_port make xcheck-athi_port
+  step xcheck-athi_ll make xcheck-athi_ll
+} &
+own_checks=$!
 step signoff-athi_ll signoff run signoff/athi_ll.toml -j 8 --out build/signoff/athi_ll
+wait $own_checks
 
-# the project's own checks
-step scan-flush-athi_port make scan-flush-athi_port
-step scan-flush-athi_ll make scan-flush-athi_ll
-step xcheck-athi_port make xcheck-athi_port
-step xcheck-athi_ll make xcheck-athi_ll
-step checks make -k checks
+# checks on both sign-offs
+step checks make -k checks CHECK_THREADS=4
 
+# logs of the failed steps, once every step has finished
+passed=0
+failed=0
+for result in build/signoff-logs/*.result; do
+  name=$(basename "$result" .result)
+  if [ "$(cat "$result")" = ok ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    echo "--- $name (build/signoff-logs/$name.log)"
+    tail -n 30 "build/signoff-logs/$name.log"
+  fi
+done
+
+echo "signoff: $((SECONDS / 60)) min"
 echo "signoff: $passed passed, $failed failed"
 test "$failed" = 0
