@@ -19,7 +19,7 @@ PORT_REPORT    ?= $(checks_port_signoff)/report.json
 TOP_REPORT     ?= $(checks_top_signoff)/report.json
 
 CLOCK_CORNERS  ?= slow typical fast
-GRAY_CORNERS   ?= slow fast
+GRAY_CORNERS   ?= slow typical fast
 TIMING_CORNERS ?= slow fast typical
 TIMING_MODES   ?= func shift
 
@@ -27,7 +27,7 @@ checks_design = CHECK_PORT_NETLIST=$(PORT_NETLIST) CHECK_PORT_SPEF=$(PORT_SPEF) 
 	CHECK_TOP_NETLIST=$(TOP_NETLIST) CHECK_TOP_SPEF=$(TOP_SPEF)
 checks_sta = FLOW_HOME=$(FLOW_HOME) sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 
-.PHONY: checks check-clocks check-gray check-slvt check-figures check-flat-timing check-views
+.PHONY: checks check-clocks check-gray check-slvt check-figures check-flat-timing check-views gray-report gray-report-bad
 checks: check-clocks check-gray check-slvt check-figures check-flat-timing
 
 # every corner runs, and the target fails after the last if any failed
@@ -37,11 +37,45 @@ check-clocks:
 			$(checks_sta) $(PROJECT_DIR)/flow/checks/clock_tree.tcl || failed=1; \
 	done; exit $$failed
 
+# Gray pointer report for the hand-over, written from the per-corner reports of check-gray:
+# make gray-report GRAY_RUN="Sign-off 7"
+# A top other than the signed-off one also needs GRAY_TOP_DB, the database its view was written from.
+GRAY_HOME      ?= $(CHECKS_HOME)/gray
+GRAY_DOC       ?= $(PROJECT_DIR)/doc/handover/gray_buses.rst
+GRAY_RUN       ?=
+GRAY_COMMIT    ?= $(shell git -C $(PROJECT_DIR) rev-parse --short HEAD)
+GRAY_TOP_DB    ?=
+GRAY_BUSES     ?= 48
+GRAY_EXTRA_SDC ?=
+
+gray_corners = failed=0; for corner in $(GRAY_CORNERS); do \
+		rm -f $(GRAY_HOME)/gray_buses_$$corner.rpt; \
+		$(checks_design) CHECK_CORNER=$$corner CHECK_MODE=func CHECK_EXTRA_SDC="$(GRAY_EXTRA_SDC)" \
+			CHECK_REPORT=$(GRAY_HOME)/gray_buses_$$corner.rpt $(checks_sta) $(PROJECT_DIR)/flow/checks/gray_buses.tcl || failed=1; \
+	done
+
 check-gray:
-	@failed=0; for corner in $(GRAY_CORNERS); do \
-		$(checks_design) CHECK_CORNER=$$corner CHECK_MODE=func CHECK_REPORT=$(CHECKS_HOME)/gray_buses_$$corner.rpt \
-			$(checks_sta) $(PROJECT_DIR)/flow/checks/gray_buses.tcl || failed=1; \
-	done; exit $$failed
+	@$(gray_corners); exit $$failed
+
+gray-report:
+	@test -n "$(GRAY_RUN)" || { echo "ERROR: GRAY_RUN must name the run that made the netlists and parasitics"; exit 1; }
+	@$(gray_corners); \
+	python3 $(PROJECT_DIR)/scripts/gray_report.py --run "$(GRAY_RUN)" --commit "$(GRAY_COMMIT)" --top-db "$(GRAY_TOP_DB)" \
+		--expected $(GRAY_BUSES) --output $(GRAY_DOC) \
+		$(foreach corner,$(GRAY_CORNERS),$(corner)=$(GRAY_HOME)/gray_buses_$(corner).rpt) || failed=1; \
+	exit $$failed
+
+# the report seen to fail: bit 1 of a lane 2 write pointer made 700 ps slow (tests/cases/gray_slow_bit.sdc) must
+# fail exactly that pointer, at the slow corner, on the same inputs as gray-report
+gray-report-bad:
+	@mkdir -p $(GRAY_HOME)/bad; \
+	$(MAKE) --no-print-directory -C $(PROJECT_DIR) gray-report GRAY_CORNERS=slow GRAY_HOME=$(GRAY_HOME)/bad \
+		GRAY_DOC=$(GRAY_HOME)/bad/gray_buses.rst GRAY_RUN="bad case" GRAY_EXTRA_SDC=$(PROJECT_DIR)/tests/cases/gray_slow_bit.sdc \
+		> $(GRAY_HOME)/bad/gray_report.log 2>&1; \
+	test $$? -ne 0 && test -f $(GRAY_HOME)/bad/gray_buses.rst && \
+		test "$$(grep -c '^MISS: slow u_port' $(GRAY_HOME)/bad/gray_report.log)" = 1 && \
+		grep -q '^MISS: slow u_port[0-7] u_rx_deskew.g_lane\[2\].u_wptr_sync delay' $(GRAY_HOME)/bad/gray_report.log && \
+		echo "bad case fails as it should" || { echo "the Gray report passed its bad case"; exit 1; }
 
 check-slvt:
 	CHECK_PORT_DB=$(PORT_DB) CHECK_TOP_DB=$(TOP_DB) \

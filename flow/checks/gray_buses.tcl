@@ -1,20 +1,32 @@
 # Delay and bit-to-bit skew of every Gray pointer bus, in every instance of the partition, at one corner.
-# CHECK_REPORT names the hand-off report; the rest is read by load_design.tcl.
+# CHECK_REPORT names the report that scripts/gray_report.py reads; the rest is read by load_design.tcl.
 source [file dirname [info script]]/load_design.tcl
 
 set report_file [setting CHECK_REPORT $project/build/checks/gray_buses_$corner.rpt]
 set delay_limit [expr {800.0 * $scale}]
 set write_pointer_bound [expr {500.0 * $scale}]
 set skew_limit [expr {250.0 * $scale}]
-set per_instance 6
-set scopes [expr {$flat ? $partitions : {{}}}]
 
 # Every multi-bit synchronizer in the partition takes a Gray pointer: four elastic buffer write pointers and the
-# gearbox's write and read pointers. Single-bit synchronizers carry flags and resets.
+# gearbox's write and read pointers. Single-bit synchronizers carry flags and resets. The top has no Gray pointer,
+# and is searched as well so that one added there is counted.
+set scopes [expr {$flat ? [concat [list {}] $partitions] : {{}}}]
+proc expected_buses {scope} {
+  return [expr {$::flat && $scope eq "" ? 0 : 6}]
+}
+
+proc scope_name {scope} {
+  if {$scope ne ""} {
+    return $scope
+  }
+  return [expr {$::flat ? "athi_ll" : "athi_port"}]
+}
+
+# first stages by the name that the constraints give them
 proc first_stages {scope} {
   set buses {}
   foreach cell [get_cells -quiet [expr {$scope eq "" ? "*stage1*" : "$scope/*stage1*"}]] {
-    if {[regexp {^(.*)\.stage1\\?\[([0-9]+)\\?\]} [get_name $cell] -> bus bit]} {
+    if {[regexp {^(.*)\.stage1\\?\[([0-9]+)\\?\]\$_DFF_P_$} [get_name $cell] -> bus bit]} {
       dict set buses $bus $bit $cell
     }
   }
@@ -45,18 +57,36 @@ proc clock_of {pin} {
   return [lmap clock [get_property $pin clocks] {get_name $clock}]
 }
 
+set misses {}
+proc miss {text} {
+  lappend ::misses "MISS: $text"
+}
+
+# A driver without parasitics times as a bare pin and would make the bus look fast.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation_report [sta::redirect_string_end]
+set unannotated {}
+foreach line [split $annotation_report \n] {
+  if {[regexp {^ (\S+)$} $line -> pin]} {
+    dict set unannotated $pin 1
+  } elseif {$line ne "" && ![regexp {^Found [0-9]+ (partially )?unannotated drivers\.$} $line]} {
+    puts "ERROR: parasitic annotation report line not understood: $line"
+    exit 1
+  }
+}
+
 # arrivals of both sides
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
 
 set rows {}
-set misses 0
 set total 0
 foreach scope $scopes {
+  set instance [scope_name $scope]
   set buses [first_stages $scope]
-  if {[dict size $buses] != $per_instance} {
-    puts "MISS: [expr {$scope eq {} ? {athi_port} : $scope}] has [dict size $buses] Gray buses, $per_instance expected"
-    incr misses
+  if {[dict size $buses] != [expected_buses $scope]} {
+    miss "$instance has [dict size $buses] Gray buses, [expected_buses $scope] expected"
   }
   dict for {bus bits} $buses {
     incr total
@@ -64,6 +94,9 @@ foreach scope $scopes {
     set late {}
     set early {}
     set source ""
+    set from_clock ""
+    set to_clock ""
+    set bus_missed 0
     foreach bit [lsort -integer [dict keys $bits]] {
       set cell [dict get $bits $bit]
       set data_pin [get_pins -of_objects $cell -filter "name == D"]
@@ -72,20 +105,28 @@ foreach scope $scopes {
       # launching register: the clock pin just ahead of the path's start
       set path_end [lindex [find_timing_paths -path_delay max -to $data_pin] 0]
       if {$path_end eq ""} {
-        puts "MISS: $bus\[$bit\] has no path to its synchronizer"
-        incr misses
+        miss "$instance $bus\[$bit\] has no path to its synchronizer"
+        set bus_missed 1
         continue
       }
-      # Path objects die at the next timing query, so everything is taken from the path first.
+      # Path objects die at the next timing query, so everything is taken from the path first. Its pins run from
+      # the endpoint back to the clock source.
       set pins [[$path_end path] pins]
       set start_pin [[[$path_end path] start_path] pin]
-      set launch_pin [lindex $pins [expr {[lsearch -exact $pins $start_pin] + 1}]]
+      set start_index [lsearch -exact $pins $start_pin]
+      set launch_pin [lindex $pins [expr {$start_index + 1}]]
       set start_name [string range [get_full_name $start_pin] [string length [expr {$scope eq "" ? "" : "$scope/"}]] end]
+      foreach pin [lrange $pins 0 $start_index] {
+        if {[get_property $pin direction] eq "output" && [dict exists $unannotated [get_full_name $pin]]} {
+          miss "$instance $bus\[$bit\] has no parasitics on the net of [get_full_name $pin]"
+          set bus_missed 1
+        }
+      }
       set late_arrival [arrival $data_pin max]
       set early_arrival [arrival $data_pin min]
       if {$late_arrival eq "" || $early_arrival eq ""} {
-        puts "MISS: $bus\[$bit\] has no arrival at its synchronizer"
-        incr misses
+        miss "$instance $bus\[$bit\] has no arrival at its synchronizer"
+        set bus_missed 1
         continue
       }
       set delay [expr {$late_arrival - [clock_arrival $launch_pin]}]
@@ -103,16 +144,17 @@ foreach scope $scopes {
     set skew [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]
     set bound [expr {[regexp {u_wptr_sync|u_write_sync} $bus] ? $write_pointer_bound : $delay_limit}]
     set status ok
-    if {$worst_delay > $bound || $skew > $skew_limit || $from_clock eq $to_clock || ![string match *gray* $source]} {
+    if {$bus_missed || $worst_delay > $bound || $skew > $skew_limit || $from_clock eq $to_clock
+        || ![string match *gray* $source]} {
       set status MISS
-      incr misses
+      miss [format "%s %s delay %.1f ps (bound %.0f), skew %.1f ps (limit %.0f), %s to %s from %s" $instance $bus \
+        $worst_delay $bound $skew $skew_limit $from_clock $to_clock $source]
     }
-    lappend rows [list [expr {$scope eq {} ? {athi_port} : $scope}] $bus [dict size $bits] $source $from_clock $to_clock \
-      $worst_delay $bound $skew $status]
+    lappend rows [list $instance $bus [dict size $bits] $source $from_clock $to_clock $worst_delay $bound $skew $status]
   }
 }
 
-# hand-off report
+# report for the hand-over
 file mkdir [file dirname $report_file]
 set out [open $report_file w]
 puts $out "Gray pointer buses, corner $corner, mode $mode, [expr {$flat ? {flat athi_ll} : {athi_port alone}}]"
@@ -128,11 +170,16 @@ foreach row $rows {
   puts $out [format $format $instance $bus $bits $source $from $to [format %.1f $delay] [format %.0f $bound] \
     [format %.1f $skew] $status]
 }
+puts $out ""
+foreach line $misses {
+  puts $out $line
+}
+puts $out "result: $total buses in [llength $scopes] scopes, [llength $misses] misses"
 close $out
 
 set worst_delay_row [lindex [lsort -real -decreasing -index 6 $rows] 0]
 set worst_skew_row [lindex [lsort -real -decreasing -index 8 $rows] 0]
-puts [format "gray buses: %d in %d instances, corner %s" $total [llength $scopes] $corner]
+puts [format "gray buses: %d in %d instances, corner %s" $total [expr {$flat ? [llength $partitions] : 1}] $corner]
 if {[llength $rows]} {
   puts [format "  worst delay %.1f ps (bound %.0f) at %s %s" [lindex $worst_delay_row 6] [lindex $worst_delay_row 7] \
     [lindex $worst_delay_row 0] [lindex $worst_delay_row 1]]
@@ -140,11 +187,8 @@ if {[llength $rows]} {
     [lindex $worst_skew_row 0] [lindex $worst_skew_row 1]]
 }
 puts "  report: $report_file"
-foreach row $rows {
-  if {[lindex $row end] ne "ok"} {
-    puts [format "MISS: %s %s delay %.1f ps (bound %.0f), skew %.1f ps, %s to %s from %s" [lindex $row 0] [lindex $row 1] \
-      [lindex $row 6] [lindex $row 7] [lindex $row 8] [lindex $row 4] [lindex $row 5] [lindex $row 3]]
-  }
+foreach line $misses {
+  puts $line
 }
-puts "gray buses: [expr {$misses ? "FAIL ($misses misses)" : "PASS"}]"
-exit [expr {$misses > 0}]
+puts "gray buses: [expr {[llength $misses] ? "FAIL ([llength $misses] misses)" : "PASS"}]"
+exit [expr {[llength $misses] > 0}]
