@@ -219,6 +219,22 @@ and macro area.
      - 0
      -
      -
+   * - `athi_port route 5 <athi_port_route_5.rst>`_, against the outline goal (`signoff_7.rst`_)
+     - rebuilt by make; SIGNOFF PASS with the die area goal
+     - +4.6 (sign-off, func SS)
+     - 0
+     - +3.8 (sign-off, FF)
+     - 0
+     - 0
+     - 4,402 (sign-off cell area)
+   * - `athi_port clock tree 3 <athi_port_cts_3.rst>`_
+     - where the partition's core_clk latency goes (272.5 to 296.3 ps routed, flat); three clock tree trials
+     -
+     -
+     -
+     -
+     -
+     -
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the
@@ -243,5 +259,6 @@ database rebuilt with it, is `athi_ll_grid_2.rst`_ (after `athi_ll_grid_1.rst`_)
 .. _signoff_4.rst: signoff_4.rst
 .. _signoff_5.rst: signoff_5.rst
 .. _signoff_6.rst: signoff_6.rst
+.. _signoff_7.rst: signoff_7.rst
 .. _athi_ll_grid_2.rst: athi_ll_grid_2.rst
 .. _athi_ll_grid_1.rst: athi_ll_grid_1.rst

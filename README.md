@@ -181,13 +181,18 @@ commit.
 | `make xcheck-athi_port`, `make xcheck-athi_ll` | the four-state reset simulation in Icarus |
 | `make model` | the Murphi models of the link protocol (outside CI) |
 | `make test-gray` | the elastic buffer pointer test at depths 6, 8, 10 and 12 |
+| `make bench-ppm` | the lane clock tolerance run (every lane within 200 ppm, skew across the deskew range), writing `doc/handover/lane_clock_tolerance.rst`; `make bench-ppm-short` is its CI form |
+| `make gray-report GRAY_RUN=...` | the Gray pointer buses of all eight instances, flat at three corners, writing `doc/handover/gray_buses.rst` |
+| `make handoff` | the hand-off views of both levels into `build/handoff`, with a manifest |
 
 `make ci` runs `signoff lock`, the pointer test, the reset simulation and its
 bad case, the bench with coverage and the mutant check at both levels, the
 partition through global placement with its floorplan and constraint checks,
 a scan flush of the placed partition, the partition's views and the top's
 synthesis, and `signoff run --early` on the placed partition and on the top's
-netlist. It prints `ci: N passed, N failed` and fails on any failed step.
+netlist, and the short lane clock tolerance run. Its steps run in three
+lanes of pinned threads (12 in all). It prints `ci: N passed, N failed` and
+fails on any failed step.
 
 ## Tools
 
@@ -202,4 +207,6 @@ for the layout pictures and, for `make model`, Debian's `rumur` package.
 - `doc/interface.rst`: ports, flit, link protocol and registers
 - `doc/design_review.rst`: the review of the plan and the runs that cover it
 - `doc/protocol_models.rst`: the Murphi models and what they found
+- `doc/integration.rst`: what chip integration needs to place and close the block
+- `doc/handover/`: the hand-over reports (Gray pointer buses, lane clock tolerance)
 - `runs/runs.rst`: the table of runs and their records
