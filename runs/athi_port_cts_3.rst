@@ -46,6 +46,9 @@ flow's clock tree step on 2 threads, latencies read with placement wires
     -no_insertion_delay                   balancing step diverged: target 334, 437,
                                           544 ps in its three rounds, 1,552 to 3,060
                                           buffers; stopped
+    builder's delay buffers taken out,    297.8 to 343.2 ps against route 5's 300.5 to
+    then balanced top-down (a trial       343.4; 352 delay buffers of the project's
+    form of the balancing step)           against 415 and 25 of the builder's
 
 The installed tree builder's latency balancer does not read
 ``-delay_buffer_derate``, and without the balancer the gated and ungated
@@ -53,9 +56,19 @@ branches are so far apart that the project's balancing step, which puts a
 buffer in front of every early leaf, loads the tree's upper nets and moves
 its own target. Neither is a way to the budget.
 
-Next: balance the register tree against the gated branches at its root,
-once, by a step of the project's own that replaces the builder's balancer
-(the budget's rule for the top as well), then size the clock gates and
-take up what remains at the leaves. The target is the latest gated branch,
-which the trials put near 250 ps on placement wires, about 205 to 215 ps
-routed.
+The last trial took the builder's 25 delay buffers out and put each delay
+of the balancing step once, at the highest tree cell whose whole subtree
+was early by it. The target stayed at 325 ps on placement wires, so the
+latest registers are set by a gated branch, not by the delay buffers. The
+latest path is the transmit staging entry 6, through the gates' own root
+tree: two levels (39 and 38 ps), a leaf buffer driving ten gates over
+13.3 fF at 69.8 ps, the gate (17 ps) and two levels below it (28 and
+40 ps). The gates' tree has 18 leaves for 150 gates, so its leaf nets are
+long. The trial form gained nothing at the latest register and is not
+kept in the flow.
+
+Next: a gate tree with shorter leaf nets (smaller gate clusters, or a
+stronger buffer on the gates' tree alone), then sized clock gates, and the
+register tree balanced against that tree at its root. Every register of
+route 5 is within 24 ps of the latest, so the budget's 205 to 240 ps needs
+the gated branches about 55 ps shorter.
