@@ -49,6 +49,9 @@ flow's clock tree step on 2 threads, latencies read with placement wires
     builder's delay buffers taken out,    297.8 to 343.2 ps against route 5's 300.5 to
     then balanced top-down (a trial       343.4; 352 delay buffers of the project's
     form of the balancing step)           against 415 and 25 of the builder's
+    gate clusters of 4 within 10 um       285.6 to 334.6 ps, 40 gate clusters against
+    (10 within 20 um in route 5)          18; latest a register file's read clock
+    as above, BUFx16f in place of BUFx12  296.5 to 344.3 ps; 871 delay buffers
 
 The installed tree builder's latency balancer does not read
 ``-delay_buffer_derate``, and without the balancer the gated and ungated
@@ -66,6 +69,10 @@ tree: two levels (39 and 38 ps), a leaf buffer driving ten gates over
 40 ps). The gates' tree has 18 leaves for 150 gates, so its leaf nets are
 long. The trial form gained nothing at the latest register and is not
 kept in the flow.
+
+Smaller gate clusters took 9 ps off the latest register and 15 ps off the
+earliest on placement wires, and stronger tree buffers took nothing, since
+each loads its parent's net more.
 
 Next: a gate tree with shorter leaf nets (smaller gate clusters, or a
 stronger buffer on the gates' tree alone), then sized clock gates, and the
