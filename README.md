@@ -43,7 +43,15 @@ project's own to the partitions' pins (clock tree 2,
 for the first time at the top (+10.3 ps, TNS 0, hold +4.4 ps, with the
 port budgets read on the global routes), the register
 files arrive with the registers, and the partition pins lie within 13 ps of
-each other; it has not been routed in detail. The run's verdict is FAIL only because
+each other. Its detailed routing (route 5, `runs/athi_ll_route_5.rst`) had
+reached 16 markers in the router's sixth pass after 5 hours at hand-in, so
+it has no routed figure yet. The specification now holds a `core_clk`
+latency budget (every register within 465 to 510 ps flat at the slow
+corner), reviewed before it is built (`doc/design_review.rst`); the
+partition's tree, 272.5 to 296.3 ps flat on route 5, is over its share of
+205 to 240 ps, and three clock tree trials did not move its latest register
+by more than 9 ps (`runs/athi_port_cts_3.rst`). The partition signs off
+again against the outline goal (`runs/signoff_7.rst`). The run's verdict is FAIL only because
 two pending rows, for sdc and levels, had nothing left to fail; they are
 removed, and levels alone passes again. The repairs that are left need
 wires changed, and this OpenROAD's incremental detailed routing fails on a
