@@ -391,7 +391,8 @@ before the closure work on both levels.
    * - C2
      - The partition's tree is over its 250 ps share in its own view
        (264.2 ps in the partition's own flat run).
-     - sign-off of ``athi_port`` and the flat clock check
+     - sign-off of ``athi_port`` and the flat clock check; open, the
+       latest registers are read in *athi_port clock tree 3*
    * - C3
      - Design repair is left out after global routing, so slew and
        capacitance are unmended on the routed wires.
@@ -399,7 +400,8 @@ before the closure work on both levels.
    * - C4
      - A detailed routing of nearly four hours makes a full rebuild longer
        than a working session.
-     - the stage times of one ``make signoff``
+     - the stage times of one ``make signoff``; open, the router's passes
+       are read in *athi_ll route 5*
    * - C5
      - The crossbar is placed away from the partitions' pins.
      - the top's floorplan check, and the crossbar's wire lengths before
