@@ -15,13 +15,13 @@ local runs (up to 12 threads at low priority), the partition's clock tree
 trials (2 threads) and the hand-over runs, so its wall time is longer than
 it would be alone::
 
-    pass               0        1       2       3     4     5
-    violations after   37,339   7,513   5,423   249   21    16 at 80% of the pass
-    minutes            99       91      61      35    13    over 10
-    CPU hours          12.6     19.9    12.9    7.4   1.0
+    pass               0        1       2       3     4     5     6     7     8
+    violations after   37,339   7,513   5,423   249   21    5     1     1     0
+    minutes            99       91      61      35    13    14    10    0.4   6
+    CPU hours          12.6     19.9    12.9    7.4   1.0   0.3   0.2   0.0   1.2
 
-    route 3, alone     31,273   5,953   4,556   188   6     1      (passes 6 and 7: 1, 0)
-    minutes            52       84      58      26    7     0.5
+    route 3, alone     31,273   5,953   4,556   188   6     1     1     0
+    minutes            52       84      58      26    7     0.5   0.1   0.4
 
 After the first pass, against route 3's 31,273 (the same kinds, in about
 the same shares)::
@@ -41,8 +41,11 @@ The router wrote no report for the first passes, although
 read; the count per pass and the kinds are all that this run gives for
 the flow-time question.
 
-The first four passes took 4 h 46 min, against route 3's 3 h 47 min over
-all eight, with 6,066 more markers after the first pass (19% more). Pass 1
+The router ended with no violation after nine passes, in 5 h 29 min of
+wall time (55 h 24 min of CPU, 23.2 GB at most), against route 3's 3 h 50
+min over eight passes alone: 1,089,670 um of wire and 913,895 vias
+(route 3: 1,062,642 um, 839,518). The first four passes took 4 h 46 min,
+with 6,066 more markers after the first pass (19% more). Pass 1
 costs the most in both runs, and its time follows the first pass's count:
 it reroutes every region that holds a marker. The flow-time target of two
 hours therefore needs the first pass's count cut, most of all the M2
@@ -52,14 +55,12 @@ about 7.6 of its 14 on average in the first pass and 13 in the second.
 Not done
 --------
 
-At hand-in the router was in its sixth pass with 16 markers left. The
-routed-database ECO, fill, the final report, GDS, sign-off and the flat
-checks were not run on this routing, so it has no timing figure after
-global routing, and it is not in the runs table's DRC column. If the build
-cache survives, ``5_2_route.odb`` (copied to ``5_2_route_routed.odb`` when
-the router ends) is where the next session starts, with ``flow/athi_ll/
-route_eco.tcl`` and the steps after it (``make athi_ll-route`` less its
-first step).
+The routing ended at 06:10, shortly before hand-in. The routed-database
+ECO, fill, the final report, GDS, sign-off and the flat checks were not
+run on it, so it has no timing figure after global routing. If the build
+cache survives, ``5_2_route.odb`` (kept also as ``5_2_route_routed.odb``)
+is where the next session starts, with ``flow/athi_ll/route_eco.tcl`` and
+the steps after it (``make athi_ll-route`` less its first step).
 
 Next
 ----

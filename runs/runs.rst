@@ -220,12 +220,12 @@ and macro area.
      -
      -
    * - `athi_ll route 5 <athi_ll_route_5.rst>`_
-     - clock tree 2 in detailed routing; stopped at hand-in in the router's sixth pass
+     - clock tree 2 routed in detail, nine passes in 5 h 29 min; ECO and sign-off not run
      - +10.3 (flow, global routes)
      - 0
      - +4.4 (flow)
      - 0
-     - 16 (router, pass 5 at 80%)
+     - 0 (router)
      -
    * - `athi_port route 5 <athi_port_route_5.rst>`_, against the outline goal (`signoff_7.rst`_)
      - rebuilt by make; SIGNOFF PASS with the die area goal

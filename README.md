@@ -43,9 +43,10 @@ project's own to the partitions' pins (clock tree 2,
 for the first time at the top (+10.3 ps, TNS 0, hold +4.4 ps, with the
 port budgets read on the global routes), the register
 files arrive with the registers, and the partition pins lie within 13 ps of
-each other. Its detailed routing (route 5, `runs/athi_ll_route_5.rst`) had
-reached 16 markers in the router's sixth pass after 5 hours at hand-in, so
-it has no routed figure yet. The specification now holds a `core_clk`
+each other. Its detailed routing (route 5, `runs/athi_ll_route_5.rst`) ended with
+no router violation after nine passes in 5 h 29 min, just before hand-in,
+so its ECO, sign-off and flat checks have not been run and it has no
+routed timing figure yet. The specification now holds a `core_clk`
 latency budget (every register within 465 to 510 ps flat at the slow
 corner), reviewed before it is built (`doc/design_review.rst`); the
 partition's tree, 272.5 to 296.3 ps flat on route 5, is over its share of
