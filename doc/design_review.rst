@@ -387,7 +387,8 @@ before the closure work on both levels.
      - covered by
    * - C1
      - The top's register tree sets ``core_clk`` insertion and skew.
-     - flat clock check at every corner (``make check-clocks``)
+     - flat clock check at every corner (``make check-clocks``); open,
+       797.6 ps and skew 174.6 ps at the slow corner on *Sign-off 8*
    * - C2
      - The partition's tree is over its 250 ps share in its own view
        (264.2 ps in the partition's own flat run).
@@ -396,7 +397,8 @@ before the closure work on both levels.
    * - C3
      - Design repair is left out after global routing, so slew and
        capacitance are unmended on the routed wires.
-     - sign-off's electrical and clocks checks of ``athi_ll``
+     - sign-off's electrical and clocks checks of ``athi_ll``; open on
+       *Sign-off 8* (165 slew pins, 15 clock slew pins)
    * - C4
      - A detailed routing of nearly four hours makes a full rebuild longer
        than a working session.
@@ -405,11 +407,14 @@ before the closure work on both levels.
    * - C5
      - The crossbar is placed away from the partitions' pins.
      - the top's floorplan check, and the crossbar's wire lengths before
-       and after
+       and after; passes at placement with the blockage of
+       *athi_ll place 4*, not yet routed
    * - C6
      - The top's ECO cannot change wires.
      - an ECO run that adds buffers and passes routing and lvs, or its
-       record
+       record; *athi_ll route 5* ECO 2 routes 1,159 changed nets with the
+       other wires kept, but its rerouting costs as much as a full
+       routing and was stopped in its second pass
 
 Protocol models
 ---------------

@@ -219,14 +219,14 @@ and macro area.
      - 0
      -
      -
-   * - `athi_ll route 5 <athi_ll_route_5.rst>`_
-     - clock tree 2 routed in detail, nine passes in 5 h 29 min; ECO and sign-off not run
-     - +10.3 (flow, global routes)
+   * - `athi_ll route 5 <athi_ll_route_5.rst>`_, flavour ECO (`signoff_8.rst`_)
+     - clock tree 2 routed in detail, nine passes in 5 h 29 min; flavour ECO, GDS, whole sign-off run
+     - -15.1 (sign-off, func SS)
+     - -25.8 (flow, ECO)
+     - -24.2 (sign-off, FF)
      - 0
-     - +4.4 (flow)
      - 0
-     - 0 (router)
-     -
+     - 9,622 (sign-off cell area)
    * - `athi_port route 5 <athi_port_route_5.rst>`_, against the outline goal (`signoff_7.rst`_)
      - rebuilt by make; SIGNOFF PASS with the die area goal
      - +4.6 (sign-off, func SS)
@@ -243,6 +243,30 @@ and macro area.
      -
      -
      -
+   * - `athi_ll place 4 <athi_ll_place_4.rst>`_
+     - the allocator held off the band's east end by a placement blockage; placement only
+     - -363.6 (placement, no repair)
+     - -52,400
+     -
+     -
+     -
+     -
+   * - `athi_ll route 5 ECO 2 <athi_ll_route_5.rst>`_
+     - buffers, sizes and 315 hold buffers on the routed top, incremental detailed routing; stopped in pass 1 (pass 0 alone 124 minutes)
+     - -10.7 (flow, ECO, before rerouting)
+     - -10.7 (flow, ECO)
+     -
+     -
+     - 10,480 (router, after pass 0)
+     -
+   * - `athi_ll route 5, M2 trial <athi_ll_route_5.rst>`_
+     - global routes with M2 adjustment 0.40, detailed routing's first pass only
+     -
+     -
+     -
+     - 0
+     - 33,956 (router, after pass 0; route 5 37,339)
+     -
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the
@@ -256,6 +280,8 @@ after its flavour ECO, is `signoff_5.rst`_. The partition signed off again with
 its reset pins held in shift, and the routed top's constraint checks on the
 same terms, are `signoff_6.rst`_. The top's next power grid, tried on route 3's
 database rebuilt with it, is `athi_ll_grid_2.rst`_ (after `athi_ll_grid_1.rst`_).
+The partition against its outline goal is `signoff_7.rst`_, and the top of
+route 5 after its flavour ECO is `signoff_8.rst`_.
 
 .. _mutants_1.rst: mutants_1.rst
 .. _mutants_2.rst: mutants_2.rst
@@ -268,5 +294,6 @@ database rebuilt with it, is `athi_ll_grid_2.rst`_ (after `athi_ll_grid_1.rst`_)
 .. _signoff_5.rst: signoff_5.rst
 .. _signoff_6.rst: signoff_6.rst
 .. _signoff_7.rst: signoff_7.rst
+.. _signoff_8.rst: signoff_8.rst
 .. _athi_ll_grid_2.rst: athi_ll_grid_2.rst
 .. _athi_ll_grid_1.rst: athi_ll_grid_1.rst

@@ -48,33 +48,27 @@ pointers found are not the 48 above.
 Inputs
 ------
 
-==========  ==========================================================================================================
+==========  =======================================================
 item        value
-==========  ==========================================================================================================
-run         athi_port route 5 as signed off in build/signoff/athi_port, with athi_ll clock tree 2 on its global routes
-commit      ``3f7fd30``
+==========  =======================================================
+run         Sign-off 8
+commit      ``c3c19dc``
 written by  ``scripts/gray_report.py`` through ``make gray-report``
 corners     slow, typical, fast
-==========  ==========================================================================================================
-
-The report was written from a working tree in which ``flow/checks.mk``, ``flow/checks/gray_buses.tcl`` and ``scripts/gray_report.py`` differed from that commit.
+==========  =======================================================
 
 =========  ==========================================  ================================================================================================
 level      netlist                                     parasitics
 =========  ==========================================  ================================================================================================
-athi_ll    ``/var/cache/athi-scratch/gray/top_grt.v``  ``/var/cache/athi-scratch/gray/top_grt.spef``
+athi_ll    ``build/signoff/athi_ll/layout/final.v``    ``build/signoff/athi_ll/parasitics/SS.spef`` (slow), ``TT.spef`` (typical), ``FF.spef`` (fast)
 athi_port  ``build/signoff/athi_port/layout/final.v``  ``build/signoff/athi_port/parasitics/SS.spef`` (slow), ``TT.spef`` (typical), ``FF.spef`` (fast)
 =========  ==========================================  ================================================================================================
 
-The parasitics of ``athi_port`` are one extraction, written once for each corner, so its corners
+The parasitics of ``athi_ll`` are one extraction, written once for each corner, so its corners
 differ in the cell libraries only.
 
-The routed top is not available yet, so the top in these figures is a stand-in: the netlist
-of its globally routed database (``build/athi_ll/results/asap7/athi_ll/base/5_1_grt.odb``), written by
-``make check-views`` with parasitics estimated from placement, one set for every corner.
-The delays depend on the partition alone. The skews also hold the launching clock's path
-through the top, most of all for the gearbox write pointers, which are launched in
-``core_clk``, so they are estimates until the report is written again from the routed top.
+The parasitics of ``athi_port`` are one extraction, written once for each corner, so its corners
+differ in the cell libraries only.
 
 Results
 -------
@@ -85,9 +79,9 @@ The worst figures of each corner are below, in ps.
 =======  ===========  ====================  =========  ==============  ==========  =====================  =========
 corner   worst delay  at                    to 800 ps  least to bound  worst skew  at                     to 250 ps
 =======  ===========  ====================  =========  ==============  ==========  =====================  =========
-slow     156.1        u_port0 lane 0 write  643.9      343.9           139.8       u_port6 gearbox write  110.2
-typical  110.9        u_port0 lane 0 write  689.1      389.1           103.8       u_port4 gearbox write  146.2
-fast     85.2         u_port0 lane 0 write  714.8      414.8           83.6        u_port5 gearbox write  166.4
+slow     156.1        u_port0 lane 0 write  643.9      343.9           129.6       u_port5 gearbox write  120.4
+typical  110.9        u_port0 lane 0 write  689.1      389.1           93.8        u_port5 gearbox write  156.2
+fast     85.2         u_port0 lane 0 write  714.8      414.8           73.8        u_port5 gearbox write  176.2
 =======  ===========  ====================  =========  ==============  ==========  =====================  =========
 
 The table below gives every pointer at every corner, with the slack of its delay to the 800 ps
@@ -96,148 +90,148 @@ limit and to its bound, and of its skew to the 250 ps limit. All figures are in 
 ========  =============  =======  =====  =====  =========  ========  =========  ======
 instance  pointer        corner   delay  skew   to 800 ps  to bound  to 250 ps  result
 ========  =============  =======  =====  =====  =========  ========  =========  ======
-u_port0   lane 0 write   slow     156.1  105.6  643.9      343.9     144.4      met
-u_port0   lane 0 write   typical  110.9  74.8   689.1      389.1     175.2      met
-u_port0   lane 0 write   fast     85.2   58.3   714.8      414.8     191.7      met
-u_port0   lane 1 write   slow     131.3  86.4   668.7      368.7     163.6      met
-u_port0   lane 1 write   typical  92.0   60.5   708.0      408.0     189.5      met
-u_port0   lane 1 write   fast     70.2   47.3   729.8      429.8     202.7      met
-u_port0   lane 2 write   slow     136.1  89.2   663.9      363.9     160.8      met
-u_port0   lane 2 write   typical  95.3   62.8   704.7      404.7     187.2      met
-u_port0   lane 2 write   fast     72.6   49.3   727.4      427.4     200.7      met
-u_port0   lane 3 write   slow     127.2  79.3   672.8      372.8     170.7      met
-u_port0   lane 3 write   typical  89.2   55.6   710.8      410.8     194.4      met
-u_port0   lane 3 write   fast     67.9   43.2   732.1      432.1     206.8      met
-u_port0   gearbox write  slow     116.1  135.6  683.9      383.9     114.4      met
-u_port0   gearbox write  typical  80.2   100.2  719.8      419.8     149.8      met
-u_port0   gearbox write  fast     59.4   80.2   740.6      440.6     169.8      met
-u_port0   gearbox read   slow     105.6  46.2   694.4      694.4     203.8      met
-u_port0   gearbox read   typical  73.4   32.1   726.6      726.6     217.9      met
-u_port0   gearbox read   fast     54.9   24.9   745.1      745.1     225.1      met
-u_port1   lane 0 write   slow     156.1  105.6  643.9      343.9     144.4      met
-u_port1   lane 0 write   typical  110.9  74.8   689.1      389.1     175.2      met
-u_port1   lane 0 write   fast     85.2   58.3   714.8      414.8     191.7      met
-u_port1   lane 1 write   slow     131.3  86.4   668.7      368.7     163.6      met
-u_port1   lane 1 write   typical  92.0   60.5   708.0      408.0     189.5      met
-u_port1   lane 1 write   fast     70.2   47.3   729.8      429.8     202.7      met
-u_port1   lane 2 write   slow     136.1  89.2   663.9      363.9     160.8      met
-u_port1   lane 2 write   typical  95.3   62.8   704.7      404.7     187.2      met
-u_port1   lane 2 write   fast     72.6   49.3   727.4      427.4     200.7      met
-u_port1   lane 3 write   slow     127.2  79.3   672.8      372.8     170.7      met
-u_port1   lane 3 write   typical  89.2   55.6   710.8      410.8     194.4      met
-u_port1   lane 3 write   fast     67.9   43.2   732.1      432.1     206.8      met
-u_port1   gearbox write  slow     116.1  135.6  683.9      383.9     114.4      met
-u_port1   gearbox write  typical  80.2   100.2  719.8      419.8     149.8      met
-u_port1   gearbox write  fast     59.4   80.2   740.6      440.6     169.8      met
-u_port1   gearbox read   slow     105.6  46.2   694.4      694.4     203.8      met
-u_port1   gearbox read   typical  73.4   32.1   726.6      726.6     217.9      met
-u_port1   gearbox read   fast     54.9   24.9   745.1      745.1     225.1      met
-u_port2   lane 0 write   slow     156.1  105.6  643.9      343.9     144.4      met
-u_port2   lane 0 write   typical  110.9  74.8   689.1      389.1     175.2      met
-u_port2   lane 0 write   fast     85.2   58.3   714.8      414.8     191.7      met
-u_port2   lane 1 write   slow     131.3  86.4   668.7      368.7     163.6      met
-u_port2   lane 1 write   typical  92.0   60.5   708.0      408.0     189.5      met
-u_port2   lane 1 write   fast     70.2   47.3   729.8      429.8     202.7      met
-u_port2   lane 2 write   slow     136.1  89.2   663.9      363.9     160.8      met
-u_port2   lane 2 write   typical  95.3   62.8   704.7      404.7     187.2      met
-u_port2   lane 2 write   fast     72.6   49.3   727.4      427.4     200.7      met
-u_port2   lane 3 write   slow     127.2  79.3   672.8      372.8     170.7      met
-u_port2   lane 3 write   typical  89.2   55.6   710.8      410.8     194.4      met
-u_port2   lane 3 write   fast     67.9   43.2   732.1      432.1     206.8      met
-u_port2   gearbox write  slow     116.1  135.7  683.9      383.9     114.3      met
-u_port2   gearbox write  typical  80.2   100.2  719.8      419.8     149.8      met
-u_port2   gearbox write  fast     59.4   80.2   740.6      440.6     169.8      met
-u_port2   gearbox read   slow     105.6  46.2   694.4      694.4     203.8      met
-u_port2   gearbox read   typical  73.4   32.1   726.6      726.6     217.9      met
-u_port2   gearbox read   fast     54.9   24.9   745.1      745.1     225.1      met
-u_port3   lane 0 write   slow     156.1  105.6  643.9      343.9     144.4      met
-u_port3   lane 0 write   typical  110.9  74.8   689.1      389.1     175.2      met
-u_port3   lane 0 write   fast     85.2   58.3   714.8      414.8     191.7      met
-u_port3   lane 1 write   slow     131.3  86.4   668.7      368.7     163.6      met
-u_port3   lane 1 write   typical  92.0   60.5   708.0      408.0     189.5      met
-u_port3   lane 1 write   fast     70.2   47.3   729.8      429.8     202.7      met
-u_port3   lane 2 write   slow     136.1  89.2   663.9      363.9     160.8      met
-u_port3   lane 2 write   typical  95.3   62.8   704.7      404.7     187.2      met
-u_port3   lane 2 write   fast     72.6   49.3   727.4      427.4     200.7      met
-u_port3   lane 3 write   slow     127.2  79.3   672.8      372.8     170.7      met
-u_port3   lane 3 write   typical  89.2   55.6   710.8      410.8     194.4      met
-u_port3   lane 3 write   fast     67.9   43.2   732.1      432.1     206.8      met
-u_port3   gearbox write  slow     116.1  135.5  683.9      383.9     114.5      met
-u_port3   gearbox write  typical  80.2   100.0  719.8      419.8     150.0      met
-u_port3   gearbox write  fast     59.4   80.0   740.6      440.6     170.0      met
-u_port3   gearbox read   slow     105.6  46.2   694.4      694.4     203.8      met
-u_port3   gearbox read   typical  73.4   32.1   726.6      726.6     217.9      met
-u_port3   gearbox read   fast     54.9   24.9   745.1      745.1     225.1      met
-u_port4   lane 0 write   slow     156.1  105.6  643.9      343.9     144.4      met
-u_port4   lane 0 write   typical  110.9  74.8   689.1      389.1     175.2      met
-u_port4   lane 0 write   fast     85.2   58.3   714.8      414.8     191.7      met
-u_port4   lane 1 write   slow     131.3  86.4   668.7      368.7     163.6      met
-u_port4   lane 1 write   typical  92.0   60.5   708.0      408.0     189.5      met
-u_port4   lane 1 write   fast     70.2   47.3   729.8      429.8     202.7      met
-u_port4   lane 2 write   slow     136.1  89.2   663.9      363.9     160.8      met
-u_port4   lane 2 write   typical  95.3   62.8   704.7      404.7     187.2      met
-u_port4   lane 2 write   fast     72.6   49.3   727.4      427.4     200.7      met
-u_port4   lane 3 write   slow     127.2  79.3   672.8      372.8     170.7      met
-u_port4   lane 3 write   typical  89.2   55.6   710.8      410.8     194.4      met
-u_port4   lane 3 write   fast     67.9   43.2   732.1      432.1     206.8      met
-u_port4   gearbox write  slow     116.1  139.6  683.9      383.9     110.4      met
-u_port4   gearbox write  typical  80.2   103.8  719.8      419.8     146.2      met
-u_port4   gearbox write  fast     59.4   83.5   740.6      440.6     166.5      met
-u_port4   gearbox read   slow     105.6  46.2   694.4      694.4     203.8      met
-u_port4   gearbox read   typical  73.4   32.1   726.6      726.6     217.9      met
-u_port4   gearbox read   fast     54.9   24.9   745.1      745.1     225.1      met
-u_port5   lane 0 write   slow     156.1  105.6  643.9      343.9     144.4      met
-u_port5   lane 0 write   typical  110.9  74.8   689.1      389.1     175.2      met
-u_port5   lane 0 write   fast     85.2   58.3   714.8      414.8     191.7      met
-u_port5   lane 1 write   slow     131.3  86.4   668.7      368.7     163.6      met
-u_port5   lane 1 write   typical  92.0   60.5   708.0      408.0     189.5      met
-u_port5   lane 1 write   fast     70.2   47.3   729.8      429.8     202.7      met
-u_port5   lane 2 write   slow     136.1  89.2   663.9      363.9     160.8      met
-u_port5   lane 2 write   typical  95.3   62.8   704.7      404.7     187.2      met
-u_port5   lane 2 write   fast     72.6   49.3   727.4      427.4     200.7      met
-u_port5   lane 3 write   slow     127.2  79.3   672.8      372.8     170.7      met
-u_port5   lane 3 write   typical  89.2   55.6   710.8      410.8     194.4      met
-u_port5   lane 3 write   fast     67.9   43.2   732.1      432.1     206.8      met
-u_port5   gearbox write  slow     116.1  139.6  683.9      383.9     110.4      met
-u_port5   gearbox write  typical  80.2   103.7  719.8      419.8     146.3      met
-u_port5   gearbox write  fast     59.4   83.6   740.6      440.6     166.4      met
-u_port5   gearbox read   slow     105.6  46.2   694.4      694.4     203.8      met
-u_port5   gearbox read   typical  73.4   32.1   726.6      726.6     217.9      met
-u_port5   gearbox read   fast     54.9   24.9   745.1      745.1     225.1      met
-u_port6   lane 0 write   slow     156.1  105.6  643.9      343.9     144.4      met
-u_port6   lane 0 write   typical  110.9  74.8   689.1      389.1     175.2      met
-u_port6   lane 0 write   fast     85.2   58.3   714.8      414.8     191.7      met
-u_port6   lane 1 write   slow     131.3  86.4   668.7      368.7     163.6      met
-u_port6   lane 1 write   typical  92.0   60.5   708.0      408.0     189.5      met
-u_port6   lane 1 write   fast     70.2   47.3   729.8      429.8     202.7      met
-u_port6   lane 2 write   slow     136.1  89.2   663.9      363.9     160.8      met
-u_port6   lane 2 write   typical  95.3   62.8   704.7      404.7     187.2      met
-u_port6   lane 2 write   fast     72.6   49.3   727.4      427.4     200.7      met
-u_port6   lane 3 write   slow     127.2  79.3   672.8      372.8     170.7      met
-u_port6   lane 3 write   typical  89.2   55.6   710.8      410.8     194.4      met
-u_port6   lane 3 write   fast     67.9   43.2   732.1      432.1     206.8      met
-u_port6   gearbox write  slow     116.1  139.8  683.9      383.9     110.2      met
-u_port6   gearbox write  typical  80.2   103.8  719.8      419.8     146.2      met
-u_port6   gearbox write  fast     59.4   83.6   740.6      440.6     166.4      met
-u_port6   gearbox read   slow     105.6  46.2   694.4      694.4     203.8      met
-u_port6   gearbox read   typical  73.4   32.1   726.6      726.6     217.9      met
-u_port6   gearbox read   fast     54.9   24.9   745.1      745.1     225.1      met
-u_port7   lane 0 write   slow     156.1  105.6  643.9      343.9     144.4      met
-u_port7   lane 0 write   typical  110.9  74.8   689.1      389.1     175.2      met
-u_port7   lane 0 write   fast     85.2   58.3   714.8      414.8     191.7      met
-u_port7   lane 1 write   slow     131.3  86.4   668.7      368.7     163.6      met
-u_port7   lane 1 write   typical  92.0   60.5   708.0      408.0     189.5      met
-u_port7   lane 1 write   fast     70.2   47.3   729.8      429.8     202.7      met
-u_port7   lane 2 write   slow     136.1  89.2   663.9      363.9     160.8      met
-u_port7   lane 2 write   typical  95.3   62.8   704.7      404.7     187.2      met
-u_port7   lane 2 write   fast     72.6   49.3   727.4      427.4     200.7      met
-u_port7   lane 3 write   slow     127.2  79.3   672.8      372.8     170.7      met
-u_port7   lane 3 write   typical  89.2   55.6   710.8      410.8     194.4      met
-u_port7   lane 3 write   fast     67.9   43.2   732.1      432.1     206.8      met
-u_port7   gearbox write  slow     116.1  139.6  683.9      383.9     110.4      met
-u_port7   gearbox write  typical  80.2   103.7  719.8      419.8     146.3      met
-u_port7   gearbox write  fast     59.4   83.5   740.6      440.6     166.5      met
-u_port7   gearbox read   slow     105.6  46.2   694.4      694.4     203.8      met
-u_port7   gearbox read   typical  73.4   32.1   726.6      726.6     217.9      met
-u_port7   gearbox read   fast     54.9   24.9   745.1      745.1     225.1      met
+u_port0   lane 0 write   slow     156.1  105.5  643.9      343.9     144.5      met
+u_port0   lane 0 write   typical  110.9  74.7   689.1      389.1     175.3      met
+u_port0   lane 0 write   fast     85.2   58.2   714.8      414.8     191.8      met
+u_port0   lane 1 write   slow     131.3  86.2   668.7      368.7     163.8      met
+u_port0   lane 1 write   typical  92.0   60.4   708.0      408.0     189.6      met
+u_port0   lane 1 write   fast     70.2   47.1   729.8      429.8     202.9      met
+u_port0   lane 2 write   slow     136.1  89.0   663.9      363.9     161.0      met
+u_port0   lane 2 write   typical  95.3   62.6   704.7      404.7     187.4      met
+u_port0   lane 2 write   fast     72.6   49.2   727.4      427.4     200.8      met
+u_port0   lane 3 write   slow     127.2  79.1   672.8      372.8     170.9      met
+u_port0   lane 3 write   typical  89.2   55.4   710.8      410.8     194.6      met
+u_port0   lane 3 write   fast     67.9   43.1   732.1      432.1     206.9      met
+u_port0   gearbox write  slow     116.1  126.5  683.9      383.9     123.5      met
+u_port0   gearbox write  typical  80.2   90.9   719.8      419.8     159.1      met
+u_port0   gearbox write  fast     59.4   71.1   740.6      440.6     178.9      met
+u_port0   gearbox read   slow     105.6  46.1   694.4      694.4     203.9      met
+u_port0   gearbox read   typical  73.4   32.0   726.6      726.6     218.0      met
+u_port0   gearbox read   fast     54.9   24.8   745.1      745.1     225.2      met
+u_port1   lane 0 write   slow     156.1  105.5  643.9      343.9     144.5      met
+u_port1   lane 0 write   typical  110.9  74.7   689.1      389.1     175.3      met
+u_port1   lane 0 write   fast     85.2   58.2   714.8      414.8     191.8      met
+u_port1   lane 1 write   slow     131.3  86.2   668.7      368.7     163.8      met
+u_port1   lane 1 write   typical  92.0   60.4   708.0      408.0     189.6      met
+u_port1   lane 1 write   fast     70.2   47.1   729.8      429.8     202.9      met
+u_port1   lane 2 write   slow     136.1  89.1   663.9      363.9     160.9      met
+u_port1   lane 2 write   typical  95.3   62.6   704.7      404.7     187.4      met
+u_port1   lane 2 write   fast     72.6   49.2   727.4      427.4     200.8      met
+u_port1   lane 3 write   slow     127.2  79.1   672.8      372.8     170.9      met
+u_port1   lane 3 write   typical  89.2   55.4   710.8      410.8     194.6      met
+u_port1   lane 3 write   fast     67.9   43.1   732.1      432.1     206.9      met
+u_port1   gearbox write  slow     116.1  127.2  683.9      383.9     122.8      met
+u_port1   gearbox write  typical  80.2   91.6   719.8      419.8     158.4      met
+u_port1   gearbox write  fast     59.4   71.8   740.6      440.6     178.2      met
+u_port1   gearbox read   slow     105.6  46.1   694.4      694.4     203.9      met
+u_port1   gearbox read   typical  73.4   32.0   726.6      726.6     218.0      met
+u_port1   gearbox read   fast     54.9   24.8   745.1      745.1     225.2      met
+u_port2   lane 0 write   slow     156.1  105.5  643.9      343.9     144.5      met
+u_port2   lane 0 write   typical  110.9  74.7   689.1      389.1     175.3      met
+u_port2   lane 0 write   fast     85.2   58.2   714.8      414.8     191.8      met
+u_port2   lane 1 write   slow     131.3  86.2   668.7      368.7     163.8      met
+u_port2   lane 1 write   typical  92.0   60.4   708.0      408.0     189.6      met
+u_port2   lane 1 write   fast     70.2   47.1   729.8      429.8     202.9      met
+u_port2   lane 2 write   slow     136.1  89.1   663.9      363.9     160.9      met
+u_port2   lane 2 write   typical  95.3   62.6   704.7      404.7     187.4      met
+u_port2   lane 2 write   fast     72.6   49.2   727.4      427.4     200.8      met
+u_port2   lane 3 write   slow     127.2  79.1   672.8      372.8     170.9      met
+u_port2   lane 3 write   typical  89.2   55.4   710.8      410.8     194.6      met
+u_port2   lane 3 write   fast     67.9   43.1   732.1      432.1     206.9      met
+u_port2   gearbox write  slow     116.1  127.5  683.9      383.9     122.5      met
+u_port2   gearbox write  typical  80.2   91.7   719.8      419.8     158.3      met
+u_port2   gearbox write  fast     59.4   71.9   740.6      440.6     178.1      met
+u_port2   gearbox read   slow     105.6  46.1   694.4      694.4     203.9      met
+u_port2   gearbox read   typical  73.4   32.0   726.6      726.6     218.0      met
+u_port2   gearbox read   fast     54.9   24.8   745.1      745.1     225.2      met
+u_port3   lane 0 write   slow     156.1  105.5  643.9      343.9     144.5      met
+u_port3   lane 0 write   typical  110.9  74.7   689.1      389.1     175.3      met
+u_port3   lane 0 write   fast     85.2   58.2   714.8      414.8     191.8      met
+u_port3   lane 1 write   slow     131.3  86.2   668.7      368.7     163.8      met
+u_port3   lane 1 write   typical  92.0   60.4   708.0      408.0     189.6      met
+u_port3   lane 1 write   fast     70.2   47.1   729.8      429.8     202.9      met
+u_port3   lane 2 write   slow     136.1  89.0   663.9      363.9     161.0      met
+u_port3   lane 2 write   typical  95.3   62.6   704.7      404.7     187.4      met
+u_port3   lane 2 write   fast     72.6   49.2   727.4      427.4     200.8      met
+u_port3   lane 3 write   slow     127.2  79.1   672.8      372.8     170.9      met
+u_port3   lane 3 write   typical  89.2   55.4   710.8      410.8     194.6      met
+u_port3   lane 3 write   fast     67.9   43.1   732.1      432.1     206.9      met
+u_port3   gearbox write  slow     116.1  127.1  683.9      383.9     122.9      met
+u_port3   gearbox write  typical  80.2   91.5   719.8      419.8     158.5      met
+u_port3   gearbox write  fast     59.4   71.7   740.6      440.6     178.3      met
+u_port3   gearbox read   slow     105.6  46.1   694.4      694.4     203.9      met
+u_port3   gearbox read   typical  73.4   32.0   726.6      726.6     218.0      met
+u_port3   gearbox read   fast     54.9   24.8   745.1      745.1     225.2      met
+u_port4   lane 0 write   slow     156.1  105.5  643.9      343.9     144.5      met
+u_port4   lane 0 write   typical  110.9  74.7   689.1      389.1     175.3      met
+u_port4   lane 0 write   fast     85.2   58.2   714.8      414.8     191.8      met
+u_port4   lane 1 write   slow     131.3  86.2   668.7      368.7     163.8      met
+u_port4   lane 1 write   typical  92.0   60.4   708.0      408.0     189.6      met
+u_port4   lane 1 write   fast     70.2   47.1   729.8      429.8     202.9      met
+u_port4   lane 2 write   slow     136.1  89.0   663.9      363.9     161.0      met
+u_port4   lane 2 write   typical  95.3   62.6   704.7      404.7     187.4      met
+u_port4   lane 2 write   fast     72.6   49.2   727.4      427.4     200.8      met
+u_port4   lane 3 write   slow     127.2  79.1   672.8      372.8     170.9      met
+u_port4   lane 3 write   typical  89.2   55.4   710.8      410.8     194.6      met
+u_port4   lane 3 write   fast     67.9   43.1   732.1      432.1     206.9      met
+u_port4   gearbox write  slow     116.1  127.9  683.9      383.9     122.1      met
+u_port4   gearbox write  typical  80.2   92.4   719.8      419.8     157.6      met
+u_port4   gearbox write  fast     59.4   72.5   740.6      440.6     177.5      met
+u_port4   gearbox read   slow     105.6  46.1   694.4      694.4     203.9      met
+u_port4   gearbox read   typical  73.4   32.0   726.6      726.6     218.0      met
+u_port4   gearbox read   fast     54.9   24.8   745.1      745.1     225.2      met
+u_port5   lane 0 write   slow     156.1  105.5  643.9      343.9     144.5      met
+u_port5   lane 0 write   typical  110.9  74.7   689.1      389.1     175.3      met
+u_port5   lane 0 write   fast     85.2   58.2   714.8      414.8     191.8      met
+u_port5   lane 1 write   slow     131.3  86.2   668.7      368.7     163.8      met
+u_port5   lane 1 write   typical  92.0   60.4   708.0      408.0     189.6      met
+u_port5   lane 1 write   fast     70.2   47.1   729.8      429.8     202.9      met
+u_port5   lane 2 write   slow     136.1  89.0   663.9      363.9     161.0      met
+u_port5   lane 2 write   typical  95.3   62.6   704.7      404.7     187.4      met
+u_port5   lane 2 write   fast     72.6   49.2   727.4      427.4     200.8      met
+u_port5   lane 3 write   slow     127.2  79.1   672.8      372.8     170.9      met
+u_port5   lane 3 write   typical  89.2   55.4   710.8      410.8     194.6      met
+u_port5   lane 3 write   fast     67.9   43.1   732.1      432.1     206.9      met
+u_port5   gearbox write  slow     116.1  129.6  683.9      383.9     120.4      met
+u_port5   gearbox write  typical  80.2   93.8   719.8      419.8     156.2      met
+u_port5   gearbox write  fast     59.4   73.8   740.6      440.6     176.2      met
+u_port5   gearbox read   slow     105.6  46.1   694.4      694.4     203.9      met
+u_port5   gearbox read   typical  73.4   32.0   726.6      726.6     218.0      met
+u_port5   gearbox read   fast     54.9   24.8   745.1      745.1     225.2      met
+u_port6   lane 0 write   slow     156.1  105.5  643.9      343.9     144.5      met
+u_port6   lane 0 write   typical  110.9  74.7   689.1      389.1     175.3      met
+u_port6   lane 0 write   fast     85.2   58.2   714.8      414.8     191.8      met
+u_port6   lane 1 write   slow     131.3  86.2   668.7      368.7     163.8      met
+u_port6   lane 1 write   typical  92.0   60.4   708.0      408.0     189.6      met
+u_port6   lane 1 write   fast     70.2   47.1   729.8      429.8     202.9      met
+u_port6   lane 2 write   slow     136.1  89.0   663.9      363.9     161.0      met
+u_port6   lane 2 write   typical  95.3   62.6   704.7      404.7     187.4      met
+u_port6   lane 2 write   fast     72.6   49.2   727.4      427.4     200.8      met
+u_port6   lane 3 write   slow     127.2  79.1   672.8      372.8     170.9      met
+u_port6   lane 3 write   typical  89.2   55.4   710.8      410.8     194.6      met
+u_port6   lane 3 write   fast     67.9   43.1   732.1      432.1     206.9      met
+u_port6   gearbox write  slow     116.1  129.3  683.9      383.9     120.7      met
+u_port6   gearbox write  typical  80.2   93.5   719.8      419.8     156.5      met
+u_port6   gearbox write  fast     59.4   73.6   740.6      440.6     176.4      met
+u_port6   gearbox read   slow     105.6  46.1   694.4      694.4     203.9      met
+u_port6   gearbox read   typical  73.4   32.0   726.6      726.6     218.0      met
+u_port6   gearbox read   fast     54.9   24.8   745.1      745.1     225.2      met
+u_port7   lane 0 write   slow     156.1  105.5  643.9      343.9     144.5      met
+u_port7   lane 0 write   typical  110.9  74.7   689.1      389.1     175.3      met
+u_port7   lane 0 write   fast     85.2   58.2   714.8      414.8     191.8      met
+u_port7   lane 1 write   slow     131.3  86.2   668.7      368.7     163.8      met
+u_port7   lane 1 write   typical  92.0   60.4   708.0      408.0     189.6      met
+u_port7   lane 1 write   fast     70.2   47.1   729.8      429.8     202.9      met
+u_port7   lane 2 write   slow     136.1  89.0   663.9      363.9     161.0      met
+u_port7   lane 2 write   typical  95.3   62.6   704.7      404.7     187.4      met
+u_port7   lane 2 write   fast     72.6   49.2   727.4      427.4     200.8      met
+u_port7   lane 3 write   slow     127.2  79.1   672.8      372.8     170.9      met
+u_port7   lane 3 write   typical  89.2   55.4   710.8      410.8     194.6      met
+u_port7   lane 3 write   fast     67.9   43.1   732.1      432.1     206.9      met
+u_port7   gearbox write  slow     116.1  128.6  683.9      383.9     121.4      met
+u_port7   gearbox write  typical  80.2   93.0   719.8      419.8     157.0      met
+u_port7   gearbox write  fast     59.4   73.1   740.6      440.6     176.9      met
+u_port7   gearbox read   slow     105.6  46.1   694.4      694.4     203.9      met
+u_port7   gearbox read   typical  73.4   32.0   726.6      726.6     218.0      met
+u_port7   gearbox read   fast     54.9   24.8   745.1      745.1     225.2      met
 ========  =============  =======  =====  =====  =========  ========  =========  ======

@@ -63,6 +63,11 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 # Repair during placement starts from a clump at the centre, so its buffers are not kept.
 export GPL_KEEP_OVERFLOW    = 0
+# Global placement left the allocator in the band's east end (athi_ll place 4). A partial blockage over the east
+# end's middle rows, for global placement only, holds it nearer the middle: from x 340 um, 12 um clear of the
+# partition edges, 20% of its sites open.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/athi_ll/xbar_region.tcl
+export ATHI_EAST_BLOCKAGE   = 340 12 20
 # Placement repair judges slew and capacitance on estimated wires, which athi_ll route 3 found short of the routed
 # ones: 1,028 pins over 0.32 ns at SS after its ECO, nearly all on fanout buffers with 24 loads over 50 to 150 um.
 # Repair therefore aims 20% inside both limits.

@@ -41,3 +41,13 @@ foreach bterm [$block getBTerms] {
   incr inserted
 }
 puts "scan port buffers: $inserted"
+
+# the east blockage of flow/athi_ll/xbar_region.tcl holds for global placement only
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage getInstance] eq "NULL" && [$blockage getMaxDensity] < 100} {
+    odb::dbBlockage_destroy $blockage
+    incr removed
+  }
+}
+puts "partial blockages removed: $removed"
