@@ -441,13 +441,22 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels into ``build/handoff``,
 from the routed database of each, with a ``MANIFEST`` (JSON) that gives every
-file's size, SHA-256, origin and level, the database each level came from, and
-the newest commit older than that database, which stands for the commit it
-was built at. ``make handoff-athi_port`` and ``make handoff-athi_ll`` write
-one level. The inputs are variables (``HANDOFF_PORT_DB``, ``HANDOFF_TOP_DB``,
+file's size, SHA-256, origin and level. For each level it names the database,
+the run that built it and the sign-off run that read it, with that run's
+verdict and the checks that did not pass. The run names are those of the run
+records and come from ``flow/handoff/runs.tsv``, whose rows are keyed by the
+SHA-256 of the database and of the sign-off report. A database that no row
+knows, such as that of a release run, is named on the command line
+(``make handoff HANDOFF_RUN_athi_ll="..."``), and its sign-off run is then
+taken as the one of that name; without either the target fails. The
+manifest also gives the newest commit older than each database, which stands
+for the commit it was built at, and the inputs of the level changed since.
+``make handoff-athi_port`` and ``make handoff-athi_ll`` write one level. The
+inputs are variables (``HANDOFF_PORT_DB``, ``HANDOFF_TOP_DB``,
 ``HANDOFF_TOP_GDS`` and the like). The target fails when an input is missing,
-when a view is older than its database, and when a database has nets without
-detailed wires.
+when a view is older than its database, when a database has nets without
+detailed wires, and when a database or sign-off report has no row in the
+table.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +485,8 @@ detailed wires.
 A view written with several corners loaded gets the slow corner's clock to
 output, which would hide hold misses at the top, so each Liberty view comes
 from a session of its own. The driving cell is left out of the Liberty views,
-since it would be counted into every arc (about 25 ps). The ASAP7 extraction
+since it would be counted into every arc (about 25 ps). Like every model that
+``write_timing_model`` writes, they carry no derate. The ASAP7 extraction
 rules have one RC corner, so the three SPEF files of a level are the same.
 The written constraints need none of the project's helper scripts. Their
 reference register for each budget is the one nearest the mean arrival at all
@@ -485,11 +495,61 @@ slow corner with sign-off's parasitics, the partition's functional setup is
 +3.8 ps with the written constraints and +4.6 ps with the project's, and hold
 and shift read the same.
 
-``make handoff-athi_port`` has been run on *athi_port route 5*. The top's
-routed database does not exist yet, so ``make handoff`` fails until it does.
-The top's steps have been run on a copy of the global-routing database of
-*athi_ll clock tree 2*, with placement parasitics, which proves the steps and
-none of the figures.
+``write_timing_model`` ends a clock's tree at the partitions' clock pins and
+leaves their own trees out of the clock tree paths (``min_clock_tree_path``
+and ``max_clock_tree_path``) of the top's clock pins. A lane or transmit
+clock, which clocks no register of the top, would get about 0.3 ps. The
+paths of every clock pin of the top's views are therefore written again from
+OpenSTA's clock latency with the partitions' trees included
+(``report_clock_latency -include_internal_latency``), under the same
+conditions as the rest of the model. The timing arcs of the ports were
+right before, since they are timed through the partition's own arcs.
+
+The views of both levels were written by *Hand-off 1*, from *athi_port
+route 5* (*Sign-off 7*, SIGNOFF PASS) and from *athi_ll route 5* after its
+flavour ECO (*Sign-off 8*, SIGNOFF FAIL with slack, electrical and clock slew
+open), so the top's views come from a database that is not signed off. Read
+with the partition's slow view and the top's slow parasitics, the top's
+written functional constraints give setup -15.1 ps (TNS -25.8 ps) and hold
+-18.7 ps at the slow corner, and the shift constraints setup +32.6 ps and
+hold -18.7 ps, the figures of *Sign-off 8*. The clock tree
+paths of the top's slow view compare with the latencies of the same files
+as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 19 19
+
+   * - clock, slow corner, max rise (ps)
+     - view as ``write_timing_model`` wrote it
+     - view as handed off
+     - with the driving cell and derate, partition as its view
+     - flat, partition as its netlist
+   * - ``core_clk``
+     - 747.0
+     - 747.0
+     - 797.6
+     - 797.6
+   * - lane clocks (32)
+     - 0.2 to 0.3
+     - 163.4 to 166.7
+     - 183.3 (``p0_rx_lclk0``)
+     - 202.8 at most
+   * - transmit clocks (8)
+     - 0.1
+     - 92.4
+     - 100.8 (``p0_tx_pclk``)
+     - 111.5 at most
+   * - ``reg_clk``
+     - 186.2
+     - 186.2
+     - 250.1
+     - 250.1
+
+The driving cell and the 5% late derate account for the difference between
+the view and the third column. The driving cell alone adds 52 ps on
+``reg_clk``. The rest, up to 20 ps on the lane clocks, is the partition's
+Liberty view against its netlist in the flat timing.
 
 Open items
 ----------

@@ -58,6 +58,7 @@ define handoff_level
 
 	@$(call handoff_record,level,$(LEVEL))
 	@$(call handoff_record,database,$(DATABASE))
+	@$(call handoff_record,signoff,$(SIGNOFF))
 	@$(call handoff_record,inputs,$(INPUTS))
 	@cp $(DATABASE) $(HANDOFF_HOME)/$(LEVEL).odb
 	@$(call handoff_file,$(LEVEL).odb,copy of the database)

@@ -43,14 +43,67 @@ def read_records(path):
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "file" and len(fields) == 3:
                 level["files"][fields[1]] = fields[2]
-            elif fields[0] in ("level", "database", "inputs", "routed", "parasitics") and len(fields) == 2:
+            elif fields[0] in ("level", "database", "signoff", "inputs", "routed", "parasitics") and len(fields) == 2:
                 level[fields[0]] = fields[1]
             else:
                 sys.exit(f"ERROR: {path}:{number}: unreadable record '{line.rstrip()}'")
-    for key in ("level", "database", "inputs", "routed", "parasitics"):
+    for key in ("level", "database", "signoff", "inputs", "routed", "parasitics"):
         if key not in level:
             sys.exit(f"ERROR: {path} has no '{key}' record")
     return level
+
+
+def read_runs(path):
+    runs = {}
+    with open(path) as file:
+        lines = file.read().splitlines()
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 5 or len(fields[1]) != 64:
+            sys.exit(f"ERROR: {path}:{number}: unreadable row '{line}'")
+        runs[(fields[0], fields[1])] = {"run": fields[2], "report": fields[3], "signoff": fields[4]}
+    return runs
+
+
+# The run and sign-off names come from the table, keyed by the database's and the report's SHA-256, so that a
+# rebuilt database or a later sign-off run is never handed off under an older name.
+def name_run(name, database, digest, signoff, table_path, table, project):
+    row = table.get((name, digest))
+    # a database that no row knows yet, such as a release run's, is named on the command line
+    # (make handoff HANDOFF_RUN_athi_ll="...")
+    given = os.environ.get(f"HANDOFF_RUN_{name}", "")
+    if row is None and given:
+        row = {"run": given, "report": None, "signoff": f"sign-off of {given}"}
+    if row is None:
+        sys.exit(f"ERROR: no row of {project_path(table_path, project)} names the run that built {database} "
+                 f"(level {name}, sha256 {digest}), and HANDOFF_RUN_{name} is not set")
+    entry = {"run": row["run"], "signoff": None}
+
+    report = os.path.join(signoff, "report.json") if signoff else ""
+    if not report or not os.path.isfile(report):
+        if row["signoff"]:
+            sys.exit(f"ERROR: {row['signoff']} is named for {name}, but {report or 'no report'} is missing")
+        return entry
+    with open(report) as file:
+        result = json.load(file)
+    if digest not in result.get("inputs", {}).values():
+        if row["signoff"]:
+            sys.exit(f"ERROR: {row['signoff']} is named for {name}, but {report} did not read {database}")
+        return entry
+    report_digest = sha256(report)
+    if row["report"] is not None and report_digest != row["report"]:
+        sys.exit(f"ERROR: {report} (sha256 {report_digest}) is not the report of {row['signoff'] or 'a named run'}, "
+                 f"which the table gives for {name}")
+    entry["signoff"] = {
+        "run": row["signoff"],
+        "report": project_path(report, project),
+        "sha256": report_digest,
+        "modified": utc(os.path.getmtime(report)),
+        "verdict": result["verdict"],
+        "checks_not_passed": {check: value["status"] for check, value in result["checks"].items()
+                              if value["status"] not in ("pass", "n/a")},
+    }
+    return entry
 
 
 parser = argparse.ArgumentParser()
@@ -59,6 +112,8 @@ parser.add_argument("--home", required=True)
 parser.add_argument("records", nargs="+")
 args = parser.parse_args()
 
+table_path = os.path.join(args.project, "flow/handoff/runs.tsv")
+table = read_runs(table_path)
 head = git(args.project, "rev-parse", "HEAD")
 manifest = {
     "generator": "flow/handoff/manifest.py, run by make handoff",
@@ -80,6 +135,9 @@ for path in args.records:
     if not os.path.isfile(database):
         sys.exit(f"ERROR: database {database} of {name} is missing")
 
+    digest = sha256(database)
+    named = name_run(name, database, digest, level["signoff"], table_path, table, args.project)
+
     # the flow records no commit, so the newest one older than the database stands for it
     built = os.path.getmtime(database)
     commit = git(args.project, "log", "-1", "--format=%H", f"--until={int(built)}", head)
@@ -88,10 +146,12 @@ for path in args.records:
     inputs = level["inputs"].split()
     changed = git(args.project, "diff", "--name-only", commit, "--", *inputs).splitlines()
     manifest["levels"][name] = {
+        "run": named["run"],
+        "signoff": named["signoff"],
         "database": {
             "path": project_path(database, args.project),
             "size": os.path.getsize(database),
-            "sha256": sha256(database),
+            "sha256": digest,
             "modified": utc(built),
             "commit": commit,
             "commit_subject": git(args.project, "log", "-1", "--format=%s", commit),
