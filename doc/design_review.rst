@@ -388,17 +388,22 @@ before the closure work on both levels.
    * - C1
      - The top's register tree sets ``core_clk`` insertion and skew.
      - flat clock check at every corner (``make check-clocks``); open,
-       797.6 ps and skew 174.6 ps at the slow corner on *Sign-off 8*
+       797.6 ps and skew 174.6 ps at the slow corner on *Sign-off 8*; the
+       tree of *athi_ll clock tree 3* reads 489.7 to 561.2 ps on placement
+       wires, not yet routed
    * - C2
      - The partition's tree is over its 250 ps share in its own view
        (264.2 ps in the partition's own flat run).
      - sign-off of ``athi_port`` and the flat clock check; open, the
-       latest registers are read in *athi_port clock tree 3*
+       latest registers are read in *athi_port clock tree 3*, and
+       *athi_port clock tree 4* takes 20 ps off on placement wires
    * - C3
      - Design repair is left out after global routing, so slew and
        capacitance are unmended on the routed wires.
      - sign-off's electrical and clocks checks of ``athi_ll``; open on
-       *Sign-off 8* (165 slew pins, 15 clock slew pins)
+       *Sign-off 8* (165 slew pins, 15 clock slew pins); the global routing
+       hook of *athi_ll clock tree 3* repairs the nets over 80% of either
+       limit and buffers ``test_mode``, not yet routed
    * - C4
      - A detailed routing of nearly four hours makes a full rebuild longer
        than a working session.

@@ -654,7 +654,10 @@ The shares come from these figures:
   the port buffer, it added six delay buffers of 156 ps in all, its gates
   were ICGx1 and its target followed the top's median register group. The
   root chain takes up the remaining gap, about 170 ps by this estimate,
-  and is sized from the built tree.
+  and is sized from the built tree. Clock tree 3, started in the band's
+  middle without the builder's balancing, read 414.8 to 581.0 ps before
+  the balancing step (placement wires, no derate), so the latest gated
+  branches, not a gap, set it, and no root chain was needed.
 - Corners. The trunk is mostly wire delay and the root chain is cell delay,
   so they do not scale alike. The chain is therefore built of the trunk's
   own buffer with wire between its stages, and the balance is read at the
@@ -678,8 +681,8 @@ Clock tree construction
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Each level's trees are built by the flow's tree builder with BUFx12 buffers
-and clock wires estimated on M5, followed by three steps of the project's own
-(``flow/cts_pre.tcl``, ``flow/cts_post.tcl``):
+and clock wires estimated on M5, followed by steps of the project's own
+(``flow/cts_pre.tcl``, ``flow/cts_post.tcl``, ``flow/cts_balance.tcl``):
 
 - Register files are taken off the clock while the tree is built and joined
   to the nearest leaf of the register tree afterwards, each through a BUFx12
@@ -689,26 +692,41 @@ and clock wires estimated on M5, followed by three steps of the project's own
   as a group of their own; without that they stayed one leaf ahead of the
   registers (183 ps against 338 ps in the partition), which cost the transit
   read address 60 ps of setup.
-- The builder treats clock gates as macro sinks, clustered at most ten within
-  20 um, and leaves the registers behind lightly loaded gates up to 130 ps
-  early. ``flow/cts_balance.tcl`` measures the latest arrival of every leaf
-  group at the slow corner and puts BUFx2 delay buffers ahead of the leaf
-  buffer or gate of every group more than 20 ps early. A partition's
+- In the partition the builder treats clock gates as macro sinks, clustered
+  at most four within 10 um, with a BUFx12f at the root of every clock net
+  (*athi_port clock tree 4*), and its latency balancer delays the ungated
+  registers to the gated branches. At the top the builder takes the gates as
+  registers in one tree and balances nothing (``-no_insertion_delay``): its
+  balancer had put eleven delay buffers (260 ps) at the root of the top's
+  ungated registers to meet its own tree of gates (*athi_ll clock tree 3*).
+- At the top every clock gate is an ICGx5, whose clock input has the
+  capacitance of the x1, and a gate whose registers spread over more than
+  60 um gets a clone, on the same clock, enable and scan enable, for each
+  40 um square they stand in. The flow keeps ICG cells from the resizer, and
+  an ICGx1 driving the wire to a gated tree 280 um wide took 88 ps at 224 ps
+  of slew.
+- ``flow/cts_balance.tcl`` measures the latest arrival of every leaf group at
+  the slow corner and puts BUFx2 delay buffers ahead of the leaf buffer or
+  gate of every group more than 20 ps early. Where that driver also feeds a
+  gate or another buffer of the tree, the chain goes beside it, in front of
+  the group's registers alone, and ends in a BUFx12. A partition's
   ``core_clk`` pin counts at the top with its own tree's latency from its
   slow view. At the top, the target is the later of the median register
-  group and the latest partition's flops.
+  group and the latest partition's flops, set once in the first round.
 - At the top, the partitions' ``core_clk`` pins are also taken off the clock
-  while the tree is built, and driven afterwards by a trunk of the project's
-  own (``flow/athi_ll/clock_trunk.tcl``): a BUFx24 at the pin drives the
-  tree builder's root and a BUFx16f, from which one BUFx16f runs down the
-  channel to the band, one to the middle of each half of the band and one to
-  each column of partitions, whose output drives the pins of the partition
-  above and the one below. The cross-bar of this H runs 19 um north of the
-  band's middle, clear of the register file row. Every partition pin is four
-  trunk buffers from the port buffer over the same length of wire; the
-  balancing step below then delays each column's buffer to the top's
-  registers (*athi_ll clock tree 2*). Left to the builder, the partitions'
-  pins came at 310 to 350 ps on placement wires and about 430 ps routed.
+  while the tree is built, and driven by a trunk of the project's own
+  (``flow/athi_ll/clock_trunk.tcl``). A BUFx24 at the pin drives the
+  channel's wire down to a BUFx24 in the band's middle, from which the
+  builder's tree starts, and after the tree is built an H of BUFx16f runs
+  from there to the middle of each half of the band and to each column of
+  partitions, whose buffer drives the pins of the partition above and the one
+  below. The cross-bar of the H runs 19 um north of the band's middle, clear
+  of the register file row. Every partition pin is three trunk buffers from
+  the band over the same length of wire. A chain of BUFx12 between the band
+  and the builder's tree, sized after the tree, would bring a tree earlier
+  than the partitions' flops up to them; otherwise the balancing step delays
+  the columns. Left to the builder, the partitions' pins came at 310 to
+  350 ps on placement wires and about 430 ps routed.
 - The scan chains are reordered along the built tree, keeping each chain's
   flops and its first and last flop, so that neighbours share a leaf
   (``flow/scan_reorder.tcl``). The shift paths then hold by 10 to 20 ps at the

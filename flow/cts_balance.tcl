@@ -73,26 +73,31 @@ foreach clock [lmap item [all_clocks] {get_name $item}] {
     # a clock's set target (ATHI_BALANCE_TARGET: {clock ps} ...) raises the early groups to it and leaves the
     # late ones; otherwise the latest group is the target
     set targets [expr {[info exists ::env(ATHI_BALANCE_TARGET)] ? $::env(ATHI_BALANCE_TARGET) : {}}]
-    if {[dict exists $targets $clock] && [dict get $targets $clock] eq "macros"} {
-      # "macros": the later of the latest hardened block's registers (its pin plus its own latency) and the
-      # median register group, so that the top's registers and the partitions' flops meet and nothing waits for
-      # a late register group
-      if {![dict size $::balance_macro_groups]} {
-        error "balance: $clock has the target macros, but no block of ATHI_BALANCE_MACROS is on it"
-      }
-      set register_arrivals {}
-      dict for {cell arrival} $groups {
-        if {![dict exists $::balance_macro_drivers $cell]} {
-          lappend register_arrivals $arrival
+    # A target from the median is set in the first round, and later rounds only mend what it left: read again
+    # after the early groups were raised, the median rose with them, 40 ps a round (athi_ll clock tree 3).
+    set by_median [expr {[dict exists $targets $clock] && [dict get $targets $clock] eq "macros"}]
+    if {$round == 0 || !$by_median} {
+      if {$by_median} {
+        # "macros": the later of the latest hardened block's registers (its pin plus its own latency) and the
+        # median register group, so that the top's registers and the partitions' flops meet and nothing waits for
+        # a late register group
+        if {![dict size $::balance_macro_groups]} {
+          error "balance: $clock has the target macros, but no block of ATHI_BALANCE_MACROS is on it"
         }
+        set register_arrivals {}
+        dict for {cell arrival} $groups {
+          if {![dict exists $::balance_macro_drivers $cell]} {
+            lappend register_arrivals $arrival
+          }
+        }
+        set register_arrivals [lsort -real $register_arrivals]
+        set median [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
+        set target [tcl::mathfunc::max $median {*}[dict values $::balance_macro_groups]]
+      } elseif {[dict exists $targets $clock]} {
+        set target [dict get $targets $clock]
+      } else {
+        set target [tcl::mathfunc::max {*}[dict values $groups]]
       }
-      set register_arrivals [lsort -real $register_arrivals]
-      set median [lindex $register_arrivals [expr {[llength $register_arrivals] / 2}]]
-      set target [tcl::mathfunc::max $median {*}[dict values $::balance_macro_groups]]
-    } elseif {[dict exists $targets $clock]} {
-      set target [dict get $targets $clock]
-    } else {
-      set target [tcl::mathfunc::max {*}[dict values $groups]]
     }
     set added 0
     dict for {cell arrival} $groups {
@@ -110,13 +115,40 @@ foreach clock [lmap item [all_clocks] {get_name $item}] {
       }
       set net [$iterm getNet]
       lassign [$inst getLocation] x y
-      $iterm disconnect
+      # Where the driver also feeds a clock gate or a buffer of the tree, the chain goes beside it, in front of
+      # the group's registers alone, its last stage a leaf buffer: put in front of the driver, it delayed a gated
+      # branch that was already the latest (a leaf with six flops and the gate of u_xbar_data.g_output[2], 95 ps,
+      # athi_ll clock tree 3).
+      set side {}
+      set out [$inst getFirstOutput]
+      foreach load [[$out getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set load_inst [$load getInst]
+        set load_master [$load_inst getMaster]
+        if {[string match ICG* [$load_master getName]] ||
+            (![$load_master isSequential] && [$load_master getType] ne "BLOCK" &&
+             ![string match clkload* [$load_inst getName]])} {
+          set side [lmap register [[$out getNet] getITerms] {
+            set register_master [[$register getInst] getMaster]
+            expr {[$register isInputSignal] && ![string match ICG* [$register_master getName]] &&
+                  ([$register_master isSequential] || [$register_master getType] eq "BLOCK") ? $register : [continue]}
+          }]
+          set net [$out getNet]
+          break
+        }
+      }
+      if {[llength $side]} {
+        set iterm ""
+      } else {
+        $iterm disconnect
+      }
       for {set i 0} {$i < $count} {incr i} {
         # names already taken (a second run on a balanced database) are skipped
         while {[$block findInst clkdelay_$inserted] ne "NULL" || [$block findNet clkdelay_net_$inserted] ne "NULL"} {
           incr inserted
         }
-        set buffer [odb::dbInst_create $block $master_delay clkdelay_$inserted]
+        set stage [expr {[llength $side] && $i == $count - 1 ? $::env(ATHI_MACRO_CLOCK_BUFFER) : $delay_cell}]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $stage] clkdelay_$inserted]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
@@ -126,7 +158,14 @@ foreach clock [lmap item [all_clocks] {get_name $item}] {
         incr inserted
         incr added
       }
-      $iterm connect $net
+      if {[llength $side]} {
+        foreach register $side {
+          $register disconnect
+          $register connect $net
+        }
+      } else {
+        $iterm connect $net
+      }
     }
     estimate_parasitics -placement
     puts [format "balance: %s round %d target %.1f ps, %d buffers, %d register file clock pins among the groups" \

@@ -1,6 +1,10 @@
-# the partitions' clock pins onto the project's own trunk (flow/athi_ll/clock_trunk.tcl)
-if {[info exists ::env(ATHI_TRUNK_PINS)]} {
-  source $::env(FLOW_DIR)/athi_ll/clock_trunk.tcl
+# the partitions' clock pins onto the rest of the project's own trunk (flow/athi_ll/clock_trunk.tcl)
+set ::athi_tree_loads {}
+if {[llength $::athi_trunk_pins]} {
+  foreach iterm [$::athi_band_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend ::athi_tree_loads $iterm }
+  }
+  ::trunk_h $::athi_band_net
 }
 
 # register file clock pins onto a buffer of their own beside them, fed from the input of the nearest leaf
@@ -11,6 +15,10 @@ set leaf_master [[ord::get_db] findMaster $::env(ATHI_MACRO_CLOCK_BUFFER)]
 set macro_buffers {}
 foreach entry $::athi_macro_clock_pins {
   lassign $entry inst_name pin_name root_name
+  # at the top the builder's tree starts in the band's middle, and its buffers take that net's name
+  if {[llength $::athi_trunk_pins] && $root_name eq [$::trunk_root_net getName]} {
+    set root_name [$::athi_band_net getName]
+  }
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
   if {![dict exists $macro_buffers $inst_name]} {
@@ -94,11 +102,86 @@ if {[info exists ::env(ATHI_CLOCK_SLEW_LIMIT)]} {
   estimate_parasitics -placement
 }
 
+# Root chain. The tree builder's registers are brought to the partitions' flops once, at the tree's root, by a
+# chain of ATHI_ROOT_CHAIN_CELL between the band's middle and the builder's root: the median register then meets
+# the latest partition pin plus the partition's own latency (ATHI_BALANCE_MACROS). A tree later than the partitions
+# gets no chain, and the balancing step below delays the trunk's columns instead.
+if {[llength $::athi_tree_loads] && [info exists ::env(ATHI_ROOT_CHAIN_CELL)]} {
+  set chain_master [[ord::get_db] findMaster $::env(ATHI_ROOT_CHAIN_CELL)]
+  if {$chain_master eq "NULL"} {
+    error "cts: no root chain cell $::env(ATHI_ROOT_CHAIN_CELL)"
+  }
+  proc ::root_chain_gap {} {
+    set partition_flops {}
+    foreach entry $::env(ATHI_BALANCE_MACROS) {
+      lassign $entry master_name pin_name latency
+      foreach pin_entry $::athi_trunk_pins {
+        lassign $pin_entry inst_name trunk_pin
+        set arrival [get_property [get_pins $inst_name/$trunk_pin] arrival_max_rise]
+        lappend partition_flops [expr {$arrival + $latency}]
+      }
+    }
+    set arrivals {}
+    foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set master_name [[$inst getMaster] getName]
+      if {[[$inst getMaster] getType] eq "BLOCK" && ![string match fakeregfile* $master_name]} continue
+      if {[string match ICG* $master_name]} continue
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival]} { lappend arrivals $arrival }
+    }
+    set arrivals [lsort -real $arrivals]
+    set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    set target [tcl::mathfunc::max {*}$partition_flops]
+    puts [format "cts: root chain: registers %.1f / %.1f / %.1f ps (min, median, max), partition flops %.1f ps" \
+      [lindex $arrivals 0] $median [lindex $arrivals end] $target]
+    return [expr {$target - $median}]
+  }
+  set block [ord::get_db_block]
+  lassign [[[$::athi_band_net getFirstOutput] getInst] getLocation] chain_x chain_y
+  set chain_in $::athi_band_net
+  set chain_count 0
+  set stage 25.0
+  for {set round 0} {$round < 3} {incr round} {
+    set gap [::root_chain_gap]
+    set count [expr {int(round($gap / $stage))}]
+    if {$count < 1} break
+    set chain_net ""
+    for {set i 0} {$i < $count} {incr i} {
+      set buffer [odb::dbInst_create $block $chain_master clkroot_$chain_count]
+      $buffer setLocation $chain_x $chain_y
+      $buffer setPlacementStatus PLACED
+      [$buffer findITerm A] connect $chain_in
+      set chain_net [odb::dbNet_create $block clkroot_net_$chain_count]
+      $chain_net setSigType CLOCK
+      [$buffer findITerm Y] connect $chain_net
+      set chain_in $chain_net
+      incr chain_count
+    }
+    foreach iterm $::athi_tree_loads {
+      $iterm disconnect
+      $iterm connect $chain_net
+    }
+    estimate_parasitics -placement
+    # the stage delay as measured, for the next round
+    set after [::root_chain_gap]
+    if {$gap - $after > 1.0} {
+      set stage [expr {($gap - $after) / $count}]
+    }
+  }
+  puts "cts: root chain of $chain_count [$chain_master getName]"
+}
+
 source $::env(FLOW_DIR)/cts_balance.tcl
 source $::env(FLOW_DIR)/scan_reorder.tcl
 
 # the balanced latency moves the mean arrival, so the port budgets are read again
 read_sdc $::env(ATHI_SDC)
 estimate_parasitics -placement
+if {[info exists ::env(ATHI_CTS_SKIP_REPAIR)] && $::env(ATHI_CTS_SKIP_REPAIR)} {
+  puts "cts: timing repair left out (ATHI_CTS_SKIP_REPAIR)"
+  detailed_placement
+  return
+}
 repair_timing_helper
 detailed_placement

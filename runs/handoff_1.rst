@@ -128,3 +128,9 @@ Liberty views of the top in a timing run of their own against a chip
 netlist, the LEF in a floorplan, and DRC or LVS of the copied GDS (they are
 the files that *Sign-off 7* and *Sign-off 8* read). The manifest check has no
 case in ``tests/cases``.
+
+After this run, the manifest step also accepts a database that no row of
+``flow/handoff/runs.tsv`` knows when its run is named on the command line
+(``HANDOFF_RUN_athi_ll``), so that a release run can be handed off. That
+path was not run here.
+

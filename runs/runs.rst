@@ -267,6 +267,30 @@ and macro area.
      - 0
      - 33,956 (router, after pass 0; route 5 37,339)
      -
+   * - `athi_port clock tree 4 <athi_port_cts_4.rst>`_
+     - clock tree trials from route 5's placement: a BUFx12f root buffer and gate clusters of 4 within 10 um take the latest register from 324.6 to 304.5 ps on placement wires; not routed
+     -
+     -
+     - -3.7 (flow, after the tree's repair)
+     -
+     -
+     -
+   * - `athi_ll clock tree 3 <athi_ll_cts_3.rst>`_
+     - the top placed with the east blockage; tree from the band's middle without the builder's balancer, gates sized and split; the tree's repair
+     - -70.2 (flow, after the tree's repair)
+     - -512
+     - +5.0 (flow)
+     -
+     -
+     -
+   * - `hand-off 1 <handoff_1.rst>`_
+     - make handoff of route 5 after its flavour ECO (Sign-off 8) and of the partition's route 5 (Sign-off 7), 24 views in 25 minutes
+     -
+     -
+     -
+     -
+     -
+     -
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the

@@ -1,16 +1,14 @@
-# The core_clk trunk from the north-edge pin to the eight partitions' clock pins, built by hand after the tree
-# builder has built the top's register tree (doc/plan.rst, clocking).
-#
-# Left to the tree builder, the partitions' pins came at 310 to 350 ps on placement wires and about 430 ps on
-# routed ones (athi_ll clock tree 1, route 3): with the partitions' own 250 ps that is over the 595 ps of the
-# specification. The trunk here runs down the channel between u_port1 and u_port2 to the middle of the band, and
-# from there as an H: one branch to the middle of each half of the band, one from there to each column of
-# partitions, and one buffer a column driving the clock pins of the partition above and the one below. Every
-# partition pin is thus seven buffers from the port over the same length of wire. Repeaters stand at most
+# The core_clk trunk from the north-edge pin to the band and from there to the eight partitions' clock pins
+# (doc/plan.rst, clocking). Sourced by cts_pre.tcl once the partitions' clock pins are off the clock
+# (ATHI_TRUNK_PINS): it runs the channel between u_port1 and u_port2 down to the middle of the band, where the tree
+# builder's root then stands, and after the tree is built cts_post.tcl calls trunk_h for the rest. That runs as an
+# H: one branch to the middle of each half of the band, one from there to each column of partitions, and one buffer
+# a column driving the clock pins of the partition above and the one below. Repeaters stand at most
 # ATHI_TRUNK_STEP um apart.
 #
-# cts_pre.tcl takes the partitions' clock pins off the clock before the tree is built (ATHI_TRUNK_PINS); this
-# joins them to the trunk, which starts at the port's net beside the register tree's root.
+# Left to the tree builder, the partitions' pins came at 310 to 350 ps on placement wires and about 430 ps on routed
+# ones (athi_ll clock tree 1, route 3). With the builder's root at the port, 138 um from the band, the top's
+# register tree took 80 ps before its first level (athi_ll clock tree 2).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::trunk_master [[ord::get_db] findMaster $::env(ATHI_TRUNK_BUFFER)]
@@ -25,12 +23,15 @@ proc ::trunk_centre {box} {
 }
 
 # one trunk buffer at (x, y), fed from net; returns its output net
-proc ::trunk_buffer {net x y} {
+proc ::trunk_buffer {net x y {master ""}} {
   set block [ord::get_db_block]
   set index $::trunk_count
   incr ::trunk_count
-  set buffer [odb::dbInst_create $block $::trunk_master clktrunk_$index]
-  set width [$::trunk_master getWidth]
+  if {$master eq ""} {
+    set master $::trunk_master
+  }
+  set buffer [odb::dbInst_create $block $master clktrunk_$index]
+  set width [$master getWidth]
   $buffer setLocation [expr {$x - $width / 2}] $y
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
@@ -57,24 +58,26 @@ proc ::trunk_run {net x0 y0 x1 y1} {
   }
   return $net
 }
+
 if {![llength $::athi_trunk_pins]} {
   error "trunk: no partition clock pins were held off the tree"
 }
+
 # the trunk starts where the pins' net was driven: the clock port, or the buffer at it (ATHI_CLOCK_PORT_BUFFER)
-set root_net [$block findNet [lindex $::athi_trunk_pins 0 2]]
+set ::trunk_root_net [$block findNet [lindex $::athi_trunk_pins 0 2]]
 set port_driver ""
-foreach bterm [$root_net getBTerms] {
+foreach bterm [$::trunk_root_net getBTerms] {
   set port_driver [$bterm getBBox]
 }
-foreach iterm [$root_net getITerms] {
+foreach iterm [$::trunk_root_net getITerms] {
   if {[$iterm isOutputSignal]} {
     set port_driver [[$iterm getInst] getBBox]
   }
 }
 if {$port_driver eq ""} {
-  error "trunk: [$root_net getName] has no driver"
+  error "trunk: [$::trunk_root_net getName] has no driver"
 }
-lassign [::trunk_centre $port_driver] port_x port_y
+lassign [::trunk_centre $port_driver] ::trunk_port_x ::trunk_port_y
 
 # partition pins by column (x), north and south
 set columns {}
@@ -97,30 +100,48 @@ dict for {key pins} $columns {
   lappend ys [lindex $pins 0 2] [lindex $pins 1 2]
 }
 set order [lsort -integer -indices $column_x]
-set column_x [lmap i $order {lindex $column_x $i}]
-set column_pins [lmap i $order {lindex [dict values $columns] $i}]
+set ::trunk_column_x [lmap i $order {lindex $column_x $i}]
+set ::trunk_column_pins [lmap i $order {lindex [dict values $columns] $i}]
+
 # The H's cross-bar runs ATHI_TRUNK_OFFSET um above the band's middle, clear of the register file row there,
 # whose obstruction on M1 to M4 made the western branches 50 to 80 ps slower than the eastern ones on the global
-# routes when the cross-bar ran through it (experiment on the top's placement, flow/athi_ll/clock_trunk.tcl).
+# routes when the cross-bar ran through it (athi_ll clock tree 2).
 set offset [expr {[info exists ::env(ATHI_TRUNK_OFFSET)] ? round($::env(ATHI_TRUNK_OFFSET) * $dbu) : 0}]
-set middle_y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0) + $offset}]
-set west_x [expr {round(([lindex $column_x 0] + [lindex $column_x 1]) / 2.0)}]
-set east_x [expr {round(([lindex $column_x 2] + [lindex $column_x 3]) / 2.0)}]
-set centre_x [expr {round(($west_x + $east_x) / 2.0)}]
+set ::trunk_middle_y [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0) + $offset}]
+set ::trunk_west_x [expr {round(([lindex $::trunk_column_x 0] + [lindex $::trunk_column_x 1]) / 2.0)}]
+set ::trunk_east_x [expr {round(([lindex $::trunk_column_x 2] + [lindex $::trunk_column_x 3]) / 2.0)}]
+set ::trunk_centre_x [expr {round(($::trunk_west_x + $::trunk_east_x) / 2.0)}]
 
-# root buffer just below the driver, then down the channel to the band's middle
-set root_y [expr {$port_y - round(1.0 * $dbu)}]
-set net [::trunk_buffer $root_net $port_x $root_y]
-set centre_net [::trunk_run $net $port_x $root_y $centre_x $middle_y]
-foreach {half_x columns_of_half} [list $west_x {0 1} $east_x {2 3}] {
-  set half_net [::trunk_run $centre_net $centre_x $middle_y $half_x $middle_y]
-  foreach column $columns_of_half {
-    set column_net [::trunk_run $half_net $half_x $middle_y [lindex $column_x $column] $middle_y]
-    foreach pin [lindex $column_pins $column] {
-      [lindex $pin 0] connect $column_net
+# From the port's buffer down the channel to the band's middle, where a buffer of ATHI_TRUNK_BAND_BUFFER drives
+# the tree builder's root and the H; returns the net there. The port's BUFx24 drives the channel's wire itself: a
+# BUFx16f just below it and another at the band took 94 ps, 69 ps of them at the band's 46 fF (clock tree 3).
+proc ::trunk_channel {} {
+  set band_master [[ord::get_db] findMaster $::env(ATHI_TRUNK_BAND_BUFFER)]
+  if {$band_master eq "NULL"} {
+    error "trunk: no cell $::env(ATHI_TRUNK_BAND_BUFFER)"
+  }
+  # a channel longer than one step gets its repeaters first
+  set length [expr {abs($::trunk_port_y - $::trunk_middle_y) + abs($::trunk_port_x - $::trunk_centre_x)}]
+  set net $::trunk_root_net
+  if {$length > $::step} {
+    set net [::trunk_run $net $::trunk_port_x $::trunk_port_y $::trunk_centre_x $::trunk_middle_y]
+  }
+  return [::trunk_buffer $net $::trunk_centre_x $::trunk_middle_y $band_master]
+}
+
+# the H from the band's middle to the partition pins
+proc ::trunk_h {centre_net} {
+  set first $::trunk_count
+  foreach {half_x columns_of_half} [list $::trunk_west_x {0 1} $::trunk_east_x {2 3}] {
+    set half_net [::trunk_run $centre_net $::trunk_centre_x $::trunk_middle_y $half_x $::trunk_middle_y]
+    foreach column $columns_of_half {
+      set column_net [::trunk_run $half_net $half_x $::trunk_middle_y [lindex $::trunk_column_x $column] \
+        $::trunk_middle_y]
+      foreach pin [lindex $::trunk_column_pins $column] {
+        [lindex $pin 0] connect $column_net
+      }
     }
   }
+  puts "trunk: [expr {$::trunk_count - $first}] buffers ($::env(ATHI_TRUNK_BUFFER)) from [$centre_net getName] to\
+    [llength $::athi_trunk_pins] partition clock pins"
 }
-puts "trunk: $::trunk_count buffers ($::env(ATHI_TRUNK_BUFFER)) from [$root_net getName] to\
-  [llength $::athi_trunk_pins] partition clock pins"
-estimate_parasitics -placement

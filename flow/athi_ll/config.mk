@@ -81,10 +81,13 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 
 # clock tree
-# The partitions' views carry their own tree's latency (min and max clock tree path), which the tree builder
-# balances against the top's registers. Register files join the register tree after it is built.
+# The tree builder takes the clock gates as registers (-no_insertion_delay) and balances nothing itself: its
+# latency balancer put eleven delay buffers (260 ps) at the root of the ungated registers to meet its gated tree,
+# and the top's registers came at 698 to 812 ps on placement wires (athi_ll clock tree 3). The project's
+# balancing step below brings the early groups to the partitions' flops instead. Register files join the tree
+# after it is built.
 export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
-                              -macro_clustering_size 10 -macro_clustering_max_diameter 20
+                              -macro_clustering_size 10 -macro_clustering_max_diameter 20 -no_insertion_delay
 export ATHI_MACRO_CLOCK_PINS = fakeregfile_128x64:wclk fakeregfile_128x64:rclk
 export ATHI_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL          = $(FLOW_DIR)/cts_pre.tcl
@@ -100,9 +103,19 @@ export ATHI_BALANCE_MACROS  = {athi_port core_clk 247}
 export ATHI_TRUNK_PINS      = athi_port:core_clk
 # 140 um apart, so one buffer each for the channel's 138 um, each half band's 119 um and each column's 59 um
 export ATHI_TRUNK_BUFFER    = BUFx16f_ASAP7_75t_L
+export ATHI_TRUNK_BAND_BUFFER = BUFx24_ASAP7_75t_L
 export ATHI_TRUNK_STEP      = 140
 # the cross-bar 19 um above the band's middle, just north of the register file row (33.6 um tall, centred)
 export ATHI_TRUNK_OFFSET    = 19
+# The trunk's channel run goes in before the tree, and the tree builder starts from its end in the band's middle.
+# The builder's registers are then brought to the partitions' flops by one chain at their root.
+export ATHI_ROOT_CHAIN_CELL = BUFx12_ASAP7_75t_L
+# Every clock gate at x5: its clock input has the capacitance of the x1, and an ICGx1 driving its gated tree's root
+# over 17 fF took 88 ps at 224 ps of slew (route 5, u_xbar_data.g_output[3]).
+export ATHI_CLOCK_GATE_SIZES = {1 ICGx5_ASAP7_75t_L}
+# A gate whose registers spread over more than 60 um (width plus height) gets a clone for every 40 um square they
+# stand in: the crossbar output registers behind u_xbar_data.g_output[3] and [7] spread over 280 um.
+export ATHI_CLOCK_GATE_SPLIT = 60 40
 # a BUFx24 at the core_clk pin drives the tree and the trunk, so the port's driving cell drives one input
 export ATHI_CLOCK_PORT_BUFFER = core_clk BUFx24_ASAP7_75t_L
 # Early register groups are raised to the partitions' flops (trunk arrival at the pin plus 247); late ones are
@@ -118,6 +131,13 @@ export FASTROUTE_TCL        = $(FLOW_DIR)/athi_ll/fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 # and timing is repaired on the global routes instead (flow/athi_ll/grt_repair.tcl)
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/athi_ll/grt_repair.tcl
+# design repair there only on the nets over 80% of the slew or capacitance limit, the placement's margin
+export ATHI_GRT_ELECTRICAL_MARGIN = 20
+# constant in both modes, so the resizer leaves the net alone
+export ATHI_STATIC_PORTS    = test_mode
+export ATHI_STATIC_ROOT_BUFFER = BUFx24_ASAP7_75t_L
+export ATHI_STATIC_BUFFER   = BUFx6f_ASAP7_75t_L
+export ATHI_STATIC_SPAN     = 100
 
 # timing repair at both corners
 export CORNERS              = slow fast

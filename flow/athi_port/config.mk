@@ -46,10 +46,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/supplies.tcl
 
 # clock tree
-# Clock gates are the tree's macro sinks. Small clusters of them keep the gated branches, and with them the
-# whole tree, short.
+# Clock gates are the tree's macro sinks, four at most within 10 um, so that each gate leaf's net stays short.
+# Every clock net's root buffer is a BUFx12f, since below the gearbox and staging gates it drives up to 16 leaf
+# buffers.
 export CTS_ARGS             = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L \
-                              -macro_clustering_size 10 -macro_clustering_max_diameter 20
+                              -root_buf BUFx12f_ASAP7_75t_L -macro_clustering_size 4 -macro_clustering_max_diameter 10
 export ATHI_MACRO_CLOCK_PINS = fakeregfile_128x64:wclk fakeregfile_128x64:rclk
 export ATHI_MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
 export PRE_CTS_TCL          = $(FLOW_DIR)/cts_pre.tcl

@@ -67,6 +67,10 @@ commit. Earlier status notes are kept in `runs/history.rst`.
 
 Each has a row in `signoff/pending` with its figure.
 
+- The top in the flow now differs from route 5: the placement blockage,
+  clock tree 3, and the global routing hook's electrical repair and
+  `test_mode` buffer tree. Its global routing database is the input of the
+  next detailed routing, which takes a session of its own.
 - Top slack, slew and clock slew (Sign-off 8): the hold misses at FF are
   the crossbar's output registers into two partitions, which clock gates
   and the register tree put 42 ps after the partitions' pins; the setup
@@ -77,11 +81,15 @@ Each has a row in `signoff/pending` with its figure.
   much as a full routing, so ECO 2 was stopped in its second pass; these
   repairs belong in the global routing hook of the next routing.
 - `core_clk` flat (slow corner): insertion 797.6 ps against 595, skew
-  174.6 ps against 100, 277.8 ps in a partition against 250. The
-  specification's latency budget (every register within 465 to 510 ps)
-  is not built yet: the partition's tree is about 55 ps over its share and
-  the top's register tree, with its clock gates and balancing buffers,
-  sets the rest (`runs/athi_port_cts_3.rst`, `runs/athi_ll_cts_2.rst`).
+  174.6 ps against 100, 277.8 ps in a partition against 250 (Sign-off 8).
+  The top's next tree (`runs/athi_ll_cts_3.rst`) starts in the band's
+  middle without the tree builder's own balancing, with sized and split
+  clock gates: on placement wires its registers come at 489.7 to 561.2 ps
+  and the partitions' pins at 232.2 to 269.3 ps, against 681 to 823 ps and
+  about 430 ps before. It is built to global routing, not yet routed in
+  detail. The partition's tree is still about 35 ps over its share after
+  the trials of `runs/athi_port_cts_4.rst`, whose settings are in the flow
+  but not yet built.
 - Flat timing (Sign-off 8's netlists): the same setup endpoints as
   sign-off, and hold misses on the crossbar's outputs into the partitions
   at typical and fast, of the same cause as sign-off's at FF.
