@@ -171,6 +171,40 @@ arbiter's ``room`` registers of output 7 (-70.6 ps on placement wires),
 reached from ``select_valid[7]`` over 200 um of wire through five
 repeaters; clock skew takes 62 ps of that path.
 
+The run again with that order (14 threads, 56.5 minutes for the stage)
+ends as follows on the global routes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (flow's constraints, slow and fast corners)
+     - clock tree 2 (route 5)
+     - clock tree 3
+   * - global routing
+     - no overflow, 1,227,222 um, M2 34.9%
+     - no overflow, 1,291,441 um, M2 38.8%
+   * - before repair: setup, hold, TNS
+     - -42.0 ps, -42.5 ps, -717.2 ps
+     - -114.1 ps, -27.9 ps, -2,740 ps
+   * - electrical repair
+     - none
+     - 923 buffers in 423 nets, 141 resized; 33 pins left over the slew
+       limit, all on ``test_mode``, which its own tree then takes
+   * - timing repair
+     - 246 buffers, 701 resized, 485 hold buffers
+     - 308 buffers, 1,117 resized (804 to another Vt), 19 hold buffers
+   * - after repair: setup, hold, TNS
+     - +18.2 ps, +1.8 ps, 0
+     - -15.9 ps, -4.1 ps, -42.0 ps
+
+Setup is not met on the global routes, as it was with clock tree 2; the
+repair ended at ``g_output[3].u_tx_arbiter.room[6]`` (47 endpoints at its
+end). The slack after the ``test_mode`` tree and the final incremental
+routing was not broken down by path in this session. Its database
+(``build/athi_ll_ct3``, ``5_1_grt.odb``) is the input of the next detailed
+routing.
+
 Not run: detailed routing (a session of its own at about five hours), the
 flat clock check on routed wires, sign-off.
 

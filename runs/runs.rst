@@ -276,11 +276,11 @@ and macro area.
      -
      -
    * - `athi_ll clock tree 3 <athi_ll_cts_3.rst>`_
-     - the top placed with the east blockage; tree from the band's middle without the builder's balancer, gates sized and split; the tree's repair
-     - -70.2 (flow, after the tree's repair)
-     - -512
-     - +5.0 (flow)
-     -
+     - the top placed with the east blockage; tree from the band's middle without the builder's balancer, gates sized and split; global routing and its repair
+     - -15.9 (flow, global routes)
+     - -42.0
+     - -4.1 (flow)
+     - 0
      -
      -
    * - `hand-off 1 <handoff_1.rst>`_

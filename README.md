@@ -86,8 +86,8 @@ Each has a row in `signoff/pending` with its figure.
   middle without the tree builder's own balancing, with sized and split
   clock gates: on placement wires its registers come at 489.7 to 561.2 ps
   and the partitions' pins at 232.2 to 269.3 ps, against 681 to 823 ps and
-  about 430 ps before. It is built to global routing, not yet routed in
-  detail. The partition's tree is still about 35 ps over its share after
+  about 430 ps before. It is built to global routing (setup -15.9 ps,
+  hold -4.1 ps on the global routes), not yet routed in detail. The partition's tree is still about 35 ps over its share after
   the trials of `runs/athi_port_cts_4.rst`, whose settings are in the flow
   but not yet built.
 - Flat timing (Sign-off 8's netlists): the same setup endpoints as
