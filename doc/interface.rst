@@ -224,8 +224,9 @@ deskew range is ``EB_DEPTH`` - 4 words of total skew between the earliest and
 latest lane, the phase of the clocks included. When the lanes disagree (ALIGN
 on some lanes and not others, or ``ctl`` differing) or a buffer leaves its safe
 range, the receiver drops lock, discards the words it holds, sets ``retrain``
-in its outgoing flits and locks again on the next ALIGN. A flit lost this way is
-recovered by a nak or the replay timer.
+in its outgoing flits and locks again on the next ALIGN. A lane error drops
+lock as a disagreement does. A flit lost this way is recovered by a nak or the
+replay timer.
 
 A transmitter that receives a good flit with ``retrain`` = 1 sends an extra
 ALIGN within 16 transmit cycles, so the far receiver does not wait for the
@@ -382,18 +383,19 @@ both high. A sender that sees ``ready`` low may hold the flit or withdraw it and
 offer another class in a later cycle. Each side sets at most one ``valid`` bit
 per cycle.
 
-Injection: ``mesh_inj_ready[c]`` is a register output and does not depend on
-``mesh_inj_valid`` in the same cycle. It is high when the injection region of
-class c has room. The block takes the class from the ``valid`` bit that is set
-and ignores the flit's own ``class``, ``network``, ``seq``, acknowledgement,
-credit and CRC fields. ``mesh_inj_ready`` is low while ``core_clk`` logic is in
-reset.
+Injection: ``mesh_inj_ready[c]`` is a register output, except that
+``core_rst_n`` clears it asynchronously as it asserts. It does not depend on
+``mesh_inj_valid`` in the same cycle, and it is high when the injection region
+of class c has room. The block takes the class from the ``valid`` bit that is
+set and uses only the flit's ``dest``, ``source`` and ``payload``.
+``mesh_inj_ready`` is low while ``core_clk`` logic is in reset.
 
 Ejection: ``mesh_ej_valid`` and ``mesh_ej_data`` are register outputs. The
 block offers class c only after it has seen ``mesh_ej_ready[c]`` high in the
 previous cycle. The ejected flit carries ``class``, ``dest``, ``source`` and
 ``payload`` as the source injected them. Its ``network`` is that of the last
-link crossed, and its link fields are not specified.
+link crossed (free for a flit that crossed none), and its link fields are not
+specified.
 
 Register port
 -------------
@@ -403,11 +405,13 @@ A four-phase handshake on ``reg_clk``: the host raises ``reg_req`` with
 ``reg_ack`` (with ``reg_rdata`` valid for a read) once the access has been done,
 the host lowers ``reg_req``, and the block lowers ``reg_ack``. The host starts
 the next access only after ``reg_ack`` is low. ``reg_ack`` is low while either
-the ``reg_clk`` or the ``core_clk`` logic is in reset.
+the ``reg_clk`` or the ``core_clk`` logic is in reset, and falls asynchronously
+when either reset asserts.
 
 ``reg_addr[11:8]`` selects the block: 0 to 7 a port, 8 the top. ``reg_addr[7:2]``
 is the word and ``reg_addr[1:0]`` is ignored. Other block numbers and
-unlisted words read 0 and ignore writes, with an acknowledge.
+unlisted words read 0 and ignore writes, with an acknowledge. Bits that no
+field names read 0 and ignore writes.
 
 Port registers
 ~~~~~~~~~~~~~~
@@ -437,8 +441,9 @@ Port registers
    * - 3
      - ``ERRORS``
      - 0
-     - [15:0] flits received with a bad CRC, [31:16] replays started, both
-       saturating, read only
+     - [15:0] flits received with a bad CRC in any link state, [31:16]
+       replays started, one for each nak or timeout that sends a flit again,
+       both saturating, read only
    * - 8 + d
      - ``ROUTE[d]``
      - 8
@@ -485,7 +490,7 @@ entry changes while they are queued may leave out of order.
 ``RATIO[n]``: when local flits (from the mesh) and pass-through flits (from
 other links) of one class compete for output port n, local flits receive a
 share of local weight / (local weight + pass-through weight) of its grants,
-within 5% over 1,000 cycles. A weight of 0 counts as 1.
+within 0.05 of that share in every 1,000 cycles. A weight of 0 counts as 1.
 
 Resets
 ------
@@ -500,7 +505,8 @@ Resets
      - All core logic, tables and counts return to their reset values. Every
        link is down and runs its start sequence once the reset ends. Flits
        held in the block, or in flight on a link, are lost. The mesh and
-       register ports accept nothing while it is asserted.
+       register ports accept nothing while it is asserted. A register access
+       in progress is completed after the reset ends.
    * - ``pN_rx_rst_nL``
      - The lane's buffer and its read side in ``core_clk`` are cleared, and the
        receiver drops lock and locks again on the next ALIGN after the reset
@@ -547,11 +553,12 @@ register and every input goes to a register, the SRAM read address aside.
    * - ``xbar_tag_valid``, ``xbar_tag_region[2:0]``, ``xbar_tag_output[3:0]``
      - out
      - a flit entered region r of the transit buffer for output o (0 to 7 a
-       port, 8 ejection). Sent in arrival order, only while the allocator's
-       pool for r holds fewer than 8 tags.
+       port, 8 ejection). Sent in arrival order within each region, only
+       while the allocator's pool for r holds fewer than 8 tags.
    * - ``xbar_grant_valid``, ``xbar_grant_region[2:0]``
      - in
-     - the head flit of region r is granted. The read starts in this cycle.
+     - the head flit of region r is granted, from the cycle after the flit's
+       tag. The read starts in this cycle.
    * - ``xbar_flit_out_valid``, ``xbar_flit_out[127:0]``
      - out
      - the granted flit, two cycles after its grant
@@ -573,7 +580,7 @@ register and every input goes to a register, the SRAM read address aside.
        are discarded
    * - ``cfg_sel``, ``cfg_write``, ``cfg_addr[5:0]``, ``cfg_wdata[31:0]``
      - in
-     - one-cycle register access to this port
+     - one-cycle register access to this port, at most once in four cycles
    * - ``cfg_rdata[31:0]``
      - out
      - read data, valid from the second cycle after ``cfg_sel`` and held
