@@ -675,6 +675,65 @@ module athi_tb;
     end
   endtask
 
+  // a link restart through the link enable or a START of the far end, which must end in UP within the restart
+  // limit, the port holding DOWN for its REPLAY_TIMEOUT first. The link goes down between the request for the
+  // register write and its acknowledge, so the hold-off counts from the one and the limit from the other.
+  task automatic restart_link(input int port, input bit by_register, output bit up);
+    real request;
+    real start;
+    real limit;
+    real first_start;
+    longint starts_before;
+    string cause;
+    cause = by_register ? "link enable cleared and set" : "far end START";
+    starts_before = dut_start_flits[port];
+    limit = restart_limit_ns(port);
+    request = $realtime;
+    if (by_register) begin
+      port_write(port, REG_CTRL, 32'h0);
+      start = $realtime;
+      port_write(port, REG_CTRL, 32'h1);
+    end else begin
+      far_restart_request[port] = 1;
+      start = $realtime;
+    end
+    first_start = -1.0;
+    await_restart(port, starts_before, start + limit, first_start, up);
+    if (!up) begin
+      int rates [PORTS];
+      int mesh_saved;
+      fail($sformatf("port %0d: link not up %0.0f ns after a restart (%s), limit %0.0f ns from REPLAY_TIMEOUT %0d cycles, the far end's hold-off and the start sequence",
+                     port, $realtime - start, cause, limit, dut_timeout[port]));
+
+      // the traffic stops for a while, so that the rest of the run can go on
+      for (int p = 0; p < PORTS; p++) rates[p] = far_rate[p];
+      mesh_saved = mesh_rate;
+      stop_traffic();
+      await_restart(port, starts_before, $realtime + 3000.0, first_start, up);
+      if (up) note($sformatf("port %0d: link up with the traffic stopped", port));
+      else fail($sformatf("port %0d: link still down with the traffic stopped", port));
+      for (int p = 0; p < PORTS; p++) far_rate[p] = rates[p];
+      mesh_rate = mesh_saved;
+      up = 0;
+      return;
+    end
+    note($sformatf("port %0d: link up %0.1f ns after a restart (%s), limit %0.1f ns", port, $realtime - start, cause,
+                   limit));
+    if (by_register && first_start - request < real'(dut_timeout[port]) * core_period_ns) begin
+      fail($sformatf("port %0d: START %0.1f ns after its link enable was cleared, inside the hold-off of %0d cycles", port,
+                     first_start - request, dut_timeout[port]));
+    end
+  endtask
+
+  task automatic await_restart(input int port, input longint starts_before, input real deadline, inout real first_start,
+                               output bit up);
+    do begin
+      #0.5;
+      if (first_start < 0.0 && dut_start_flits[port] != starts_before) first_start = dut_start_time[port];
+      up = first_start >= 0.0 && far_state[port] == STATE_UP;
+    end while (!up && $realtime < deadline);
+  endtask
+
   task automatic bring_up();
     #30;
     reg_rst_n = 1'b1;
@@ -750,34 +809,70 @@ module athi_tb;
     end
   endtask
 
-  // sustained traffic on every port, mostly forwarded, with a local share that fills each output
+  // uniform forwarded traffic at the link rate: ROUTE[d] = d on every port, and every far end sends network 1 flits
+  // of all classes, each to one of the seven other sockets drawn at random. The four pools that carry it have 24
+  // entries at both ends and the others 8, and the far ends free an entry 17 cycles after it arrives.
   task automatic test_workload();
     real minimum;
     plan_aligned_clocks(1);
-    want_ring(3);
+    for (int p = 0; p < PORTS; p++) begin
+      far_dests[p].delete();
+      for (int d = 0; d < 8; d++) begin
+        if (d == p) continue;
+        want_route[p][d] = d;
+        far_dests[p].push_back(d);
+      end
+      far_dest_random[p] = 1;
+      for (int q = 0; q < POOLS; q++) begin
+        want_region[p][q] = (q >= 4) ? 24 : 8;
+        far_region[p][q] = (q < 4) ? 24 : 8;
+        far_consume_ns[p][q] = 17.0;
+      end
+    end
     want_inject_spread();
     bring_up();
-    for (int p = 0; p < PORTS; p++) far_mix(p, 1000, 9, 1);
-    mesh_mix(660, 0, 8);
+    for (int p = 0; p < PORTS; p++) far_mix(p, 1000, 1, 0);
+    $display("FIGURE workload_start_ns %0.0f", $realtime);
     #400;
     window_open();
     #3000;
     minimum = window_minimum(8'hFF, 1);
     $display("FIGURE port_flits_per_kcycle %0.1f", minimum);
-    note($sformatf("link maximum %0.1f, goal %0.1f", LINK_FLITS_PER_KCYCLE, PORT_FLITS_GOAL));
+    note($sformatf("uniform traffic: link maximum %0.1f, goal %0.1f, regression floor %0.1f", LINK_FLITS_PER_KCYCLE,
+                   PORT_FLITS_GOAL, UNIFORM_FLITS_FLOOR));
+    check_port_rates(UNIFORM_FLITS_FLOOR);
+
+    // ring: each port forwards to the next three ports, with a local share and mesh traffic to every port
+    for (int p = 0; p < PORTS; p++) begin
+      far_dests[p].delete();
+      for (int d = 1; d <= 3; d++) far_dests[p].push_back((p + d) % PORTS);
+      far_dest_random[p] = 0;
+      far_mix(p, 1000, 9, 1);
+    end
+    mesh_mix(660, 0, 8);
+    #300;
+    window_open();
+    #1500;
+    minimum = window_minimum(8'hFF, 1);
+    $display("FIGURE ring_port_flits_per_kcycle %0.1f", minimum);
+    $display("FIGURE workload_end_ns %0.0f", $realtime);
+    check_port_rates(PORT_FLITS_FLOOR);
+    drain(3000.0);
+    check_errors_clear(8'hFF);
+  endtask
+
+  function automatic void check_port_rates(real floor);
     for (int p = 0; p < PORTS; p++) begin
       real rate_in;
       real rate_out;
       rate_in = per_kcycle(far_sent_new[p] - window_in[p]);
       rate_out = per_kcycle(far_accepted[p] - window_out[p]);
-      if (rate_in < PORT_FLITS_FLOOR || rate_out < PORT_FLITS_FLOOR) begin
+      if (rate_in < floor || rate_out < floor) begin
         fail($sformatf("port %0d moves %0.1f flits per kcycle in and %0.1f out, under the regression floor of %0.1f (a regression check set well below the goal of %0.1f)",
-                       p, rate_in, rate_out, PORT_FLITS_FLOOR, PORT_FLITS_GOAL));
+                       p, rate_in, rate_out, floor, PORT_FLITS_GOAL));
       end
     end
-    drain(3000.0);
-    check_errors_clear(8'hFF);
-  endtask
+  endfunction
 
   // single forwarded flits on an idle block, receive pins to transmit pins, with control flits flowing
   task automatic test_latency();
@@ -821,6 +916,40 @@ module athi_tb;
       if (spacing > 20.0) fail($sformatf("port %0d: a control flit only every %0.1f ns on the idle link", p, spacing));
     end
     drain(1000.0);
+    retrain_episodes();
+  endtask
+
+  // every far end loses lane lock twice just before a periodic ALIGN of the dut reaches it, so that one to four
+  // good flits carry retrain = 1 before that ALIGN relocks it, and once well away from one. The far ends check
+  // that an ALIGN follows each such flit.
+  task automatic retrain_episodes();
+    real start;
+    bit pending;
+    longint answered;
+    real worst;
+    for (int p = 0; p < PORTS; p++) begin
+      far_short_episodes[p] = 2;
+      far_long_episodes[p] = 1;
+    end
+    start = $realtime;
+    do begin
+      #20;
+      pending = 0;
+      for (int p = 0; p < PORTS; p++) if (far_short_episodes[p] > 0 || far_long_episodes[p] > 0) pending = 1;
+    end while (pending && $realtime - start < 3000.0);
+    answered = 0;
+    worst = 0.0;
+    for (int p = 0; p < PORTS; p++) begin
+      answered += retrain_answered[p];
+      if (retrain_answer_max_ns[p] > worst) worst = retrain_answer_max_ns[p];
+      if (far_short_episodes[p] > 0 || far_long_episodes[p] > 0) begin
+        fail($sformatf("far end %0d: %0d short and %0d long lock losses done in %0.0f ns, %0d more that relocked otherwise",
+                       p, short_episodes_done[p], long_episodes_done[p], $realtime - start, other_episodes[p]));
+      end
+    end
+    note($sformatf("lock losses: %0d flits with retrain = 1 answered by an ALIGN, at most %0.1f ns after reaching the pins",
+                   answered, worst));
+    #100;
   endtask
 
   // lanes 400 ppm apart with skew at the full deskew range
@@ -942,6 +1071,7 @@ module athi_tb;
   endtask
 
   // lane, transmit and register resets, each alone in mid-traffic
+  localparam int TRANSMIT_RESET_SOURCES [5] = '{0, 1, 4, 5, 6};
   bit access_done;
 
   task automatic test_resets_link();
@@ -951,6 +1081,7 @@ module athi_tb;
     plan_aligned_clocks(1);
     want_ring(2);
     want_inject_spread();
+    foreach (TRANSMIT_RESET_SOURCES[k]) want_route[TRANSMIT_RESET_SOURCES[k]][7] = 3;
     bring_up();
     reg_period_ns = REG_PERIOD_NS;
     for (int p = 0; p < PORTS; p++) far_mix(p, 900, 9, 1);
@@ -989,6 +1120,7 @@ module athi_tb;
     tx_rst_n[3] = 1'b1;
     port_read(3, REG_STATUS, data);
     #250;
+    transmit_reset_offsets(3);
 
     // an unknown control code on each lane in turn beside ALIGN on the others
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1053,6 +1185,99 @@ module athi_tb;
     check_errors_clear(8'hFF);
   endtask
 
+  // transmit resets of one port at four points of a core_clk cycle, while five far ends send it forwarded flits at
+  // the link rate so that its staging stays full. The flits in the gearbox must come again by a replay, and the
+  // scoreboard sees to it that nothing else is lost or repeated.
+  task automatic transmit_reset_offsets(input int port);
+    logic [31:0] errors;
+    int replays_before;
+    port_read(port, REG_ERRORS, errors);
+    replays_before = int'(errors[31:16]);
+    foreach (TRANSMIT_RESET_SOURCES[k]) begin
+      far_dests[TRANSMIT_RESET_SOURCES[k]].delete();
+      far_dests[TRANSMIT_RESET_SOURCES[k]].push_back(7);
+      far_mix(TRANSMIT_RESET_SOURCES[k], 1000, 1, 0);
+    end
+    #200;
+    for (int k = 0; k < 4; k++) begin
+      real offset;
+      real start;
+      longint gaps_before;
+      longint filled_before;
+      longint missing_before;
+      longint accepted_before;
+      gaps_before = far_gaps[port];
+      filled_before = far_gaps_filled[port];
+      missing_before = far_gap_flits[port];
+      offset = (0.15 + 0.25 * real'(k)) * core_period_ns;
+      window_open();
+      #(random_real(50.0, 80.0));
+      note($sformatf("port %0d: %0.1f flits per kcycle out ahead of the transmit reset", port,
+                     per_kcycle(far_accepted[port] - window_out[port])));
+      @(posedge core_clk);
+      #(offset);
+      tx_rst_n[port] = 1'b0;
+      #(20.0 * TX_PERIOD_NS + random_real(0.0, TX_PERIOD_NS));
+      tx_rst_n[port] = 1'b1;
+      accepted_before = far_accepted[port];
+      start = $realtime;
+      while ((far_gaps_filled[port] == filled_before || far_accepted[port] < accepted_before + 64) && $realtime - start < 400.0) #2;
+      note($sformatf("port %0d: transmit reset %0.2f ns after a core_clk edge, %0d flits missing at the far end, %0d flits in the next %0.0f ns",
+                     port, offset, far_gap_flits[port] - missing_before, far_accepted[port] - accepted_before,
+                     $realtime - start));
+      if (far_gaps[port] == gaps_before) begin
+        fail($sformatf("port %0d: no flit missing at the far end after the transmit reset %0.2f ns after a core_clk edge, though the gearbox was busy",
+                       port, offset));
+      end else if (far_gaps_filled[port] == filled_before) begin
+        fail($sformatf("port %0d: flits lost in the gearbox by the transmit reset %0.2f ns after a core_clk edge not replayed within 400 ns",
+                       port, offset));
+      end
+      if (far_accepted[port] < accepted_before + 64) begin
+        fail($sformatf("port %0d: %0d flits in 400 ns after the transmit reset %0.2f ns after a core_clk edge", port,
+                       far_accepted[port] - accepted_before, offset));
+      end
+    end
+    port_read(port, REG_ERRORS, errors);
+    if (int'(errors[31:16]) - replays_before < 4) begin
+      fail($sformatf("port %0d ERRORS counts %0d replays for four transmit resets", port, int'(errors[31:16]) - replays_before));
+    end
+    reg_expect(port_address(port, REG_STATUS), 32'h3F, 32'h0B, $sformatf("port %0d STATUS after the transmit resets", port));
+    foreach (TRANSMIT_RESET_SOURCES[k]) begin
+      far_dests[TRANSMIT_RESET_SOURCES[k]].delete();
+      for (int d = 0; d < 2; d++) far_dests[TRANSMIT_RESET_SOURCES[k]].push_back(d);
+      far_mix(TRANSMIT_RESET_SOURCES[k], 900, 9, 1);
+    end
+  endtask
+
+  // port 1 restarted twelve times by its link enable and by its far end, while the mesh and, lightly, two links
+  // send it flits. Its far end advertises regions of one to three entries and holds each entry 20 to 120 cycles,
+  // so a flit that left without credit shows as a region overfilled.
+  task automatic restarts_small_regions();
+    for (int q = 0; q < POOLS; q++) begin
+      far_region[1][q] = 1 + random_below(3);
+      far_consume_ns[1][q] = 20.0;
+    end
+    far_consume_spread_ns[1] = 100.0;
+    far_mix(0, 200, 1, 0);
+    far_mix(7, 200, 1, 0);
+    for (int c = 0; c < CLASSES; c++) begin
+      mesh_weight[c] = 1;
+      mesh_dests[c].delete();
+      mesh_dests[c].push_back(1);
+    end
+    for (int k = 0; k < 12; k++) begin
+      bit up;
+      mesh_rate = 300 + random_below(301);
+      if (k == 11) for (int q = 0; q < POOLS; q++) far_region[1][q] = 32;
+      restart_link(1, k % 2 == 0, up);
+      #(random_real(80.0, 160.0));
+    end
+    for (int q = 0; q < POOLS; q++) far_consume_ns[1][q] = 4.0;
+    far_consume_spread_ns[1] = 0.0;
+    note($sformatf("port 1: %0d data flits checked against the credit the far end returned", credit_checks[1]));
+    drain(2000.0);
+  endtask
+
   // core reset and a far-end restart, each alone in mid-traffic
   task automatic test_resets_core();
     logic [31:0] data;
@@ -1060,7 +1285,10 @@ module athi_tb;
     plan_aligned_clocks(1);
     want_ring(2);
     want_inject_spread();
+    want_timeout[1] = 100;
+    far_holdoff[1] = 40;
     bring_up();
+    restarts_small_regions();
     for (int p = 0; p < PORTS; p++) far_mix(p, 900, 9, 1);
     mesh_mix(500, 0, 8);
     #300;
@@ -1172,6 +1400,14 @@ module athi_tb;
       mesh_dests[c].delete();
       mesh_dests[c].push_back(4);
     end
+    #300;
+
+    // port 4 restarted while every input offers it a flit in every cycle
+    begin
+      bit up;
+      restart_link(4, 1, up);
+    end
+    #200;
     corrupt_from_dut_permille[4] = 30;
     #300;
     corrupt_from_dut_all[4] = 1;
@@ -1879,7 +2115,8 @@ module athi_tb;
 
     case (test_name)
       "workload": begin
-        watchdog_ns = 16000.0;
+        // bring-up writes about 150 registers
+        watchdog_ns = 12000.0 + 1600.0 * reg_period_ns;
         test_workload();
       end
       "latency": begin

@@ -18,6 +18,7 @@ module athi_tb_far_end
 
   localparam int LANE_QUEUE = 128;
   localparam int OCCUPANCY_QUEUE = 256;
+  localparam int RETRAIN_MARKS = 64;
 
   // far transmit clock
   logic far_clk;
@@ -40,7 +41,32 @@ module athi_tb_far_end
   logic [32:0] lane_word [LANES][LANE_QUEUE];
   real lane_time [LANES][LANE_QUEUE];
   int lane_tag [LANES][LANE_QUEUE];
+  int lane_mark [LANES][LANE_QUEUE];
   int lane_write [LANES];
+
+  // good flits with retrain = 1 on their way to the dut, and those whose last word has reached its pins
+  int push_mark;
+  int retrain_next;
+  int retrain_words [RETRAIN_MARKS];
+  real retrain_pin [RETRAIN_MARKS];
+  int retrain_arrived [$];
+
+  function automatic int retrain_mark();
+    int slot;
+    retrain_next++;
+    slot = retrain_next % RETRAIN_MARKS;
+    retrain_words[slot] = 0;
+    retrain_pin[slot] = 0.0;
+    return retrain_next;
+  endfunction
+
+  function automatic void mark_word(int mark);
+    int slot;
+    slot = mark % RETRAIN_MARKS;
+    retrain_words[slot]++;
+    if ($realtime > retrain_pin[slot]) retrain_pin[slot] = $realtime;
+    if (retrain_words[slot] == LANES) retrain_arrived.push_back(mark);
+  endfunction
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic clk;
@@ -84,6 +110,7 @@ module athi_tb_far_end
           end
           word_out <= lane_word[l][read_index];
           if (lane_tag[l][read_index] > 0) pin_in(lane_tag[l][read_index], $realtime);
+          if (lane_mark[l][read_index] > 0) mark_word(lane_mark[l][read_index]);
           read_index = (read_index + 1) % LANE_QUEUE;
           if (!started) lane_first_ns[PORT][l] = $realtime;
           started = 1;
@@ -91,6 +118,7 @@ module athi_tb_far_end
       end else if (read_index != lane_write[l] && lane_time[l][read_index] <= $realtime) begin
         word_out <= lane_word[l][read_index];
         if (lane_tag[l][read_index] > 0) pin_in(lane_tag[l][read_index], $realtime);
+        if (lane_mark[l][read_index] > 0) mark_word(lane_mark[l][read_index]);
         read_index = (read_index + 1) % LANE_QUEUE;
       end else begin
         word_out <= WORD_IDLE;
@@ -141,8 +169,16 @@ module athi_tb_far_end
   bit restart_pending;
   bit holdoff_watch;
   real restart_start_time;
+  bit gap_open;
 
-  // region occupancy at this end
+  // credit that the dut can hold for each pool: the region advertised at the link start and the totals sent since
+  int start_region [POOLS];
+  longint received_in_pool [POOLS];
+  longint advertised [POOLS];
+  int advertised_total [POOLS];
+  int overdrawn [POOLS];
+
+  // region occupancy at this end, each entry with the time it is freed
   real occupancy_time [POOLS][OCCUPANCY_QUEUE];
   int occupancy_head [POOLS];
   int occupancy_count [POOLS];
@@ -159,6 +195,14 @@ module athi_tb_far_end
   bit armed;
   real last_retrain_sent;
   longint align_grid;
+  real next_align_time;
+  real last_align_time;
+
+  // lock loss episodes asked for by the test
+  bit episode_active;
+  bit episode_long;
+  int episode_flits;
+  real episode_lead;
 
   // credit pools of the latest good flits from the dut while no total changes
   int rotation_pool [POOLS];
@@ -192,6 +236,12 @@ module athi_tb_far_end
     restart_pending = 0;
     holdoff_watch = 0;
     for (int l = 0; l < LANES; l++) lane_write[l] = 0;
+    push_mark = 0;
+    retrain_next = 0;
+    episode_active = 0;
+    episode_lead = 0.0;
+    next_align_time = 0.0;
+    last_align_time = 0.0;
     for (int q = 0; q < POOLS; q++) begin
       occupancy_head[q] = 0;
       occupancy_count[q] = 0;
@@ -214,12 +264,38 @@ module athi_tb_far_end
     first_data_due = 1;
     carrier_watch = 0;
     rotation_count = 0;
+    gap_open = 0;
     for (int s = 0; s < 256; s++) rx_seen[s] = 0;
     for (int q = 0; q < POOLS; q++) begin
       rx_last_total[q] = 0;
       freed_total[q] = 0;
       returned[q] = 0;
       spent[q] = 0;
+      start_region[q] = far_region[PORT][q];
+      received_in_pool[q] = 0;
+      advertised[q] = 0;
+      advertised_total[q] = 0;
+      overdrawn[q] = 0;
+    end
+  endfunction
+
+  // a credit total that left this end in a good flit, the most the dut can have received
+  function automatic void advertise(logic [127:0] flit);
+    int pool;
+    pool = flit_credit_pool(flit);
+    advertised[pool] += longint'(credit_increment(flit_credit_total(flit), advertised_total[pool]));
+    advertised_total[pool] = flit_credit_total(flit);
+  endfunction
+
+  // a data flit beyond the region and every total sent was sent without credit, whatever this end has freed since.
+  // Each such flit is reported once.
+  function automatic void check_credit(int pool);
+    received_in_pool[pool]++;
+    credit_checks[PORT]++;
+    if (received_in_pool[pool] - advertised[pool] - longint'(overdrawn[pool]) > longint'(start_region[pool])) begin
+      overdrawn[pool]++;
+      fail($sformatf("port %0d: data flit %0d of pool %0d in this link start, with a region of %0d and %0d credits returned (sent without credit)",
+                     PORT, received_in_pool[pool], pool, start_region[pool], advertised[pool]));
     end
   endfunction
 
@@ -234,11 +310,14 @@ module athi_tb_far_end
   endfunction
 
   // link down at this end: flits not yet acknowledged by the dut may be lost, and so may every flit that the dut
-  // routes to this port until its link is up again, since grants to a port whose link is down are discarded
+  // routes to this port until its link is up again, since grants to a port whose link is down are discarded. At
+  // most one is granted per core cycle, so the restart time bounds the loss.
   function automatic void link_down(string cause);
+    int bound;
     restart_pending = 0;
     holdoff_watch = 0;
-    loss_event = new_event($sformatf("link down at port %0d (%s)", PORT, cause), -1);
+    bound = unacked_count() + PORT_HELD_FLITS + int'(restart_limit_ns(PORT) / core_period_ns + 0.5);
+    loss_event = new_event($sformatf("link down at port %0d (%s)", PORT, cause), bound);
     for (int k = 0; k < unacked_count(); k++) sb_mark_id(retry_id[seq_add(acked, k + 1)], loss_event);
     sb_mark_output(PORT, loss_event);
     mark_on_start = loss_event;
@@ -277,7 +356,7 @@ module athi_tb_far_end
   function automatic void consume();
     for (int q = 0; q < POOLS; q++) begin
       while (occupancy_count[q] > 0 && !far_hold[PORT][q]
-             && occupancy_time[q][occupancy_head[q]] + far_consume_ns[PORT][q] <= $realtime) begin
+             && occupancy_time[q][occupancy_head[q]] <= $realtime) begin
         occupancy_head[q] = (occupancy_head[q] + 1) % OCCUPANCY_QUEUE;
         occupancy_count[q]--;
         freed_total[q] = (freed_total[q] + 1) & 255;
@@ -328,7 +407,9 @@ module athi_tb_far_end
     new_id = 0;
     if (pool < 0) return 0;
     network = pool / 4;
-    if (network == 1) begin
+    if (network == 1 && far_dest_random[PORT]) begin
+      dest = far_dests[PORT][random_below(far_dests[PORT].size())];
+    end else if (network == 1) begin
       dest = far_dests[PORT][far_dest_next[PORT] % far_dests[PORT].size()];
       far_dest_next[PORT]++;
     end else begin
@@ -363,9 +444,11 @@ module athi_tb_far_end
       lane_word[l][slot] = {words[128 + l], words[32 * l +: 32]};
       lane_time[l][slot] = $realtime + lane_delay_ns[PORT][l];
       lane_tag[l][slot] = tag;
+      lane_mark[l][slot] = push_mark;
       if ((slot + 1) % LANE_QUEUE == g_lane[0].read_index && l == 0) fail($sformatf("far end %0d: phy queue overrun", PORT));
       lane_write[l] = (slot + 1) % LANE_QUEUE;
     end
+    push_mark = 0;
   endfunction
 
   function automatic void push_flit(logic [127:0] flit, int tag);
@@ -420,6 +503,7 @@ module athi_tb_far_end
       relock_nak = 1;
       retrain_watch = 0;
     end
+    if (state == STATE_UP && rx_locked && cadence_valid && !episode_active) start_episode();
     // this end holds DOWN as the dut does, so that a START_ACK of the previous start has left the link
     if (state == STATE_DOWN && far_enable[PORT] && occupancy_empty() && far_cycle - down_since >= longint'(far_holdoff[PORT])) begin
       set_state(STATE_START);
@@ -544,12 +628,84 @@ module athi_tb_far_end
         push_flit(corrupt(flit), 0);
         if (state == STATE_UP) nak_cause_time[PORT] = $realtime;
       end else begin
+        if (state == STATE_UP && !rx_locked) begin
+          push_mark = retrain_mark();
+          episode_flits++;
+        end
         push_flit(flit, tag);
-        if (state == STATE_UP) ack_delivered = seq_add(expected, -1);
+        if (state == STATE_UP) begin
+          ack_delivered = seq_add(expected, -1);
+          advertise(flit);
+        end
       end
     end
     if (phy_slips[PORT] && lane_write[0] == slot_write) push_control(WORD_IDLE);
   end
+
+  // lock lost 0.5 to 4 ns before the dut's next periodic ALIGN is due here, so that only a few flits carry
+  // retrain = 1 before that ALIGN relocks this end, or lost 100 to 200 ns before it
+  function automatic void start_episode();
+    real remaining;
+    bit start;
+    remaining = next_align_time - $realtime;
+    start = 0;
+    if (far_short_episodes[PORT] > 0) begin
+      if (episode_lead == 0.0) episode_lead = random_real(1.75, 4.0);
+      if (remaining > 0.0 && remaining <= episode_lead) begin
+        start = 1;
+        episode_long = 0;
+      end
+    end
+    if (!start && far_short_episodes[PORT] == 0 && far_long_episodes[PORT] > 0 && remaining > 100.0 && remaining < 200.0
+        && $realtime - last_align_time > 40.0) begin
+      start = 1;
+      episode_long = 1;
+    end
+    if (!start) return;
+    episode_active = 1;
+    episode_flits = 0;
+    rx_locked = 0;
+    relock_nak = 1;
+    retrain_watch = 0;
+  endfunction
+
+  function automatic void end_episode();
+    string kind;
+    kind = "short";
+    episode_active = 0;
+    episode_lead = 0.0;
+    if (episode_long) begin
+      kind = "long";
+      long_episodes_done[PORT]++;
+      far_long_episodes[PORT]--;
+    end else if (episode_flits >= 1 && episode_flits <= 4) begin
+      short_episodes_done[PORT]++;
+      far_short_episodes[PORT]--;
+    end else begin
+      other_episodes[PORT]++;
+    end
+    note($sformatf("far end %0d: relocked after %0d flits with retrain = 1 (%s episode)", PORT, episode_flits, kind));
+  endfunction
+
+  // every good flit with retrain = 1 that reached the dut's pins gets an ALIGN launched after it within the deadline
+  function automatic void check_retrain_answers(bit all_align);
+    real launch;
+    launch = $realtime - tx_period_ns[PORT] / 2.0;
+    while (retrain_arrived.size() > 0) begin
+      real pin;
+      pin = retrain_pin[retrain_arrived[0] % RETRAIN_MARKS];
+      if (launch - pin > EXTRA_ALIGN_DEADLINE_NS) begin
+        fail($sformatf("port %0d: no ALIGN within %0.1f ns of a good flit with retrain = 1 reaching the receive pins at %0.2f ns",
+                       PORT, EXTRA_ALIGN_DEADLINE_NS, pin));
+      end else if (all_align && launch > pin) begin
+        retrain_answered[PORT]++;
+        if (launch - pin > retrain_answer_max_ns[PORT]) retrain_answer_max_ns[PORT] = launch - pin;
+      end else begin
+        break;
+      end
+      void'(retrain_arrived.pop_front());
+    end
+  endfunction
 
   function automatic logic [63:0] far_sizes();
     logic [63:0] sizes;
@@ -759,11 +915,17 @@ module athi_tb_far_end
       end
       expected = seq_add(expected, 1);
       nak_state = 0;
+      if (gap_open) far_gaps_filled[PORT]++;
+      gap_open = 0;
       pool = flit_pool(flit);
+      check_credit(pool);
       if (occupancy_count[pool] >= far_region[PORT][pool]) begin
         fail($sformatf("port %0d: data flit for full pool %0d (credit rule broken)", PORT, pool));
       end else begin
-        occupancy_time[pool][(occupancy_head[pool] + occupancy_count[pool]) % OCCUPANCY_QUEUE] = $realtime;
+        real hold;
+        hold = far_consume_ns[PORT][pool];
+        if (far_consume_spread_ns[PORT] > 0.0) hold += random_real(0.0, far_consume_spread_ns[PORT]);
+        occupancy_time[pool][(occupancy_head[pool] + occupancy_count[pool]) % OCCUPANCY_QUEUE] = $realtime + hold;
         occupancy_count[pool]++;
         far_occupancy[PORT][pool] = occupancy_count[pool];
       end
@@ -771,6 +933,11 @@ module athi_tb_far_end
       if (id > 0 && id < sb_next_id && sb_input[id] == MESH) far_accepted_local[PORT]++;
       sb_deliver(PORT, flit);
     end else if (kind == SEQ_GAP) begin
+      if (!gap_open) begin
+        far_gaps[PORT]++;
+        far_gap_flits[PORT] += seq_distance(flit_seq(flit), expected);
+      end
+      gap_open = 1;
       bad_flit();
     end
   endfunction
@@ -803,6 +970,7 @@ module athi_tb_far_end
       check_control(flit);
       if (flit_link_state(flit) == LINK_START) begin
         dut_start_flits[PORT]++;
+        dut_start_time[PORT] = $realtime;
         if (mark_on_start != 0) sb_mark_output(PORT, mark_on_start);
         if (holdoff_watch && state == STATE_START) check_holdoff();
         case (state)
@@ -869,6 +1037,9 @@ module athi_tb_far_end
     if (!tx_rst_n || !core_rst_n) begin
       cadence_valid = 0;
       rotation_count = 0;
+      retrain_arrived.delete();
+    end else begin
+      check_retrain_answers(all_align);
     end
     if (tx_reset_cycles >= 2 && !all_idle) fail($sformatf("port %0d: lanes not IDLE during the transmit reset", PORT));
 
@@ -886,11 +1057,16 @@ module athi_tb_far_end
         fail($sformatf("port %0d: extra ALIGN %0d transmit cycles after the periodic one, with no retrain request sent in the last %0.1f ns",
                        PORT, (rx_cycle - align_grid) % ALIGN_PERIOD, EXTRA_ALIGN_WINDOW_NS + lane_delay_max()));
       end
-      if (!cadence_valid || periodic) align_grid = rx_cycle;
+      if (!cadence_valid || periodic) begin
+        align_grid = rx_cycle;
+        next_align_time = $realtime + real'(ALIGN_PERIOD) * tx_period_ns[PORT];
+      end
       cadence_valid = tx_rst_n && core_rst_n;
       last_align_rx = rx_cycle;
+      last_align_time = $realtime;
       if (!rx_locked) begin
         rx_locked = 1;
+        if (episode_active) end_episode();
         if (retrain_watch) begin
           dut_extra_aligns[PORT]++;
           if ($realtime - retrain_sent_time > 64.0) begin

@@ -10,7 +10,20 @@ package athi_tb_pkg;
   localparam int STREAMS = 512;
   localparam logic [7:0] CODE_UNKNOWN = 8'h3C;
   localparam real EXTRA_ALIGN_WINDOW_NS = 100.0;
+  localparam real EXTRA_ALIGN_DEADLINE_NS = 28.0;
+
+  // regression floors of the rate checks, well under the goal of 780, which sign-off judges from the workload's
+  // FIGURE line
   localparam real PORT_FLITS_FLOOR = 700.0;
+  localparam real UNIFORM_FLITS_FLOOR = 650.0;
+
+  // a restart's START and START_ACK cross the link once each way, each about 7 ns from tx_link to the transmit pins
+  // and 7.5 ns from the receive pins to the checked flit, with the eight credit loads and margin
+  localparam real START_SEQUENCE_NS = 64.0;
+
+  // flits that a port can lose at a link-down event besides those granted to it while it is down: its retry
+  // window, staging and the flits between them
+  localparam int PORT_HELD_FLITS = 127 + 8 + 8;
 
   // bench random numbers, seeded from +seed
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
@@ -74,14 +87,18 @@ package athi_tb_pkg;
   bit far_enable [PORTS];
   bit far_restart_request [PORTS];
   bit far_unlock_request [PORTS];
+  int far_short_episodes [PORTS];
+  int far_long_episodes [PORTS];
   int far_region [PORTS][POOLS];
   real far_consume_ns [PORTS][POOLS];
+  real far_consume_spread_ns [PORTS];
   bit far_hold [PORTS][POOLS];
   int far_rate [PORTS];
   int far_burst [PORTS];
   int far_weight [PORTS][POOLS];
   int far_dests [PORTS][$];
   int far_dest_next [PORTS];
+  bit far_dest_random [PORTS];
   int far_timeout [PORTS];
   real lane_period_ns [PORTS][LANES];
   real lane_phase_ns [PORTS][LANES];
@@ -145,6 +162,16 @@ package athi_tb_pkg;
   int flood_naks [PORTS];
   int flood_naks_after_drop [PORTS];
   int flood_dropped [PORTS];
+  longint far_gaps [PORTS];
+  longint far_gaps_filled [PORTS];
+  longint far_gap_flits [PORTS];
+  real dut_start_time [PORTS];
+  int short_episodes_done [PORTS];
+  int long_episodes_done [PORTS];
+  int other_episodes [PORTS];
+  longint retrain_answered [PORTS];
+  real retrain_answer_max_ns [PORTS];
+  longint credit_checks [PORTS];
 
   // mesh model
   int mesh_rate = 0;
@@ -165,13 +192,17 @@ package athi_tb_pkg;
       far_enable[p] = 0;
       far_restart_request[p] = 0;
       far_unlock_request[p] = 0;
+      far_short_episodes[p] = 0;
+      far_long_episodes[p] = 0;
       far_rate[p] = 0;
       far_burst[p] = 0;
       far_dests[p].delete();
       far_dest_next[p] = 0;
+      far_dest_random[p] = 0;
       far_timeout[p] = 400;
       far_period_ns[p] = TX_PERIOD_NS;
       tx_period_ns[p] = TX_PERIOD_NS;
+      far_consume_spread_ns[p] = 0.0;
       for (int q = 0; q < POOLS; q++) begin
         far_region[p][q] = 32;
         far_consume_ns[p][q] = 4.0;
@@ -203,6 +234,16 @@ package athi_tb_pkg;
       flood_naks[p] = 0;
       flood_naks_after_drop[p] = 0;
       flood_dropped[p] = 0;
+      far_gaps[p] = 0;
+      far_gaps_filled[p] = 0;
+      far_gap_flits[p] = 0;
+      dut_start_time[p] = -1.0e9;
+      short_episodes_done[p] = 0;
+      long_episodes_done[p] = 0;
+      other_episodes[p] = 0;
+      retrain_answered[p] = 0;
+      retrain_answer_max_ns[p] = 0.0;
+      credit_checks[p] = 0;
       dut_max_window[p] = 0;
       dut_relock_naks[p] = 0;
       dut_control_flits[p] = 0;
@@ -253,6 +294,19 @@ package athi_tb_pkg;
     latency_max_ns = 0.0;
     latency_samples = 0;
     reset_tables();
+  endfunction
+
+  // longest a link may take from its link-down event to UP again: the port's hold-off of REPLAY_TIMEOUT cycles,
+  // the far end's own hold-off and the emptying of its regions, and the start sequence over the link both ways
+  function automatic real restart_limit_ns(int port);
+    real hold;
+    real channel;
+    hold = 0.0;
+    for (int q = 0; q < POOLS; q++) if (far_consume_ns[port][q] > hold) hold = far_consume_ns[port][q];
+    channel = 0.0;
+    for (int l = 0; l < LANES; l++) if (lane_delay_ns[port][l] > channel) channel = lane_delay_ns[port][l];
+    return real'(dut_timeout[port]) * core_period_ns + real'(far_holdoff[port]) * far_period_ns[port] + hold
+           + far_consume_spread_ns[port] + START_SEQUENCE_NS + 4.0 * channel;
   endfunction
 
   // scoreboard
