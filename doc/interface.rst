@@ -247,7 +247,7 @@ Link states
      - leaves on
    * - DOWN
      - IDLE and ALIGN only
-     - link enabled, transit buffer and staging empty: START
+     - link enabled, transit buffer empty: START
    * - START
      - ``START`` control flits with its region sizes
      - good ``START`` or ``START_ACK``: ACKING
@@ -259,8 +259,9 @@ Link states
      - good ``START``: DOWN. Link disabled: DOWN
 
 On leaving START for ACKING the port loads the far end's region sizes, from the
-flit that moved it, as its credit counts for the eight pools, and
-``xbar_link_up`` rises only after the eight loads. A normal flit that moves
+flit that moved it, as its credit counts for the eight pools.
+``xbar_link_up`` rises in UP once the eight loads have been sent, and no sooner
+than 16 core cycles after the port entered ACKING. A normal flit that moves
 ACKING to UP is then handled as in UP. The transmitter's sequence and the
 receiver's expected sequence start at 0 on entering ACKING, and the credit
 totals sent and received start at 0. Transit entries freed outside UP do not
@@ -272,12 +273,13 @@ Leaving UP is a link-down event. The port stops accepting flits from the link.
 Flits in its retry buffer and its transmit staging are discarded. From the
 link-down event until the port loads its new credit counts, the crossbar
 still grants flits for that port, with a staging check but no credit check,
-and the port discards them, so transit buffers elsewhere in the socket keep
-draining. Between the credit load and UP the crossbar grants nothing to the
-port, and its flits wait. Flits already in its own
-transit buffer are delivered as usual. The port returns to START once the
-transit buffer and staging are empty, so the sizes it advertises are free,
-and no sooner than ``REPLAY_TIMEOUT`` core cycles after it entered DOWN.
+so transit buffers elsewhere in the socket keep draining. The port discards
+every flit that reaches its staging until ``xbar_link_up`` rises. Between the
+credit load and ``xbar_link_up`` the crossbar grants nothing to the port, and
+its flits wait. Flits already in its own transit buffer are delivered as
+usual. The port returns to START once its transit buffer is empty, so the
+sizes it advertises are free, and no sooner than ``REPLAY_TIMEOUT`` core
+cycles after it entered DOWN, whatever flits are granted to it meanwhile.
 ``REPLAY_TIMEOUT`` must exceed the round trip of the link, so that a
 ``START_ACK`` of the far end's previous start is no longer on the link when the
 port starts again.
@@ -454,7 +456,7 @@ Port registers
      - [7:0] transit buffer entries of pool p
 
 ``drained`` is 1 when the link is disabled, its state is DOWN and the transit
-buffer and staging are empty. Writes to ``ROUTE`` and ``REGION`` take effect
+buffer is empty. Writes to ``ROUTE`` and ``REGION`` take effect
 only while ``drained`` is 1. At other times they are ignored and set
 ``rejected``. A ``REGION`` write that would make the eight sizes add up to more
 than 128 is also ignored and sets ``rejected``. Clearing the link enable is
@@ -575,9 +577,9 @@ register and every input goes to a register, the SRAM read address aside.
        count to ``count``
    * - ``xbar_link_up``
      - out
-     - the link is UP. While it is low and no credit load has come since it
-       fell, flits granted to this port need staging room but no credit, and
-       are discarded
+     - the link is UP and may carry data flits (see Link protocol). While it
+       is low and no credit load has come since it fell, flits granted to this
+       port need staging room but no credit, and are discarded
    * - ``cfg_sel``, ``cfg_write``, ``cfg_addr[5:0]``, ``cfg_wdata[31:0]``
      - in
      - one-cycle register access to this port, at most once in four cycles

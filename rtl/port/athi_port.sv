@@ -346,7 +346,6 @@ module athi_port #(
   logic         stage_valid;
   logic [127:0] stage_flit;
   logic         stage_pop;
-  logic         staging_empty;
 
   tx_staging u_tx_staging (
     .clk            (core_clk),
@@ -358,8 +357,7 @@ module athi_port #(
     .stage_valid    (stage_valid),
     .stage_flit     (stage_flit),
     .stage_pop      (stage_pop),
-    .stage_freed    (stage_freed),
-    .staging_empty  (staging_empty)
+    .stage_freed    (stage_freed)
   );
 
   logic         drained;
@@ -399,7 +397,6 @@ module athi_port #(
     .drained           (drained),
     .stage_valid       (stage_valid),
     .stage_flit        (stage_flit),
-    .staging_empty     (staging_empty),
     .stage_pop         (stage_pop),
     .credit_load_valid (credit_load_valid),
     .credit_load_pool  (credit_load_pool),

@@ -22,7 +22,6 @@ module tx_link (
   output logic         drained,
   input  logic         stage_valid,
   input  logic [127:0] stage_flit,
-  input  logic         staging_empty,
   output logic         stage_pop,
   output logic         credit_load_valid,
   output logic [2:0]   credit_load_pool,
@@ -62,7 +61,7 @@ module tx_link (
   assign in_up     = state == LINK_UP;
 
   assign go_down      = !in_down && (!link_enable || (in_up && rx_start_seen));
-  assign enter_start  = in_down && link_enable && transit_empty && staging_empty && guard == 16'd0;
+  assign enter_start  = in_down && link_enable && transit_empty && guard == 16'd0;
   assign enter_acking = in_start && link_enable && (rx_start_seen || rx_start_ack_seen);
   assign enter_up     = in_acking && link_enable && (rx_start_ack_seen || rx_normal_seen);
 
@@ -107,7 +106,7 @@ module tx_link (
       drained      <= 1'b0;
     end else begin
       link_restart <= enter_acking;
-      drained      <= !link_enable && in_down && settle == 6'd0 && transit_empty && staging_empty;
+      drained      <= !link_enable && in_down && settle == 6'd0 && transit_empty;
     end
   end
 
@@ -137,8 +136,20 @@ module tx_link (
     end
   end
 
+  // Flits granted before the top saw the credit load had no credit check and reach staging up to ten
+  // cycles after ACKING, so staging is discarded and link_up held low until 16 cycles after ACKING.
+  logic [4:0] up_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || enter_acking) begin
+      up_wait <= 5'd16;
+    end else if (up_wait != 5'd0) begin
+      up_wait <= up_wait - 5'd1;
+    end
+  end
+
   assign credit_load_valid = loading;
-  assign link_up           = in_up && !loading;
+  assign link_up           = in_up && !loading && up_wait == 5'd0;
   assign credit_load_pool  = load_pool;
   assign credit_load_count = far_sizes[8*load_pool +: 8];
 
@@ -207,7 +218,7 @@ module tx_link (
   assign s2_ready   = !s2_valid || !gb_full;
   assign s1_advance = s1_valid && s2_ready;
   assign s1_ready   = !s1_valid || s2_ready;
-  assign data_ready = stage_valid && !window_full;
+  assign data_ready = link_up && stage_valid && !window_full;
 
   // Replays go first, then staging, then a control flit. In UP a control flit waits
   // for an empty gearbox, so it never sits ahead of a data flit.
@@ -217,8 +228,8 @@ module tx_link (
                       || (in_up && !replay_pending && !data_ready && !s1_valid && !s2_valid && gb_empty_core);
   assign s2_load       = s1_advance || issue_new || issue_control;
 
-  // staging flits are dropped while the link is not up
-  assign stage_pop = issue_new || (!in_up && stage_valid);
+  // staging flits are dropped until link_up
+  assign stage_pop = issue_new || (!link_up && stage_valid);
 
   // sequence and timer
   always_ff @(posedge clk) begin

@@ -8,8 +8,7 @@ module tx_staging (
   output logic         stage_valid,
   output logic [127:0] stage_flit,
   input  logic         stage_pop,
-  output logic         stage_freed,
-  output logic         staging_empty
+  output logic         stage_freed
 );
 
   localparam int DEPTH = 8;
@@ -70,7 +69,6 @@ module tx_staging (
   assign stage_valid   = count != 4'd0;
   assign stage_flit    = entry[read_ptr];
   assign stage_freed   = pop;
-  assign staging_empty = count == 4'd0;
 
   // the allocator counts free entries, so a write never finds staging full
   always_ff @(posedge clk) begin
