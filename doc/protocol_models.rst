@@ -2,10 +2,12 @@ Athi-LL protocol models
 =======================
 
 The link protocol of the interface manual (link states, acknowledgement and
-replay, credit totals, routing over two networks) is model-checked with three
-Murphi models in ``model/murphi``. The message model follows the flits
-between two link ends. The transmit pipeline model follows one transmitter
-cycle by cycle from the grant to the gearbox. The ring model follows flits
+replay, credit totals, link start, routing over two networks) is
+model-checked with four Murphi models in ``model/murphi``. The message model
+follows the flits between two link ends. The transmit pipeline model follows
+one transmitter cycle by cycle from the grant to the gearbox. The link start
+model follows one port and the crossbar's grants for it cycle by cycle from a
+link-down event until the link carries data again. The ring model follows flits
 through three sockets to check the two networks and the drain of a link that
 goes down. Each model is cut to the smallest size at which its cases still
 collide, and each keeps a rule as first written behind a switch, so that the
@@ -83,11 +85,12 @@ The checks are:
   every state a state is reachable in which both ends are UP and every flit
   has been delivered, drained and acknowledged.
 
-The model leaves out the second data direction, the eight-cycle credit load
-(credits are loaded in one step on entering ACKING), grants in flight to
-staging, the extra ALIGN after ``retrain``, and register writes. The replay
-timer fires only when the wire is idle, because ``REPLAY_TIMEOUT`` is far
-longer than the gearbox. The liveness property is checked only without
+The model leaves out the second data direction, the extra ALIGN after
+``retrain``, and register writes. Credits are loaded in one step on entering
+ACKING, and only flits granted with a credit reach staging. The link start
+model covers the eight-cycle credit load and the flits granted before
+``xbar_link_up`` rises. The replay timer fires only when the wire is idle,
+because ``REPLAY_TIMEOUT`` is far longer than the gearbox. The liveness property is checked only without
 resets, because with resets a hung link is always left through another reset.
 
 Transmit pipeline model
@@ -121,6 +124,51 @@ it passes the field stage, and from every state all flits can be acknowledged.
 Link start and link-down are left out of this model, as are the exact-once
 count of nak flags and the pool rotation of the credit field.
 
+Link start model
+----------------
+
+``link_start.m`` has one port and the crossbar's column for it in core
+cycles, for one pool with a far region of 2 entries. In every cycle the far
+end can move the port from START to ACKING or from ACKING to UP, a link-down
+event can take it to DOWN from any other state, the far end can free a region
+entry, and the gearbox can refuse a flit. The crossbar grants the port a flit
+in any cycle in which the rules below allow it. In the second start state
+every input offers the port a flit in every cycle, so the crossbar grants
+whenever it may.
+
+The model follows these rules of the interface manual and delays of the RTL:
+
+- Every grant needs room in the 8 staging entries, counting the grants on
+  their way. The crossbar grants without a credit check in DOWN, in START and
+  in the first 5 cycles after the port entered ACKING, until the first credit
+  load has reached the allocator. It then grants nothing until
+  ``xbar_link_up`` rises, and afterwards only with a credit.
+- A grant reaches staging 6 cycles after it is made, so the last flit granted
+  without a credit check reaches staging 10 cycles after the port entered
+  ACKING.
+- The port discards every flit that reaches staging while ``xbar_link_up`` is
+  low and issues new flits only while it is high. ``xbar_link_up`` rises in UP
+  once the eight credit loads have been sent (8 cycles after ACKING) and no
+  sooner than 16 cycles after ACKING.
+- The port leaves DOWN when the hold-off has passed, whatever its staging
+  holds.
+
+The hold-off is cut to 8 cycles, because the message model covers what
+``REPLAY_TIMEOUT`` guards against. Like ``REPLAY_TIMEOUT`` (at least 32
+cycles) it exceeds the grant delay. The port's own transit buffer is taken as
+empty. A sent flit enters the far region at once, the far region is empty
+when the far end answers the start (it leaves DOWN only with its transit
+buffer empty), and a freed entry returns its credit at once while the port is
+UP. Every grant takes the longest delay. The two delays are taken from the
+RTL, not derived by the model. With them, the 16 cycles before
+``xbar_link_up`` leave 5 cycles of margin.
+
+The checks are that no flit granted without a credit is sent, no data flit
+arrives for a full region, a returned credit never takes the count above the
+region, credits + credited flits on their way or in staging + region
+occupancy = region size while ``xbar_link_up`` is high, and from every state
+a state is reachable in which ``xbar_link_up`` is high.
+
 Ring model
 ----------
 
@@ -137,7 +185,7 @@ Running the models
 ------------------
 
 ``make -C model model`` (or ``make model`` from a Makefile that includes
-``model/Makefile``) runs the four passing runs. Each run is ``rumur`` with 4
+``model/Makefile``) runs the five passing runs. Each run is ``rumur`` with 4
 threads and stuck-state deadlock detection, ``cc -O2 -mcx16 ... -lpthread``,
 and the verifier under a limit of 300 s. A run fails when the verifier
 reports an error or does not finish within the limit. ``make -C model
@@ -148,10 +196,11 @@ Results
 -------
 
 The figures below are from one ``make -C model model model-variants`` run with
-rumur 2025.02.02 and 4 threads on the shared build machine, which took 535 s
-in all. The run without resets spends 134 s in the search and the rest
-in the liveness proof, and it leaves the least margin under the 300 s limit
-(266 s in an earlier run on a busier machine).
+rumur 2025.02.02 and 4 threads on the shared build machine, which took 376 s
+in all. The run without resets spends 102 s in the search and the rest in the
+liveness proof, and it leaves the least margin under the 300 s limit (266 s
+in an earlier run on a busier machine). The state ranges of the variants
+cover that run and eight more runs of each variant's verifier.
 
 .. list-table::
    :header-rows: 1
@@ -165,51 +214,72 @@ in the liveness proof, and it leaves the least margin under the 300 s limit
    * - ``link_messages``
      - as written
      - 8,811,184
-     - 199 s
+     - 143 s
      - no error
    * - ``link_messages_no_reset``
      - ``RESETS`` false
      - 5,864,420
-     - 246 s
+     - 168 s
      - no error
    * - ``tx_pipeline``
      - as written
      - 1,066,624
-     - 39 s
+     - 27 s
      - no error
    * - ``link_ring``
      - as written
      - 65,536
-     - 3 s
+     - 2 s
+     - no error
+   * - ``link_start``
+     - as written
+     - 5,429
+     - under 1 s
      - no error
    * - ``link_messages_no_holdoff``
      - ``DOWN_HOLDOFF`` false
-     - 40,000 to 72,000
-     - 1 s
+     - 23,000 to 47,000
+     - under 1 s
      - acknowledgement outside the window, or far ``E`` outside the window
    * - ``tx_pipeline_late_retry_write``
      - ``RETRY_WRITE_AT_SEQUENCE`` false
-     - 500 to 1,300
-     - 1 s
+     - 350 to 3,800
+     - under 1 s
      - replay of an unwritten retry entry
    * - ``tx_pipeline_stale_fields``
      - ``FIELDS_RENEWED`` false
-     - 300 to 1,000
-     - 1 s
+     - 170 to 630
+     - under 1 s
      - replay carries stale fields
    * - ``link_ring_one_network``
      - ``TWO_NETWORKS`` false
-     - 1,800 to 3,300
-     - 1 s
+     - 1,200 to 4,400
+     - under 1 s
      - deadlock
    * - ``link_ring_no_discard``
      - ``DISCARD_FOR_DOWN_OUTPUT`` false
-     - 8,000 to 10,000
-     - 1 s
+     - 3,200 to 15,100
+     - under 1 s
      - deadlock
+   * - ``link_start_early_issue``
+     - ``DISCARD_UNTIL_LINK_UP`` false
+     - 160 to 420
+     - under 1 s
+     - data flit sent without a credit
+   * - ``link_start_short_wait``
+     - ``UP_WAIT`` 8
+     - 570 to 700
+     - under 1 s
+     - data flit sent without a credit
+   * - ``link_start_staging_guard``
+     - ``DOWN_IGNORES_STAGING`` false
+     - 5,173
+     - under 1 s
+     - the link never comes up (liveness)
 
 The states of a failing variant, and which check fails first, vary from run
-to run with the thread schedule.
+to run with the thread schedule. A liveness failure is found only after the
+whole search, so ``link_start_staging_guard`` always reports all its states.
 
 Faults found
 ------------
@@ -246,11 +316,11 @@ crossbar grants nothing to a port that is not UP, so neither flit leaves and
 neither link comes back. A link that stays disabled blocks the pools of every
 other port that routes to it in the same way.
 
-The rule added is that the crossbar drops a flit granted to a link output
-whose ``xbar_link_up`` is low, without a credit or staging check. The flit
-leaves its transit region, frees its entry and never reaches the port. Such a
-flit is lost, as are the flits in the retry buffer and staging of a link that
-goes down.
+The rule added is that the crossbar keeps granting flits for a link output
+whose ``xbar_link_up`` is low, with no credit check, and the port discards
+them. The flit leaves its transit region and frees its entry. Such a flit is
+lost, as are the flits in the retry buffer and staging of a link that goes
+down.
 
 Retry entry read before it is written
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -271,6 +341,16 @@ that carry the acknowledgement and credit fields of their first transmission
 send fields older than those already sent, which gives the far end a credit
 increment of almost 256 from an old total. One network per class deadlocks the
 ring with every region holding a flit for the next link.
+
+The link start variants confirm the rules on staging. When the port issues
+new flits as soon as it is UP and discards staging only outside UP, a flit
+granted without a credit check before or just after ACKING reaches staging in
+UP and is sent, while the allocator holds the far region's full size as
+credit. When ``xbar_link_up`` rises right after the eight credit loads, a flit
+granted 2 to 4 cycles after ACKING reaches staging after it and is sent. When
+the port leaves DOWN only with staging empty and a flit is offered in every
+cycle, staging holds a flit in every cycle once the first flit granted in
+DOWN has reached it, and the port never leaves DOWN.
 
 Rules settled by the models
 ---------------------------
@@ -297,13 +377,17 @@ Rules settled by the models
   normal flit in START, ``START`` in ACKING and ``START_ACK`` in UP.
 - Entries freed from the transit buffer count toward the running totals only
   in UP. Entries that leave in DOWN belong to the previous link start.
-- Credits are loaded as absolute values on entering ACKING, and
-  ``xbar_link_up`` rises only after all eight loads have been sent, because
-  ACKING can be left for UP in the cycle after it is entered.
-- A port leaves DOWN only when its transit buffer and staging are empty, no
-  flit granted to it is still on the way to staging, and the hold-off has
-  passed.
-- The crossbar drops a flit for a link output whose ``xbar_link_up`` is low.
+- Credits are loaded as absolute values on entering ACKING. ``xbar_link_up``
+  rises only after all eight loads have been sent, because ACKING can be left
+  for UP in the cycle after it is entered, and no sooner than the last flit
+  granted without a credit check can reach staging.
+- A port leaves DOWN once its transit buffer is empty and the hold-off has
+  passed, whatever flits are granted to it meanwhile.
+- From a link-down event until the first credit load reaches the allocator,
+  the crossbar grants flits for the port with a staging check and no credit
+  check, and the port discards them.
+- The port discards every flit that reaches staging until ``xbar_link_up``
+  rises.
 - The duplicate range ``E`` - 128 to ``E`` - 1 separates replays from lost
   flits for any window up to half the sequence space, so the window of 127 has
   one flit of margin.
@@ -325,10 +409,17 @@ Testbench cases
        sequences at 0, and no flit is acknowledged without being delivered.
    * - ``link_restart_credits``
      - With credits spent and flits in staging and in the retry buffer, the
-       far end sends ``START``.
+       far end sends ``START``, answers the port's ``START`` at once and
+       sends a normal flit in the next cycle, while flits for the port are
+       offered in every cycle.
      - Staging and retry are discarded, credits are reloaded from the far
-       sizes before ``xbar_link_up`` rises, and the far end never sees an
-       overflow.
+       sizes, no data flit is sent before ``xbar_link_up`` rises 16 cycles
+       after ACKING, and the far end never sees an overflow.
+   * - ``link_restart_flooded``
+     - Route every flit of the mesh and of the other links to the port, offer
+       one in every cycle, and disable and enable its link.
+     - The port leaves DOWN when the hold-off has passed, comes up within its
+       start sequence, and no pool is overfilled.
    * - ``transit_drain_links_down``
      - Fill two transit buffers of one socket with network 1 flits routed to
        each other's link, then disable both links.

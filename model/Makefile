@@ -7,9 +7,10 @@ MODEL_RUMUR := rumur --threads 4 --deadlock-detection stuck --pack-state off --s
 MODEL_CC := cc -O2 -mcx16
 MODEL_LIMIT := 300
 
-MODEL_RUNS := link_messages link_messages_no_reset tx_pipeline link_ring
+MODEL_RUNS := link_messages link_messages_no_reset tx_pipeline link_ring link_start
 MODEL_VARIANTS := link_messages_no_holdoff tx_pipeline_stale_fields \
-	tx_pipeline_late_retry_write link_ring_one_network link_ring_no_discard
+	tx_pipeline_late_retry_write link_ring_one_network link_ring_no_discard \
+	link_start_early_issue link_start_short_wait link_start_staging_guard
 MODEL_ALL := $(MODEL_RUNS) $(MODEL_VARIANTS)
 
 .PHONY: model model-variants clean-model
@@ -48,6 +49,18 @@ $(MODEL_BUILD)/link_ring_one_network.m: $(MODEL_SOURCE)/link_ring.m
 $(MODEL_BUILD)/link_ring_no_discard.m: $(MODEL_SOURCE)/link_ring.m
 	mkdir -p $(MODEL_BUILD)
 	sed 's/DISCARD_FOR_DOWN_OUTPUT: true;/DISCARD_FOR_DOWN_OUTPUT: false;/' $< > $@
+$(MODEL_BUILD)/link_start.m: $(MODEL_SOURCE)/link_start.m
+	mkdir -p $(MODEL_BUILD)
+	cp $< $@
+$(MODEL_BUILD)/link_start_early_issue.m: $(MODEL_SOURCE)/link_start.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/DISCARD_UNTIL_LINK_UP: true;/DISCARD_UNTIL_LINK_UP: false;/' $< > $@
+$(MODEL_BUILD)/link_start_short_wait.m: $(MODEL_SOURCE)/link_start.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/UP_WAIT: 16;/UP_WAIT: 8;/' $< > $@
+$(MODEL_BUILD)/link_start_staging_guard.m: $(MODEL_SOURCE)/link_start.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/DOWN_IGNORES_STAGING: true;/DOWN_IGNORES_STAGING: false;/' $< > $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(MODEL_RUMUR) --output $@ $<
@@ -62,12 +75,13 @@ $(MODEL_BUILD)/%.pass: $(MODEL_BUILD)/%.verifier
 	grep -q "No error found" $(MODEL_BUILD)/$*.log
 	grep "states, " $(MODEL_BUILD)/$*.log > $@
 
-# a variant passes only when it shows its counterexample
+# a variant passes only when it shows its counterexample; a liveness
+# failure prints the property instead of an error trace
 $(MODEL_BUILD)/%.fail: $(MODEL_BUILD)/%.verifier
 	rm -f $@
 	! timeout $(MODEL_LIMIT) $< > $(MODEL_BUILD)/$*.log 2>&1
 	grep -q "error(s) found" $(MODEL_BUILD)/$*.log
-	grep -A2 "error trace for" $(MODEL_BUILD)/$*.log > $@
+	grep -A2 -e "error trace for" -e "liveness property .* violated" $(MODEL_BUILD)/$*.log > $@
 
 clean-model:
 	rm -rf $(MODEL_BUILD)

@@ -452,7 +452,7 @@ ruleset s: side_t do
   end;
 
   rule "leave down"
-    port[s].state = DOWN & region_empty(s) & !port[s].staged
+    port[s].state = DOWN & region_empty(s)
     & !(DOWN_HOLDOFF & (old_in(0) | old_in(1)))
   ==>
   begin
