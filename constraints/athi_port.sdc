@@ -118,6 +118,9 @@ set read_sync {}
 foreach cell $sync_first {
   if {[regexp {\.(u_wptr_sync|u_write_sync)\.} [get_full_name $cell]]} {
     lappend write_sync $cell
+  } elseif {[regexp {(u_lane_core_sync|u_tx_core_sync)\.} [get_full_name $cell]]} {
+    # these sample a core_clk reset synchronizer, so they are timed in core_clk
+    continue
   } else {
     lappend read_sync $cell
   }

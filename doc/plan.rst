@@ -756,7 +756,10 @@ Each domain has its own active-low reset, asserted asynchronously and released
 through ``athi_reset_sync`` in its own clock. Logic uses the synchronous reset
 from that synchronizer. Every reset is also carried into ``core_clk`` by a
 synchronizer, and the core reset into the lane and transmit clocks, so each
-side of a crossing knows when the other side is in reset. An asynchronous FIFO
+side of a crossing knows when the other side is in reset. A lane or transmit
+reset reaches ``core_clk`` logic through ``athi_reset_sync`` followed by
+``athi_sync``, so it asserts as well as releases at a ``core_clk`` edge and
+every core register sees it in the same cycle. An asynchronous FIFO
 side stays cleared until the other side is known to be cleared.
 
 The visible effect of each reset alone is given in the interface manual
@@ -779,10 +782,12 @@ The visible effect of each reset alone is given in the interface manual
        ``retrain`` and waits for the next ALIGN. The link stays UP, and the
        far end replays after the nak sent at relock or after its timer.
    * - ``pN_tx_rst_n``
-     - The gearbox read side is cleared and the pins carry IDLE. In
-       ``core_clk`` the write side is cleared and held full, so ``tx_link``
-       keeps its flits. Flits that were in the gearbox stay in the retry
-       buffer, and the far end's nak or the replay timer recovers them.
+     - The gearbox read side is cleared and the pins carry IDLE. Two to
+       three ``core_clk`` cycles later the write side is cleared and held
+       full, so ``tx_link`` keeps its flits. Flits that were in the gearbox
+       or entered it in those cycles stay in the retry buffer, and the far
+       end's nak or the replay timer recovers them. The read side is released
+       only after the write side.
    * - ``reg_rst_n``
      - The handshake returns to idle and ``reg_ack`` falls. The registers are
        in ``core_clk`` and keep their values.

@@ -87,12 +87,17 @@ reason = "elastic buffer and gearbox words, read in the other clock only once th
 
 [[crossing]]
 scheme = "reset"
-from = ["core_rst_n", "rx_rst_n*", "tx_rst_n"]
-reason = "reset pins, asserted asynchronously and released through a two-stage synchronizer in each domain they reach"
+from = ["core_rst_n"]
+reason = "the core reset pin clears the reset synchronizers of every domain asynchronously and is released through a two-stage synchronizer in each"
 
 [[crossing]]
 scheme = "reset"
-from = ["g_lane_reset[*].u_lane_release.stage2", "u_tx_core_release.stage2"]
+from = ["rx_rst_n*", "tx_rst_n"]
+reason = "lane and transmit reset pins clear only reset synchronizers asynchronously; core_clk logic takes both their assertion and their release from a further two-stage synchronizer, so every core register sees them at the same edge"
+
+[[crossing]]
+scheme = "reset"
+from = ["g_lane_reset[*].u_lane_release.stage2", "u_tx_core_release.stage2", "u_tx_core_sync.stage2"]
 reason = "a domain's released reset carried into another clears that domain's synchronizer asynchronously, and is released through it"
 
 [[coverage.exclude]]

@@ -78,13 +78,17 @@ module athi_port #(
   // cleared its pointer and that pointer has passed the two-stage synchronizer. The
   // other side can see a stale pointer for a few cycles after its own release, which
   // is harmless because its partner is still cleared and reads nothing until later.
+  // A lane or transmit reset reaches core_clk logic through a two-stage synchronizer
+  // behind its reset synchronizer, so every core register sees it at the same edge.
   // The copies keep every reset net either synchronous or asynchronous, never both.
   logic       core_rst_n_s;
   logic [3:0] lane_rst_n_s;
   logic [3:0] lane_release_n;
+  logic [3:0] lane_release_core_n;
   logic [3:0] lane_rst_core_n;
   logic       tx_rst_core_n;
   logic       tx_core_release_n;
+  logic       tx_release_in_n;
   logic       tx_rst_n_s;
 
   athi_reset_sync u_core_reset (
@@ -113,16 +117,15 @@ module athi_port #(
       .clk       (core_clk),
       .rst_n_in  (lane_release_n[lane]),
       .test_mode (test_mode),
-      .rst_n_out (lane_rst_core_n[lane])
+      .rst_n_out (lane_release_core_n[lane])
+    );
+
+    athi_sync u_lane_core_sync (
+      .clk (core_clk),
+      .d   (lane_release_core_n[lane]),
+      .q   (lane_rst_core_n[lane])
     );
   end
-
-  athi_reset_sync u_tx_core_reset (
-    .clk       (core_clk),
-    .rst_n_in  (tx_rst_n & core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (tx_rst_core_n)
-  );
 
   athi_reset_sync u_tx_core_release (
     .clk       (core_clk),
@@ -131,9 +134,18 @@ module athi_port #(
     .rst_n_out (tx_core_release_n)
   );
 
+  athi_sync u_tx_core_sync (
+    .clk (core_clk),
+    .d   (tx_core_release_n),
+    .q   (tx_rst_core_n)
+  );
+
+  // scan controls the transmit reset from its pins alone
+  assign tx_release_in_n = tx_core_release_n & (tx_rst_core_n | test_mode);
+
   athi_reset_sync u_tx_reset (
     .clk       (tx_pclk),
-    .rst_n_in  (tx_core_release_n),
+    .rst_n_in  (tx_release_in_n),
     .test_mode (test_mode),
     .rst_n_out (tx_rst_n_s)
   );
