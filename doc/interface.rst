@@ -228,9 +228,9 @@ in its outgoing flits and locks again on the next ALIGN. A lane error drops
 lock as a disagreement does. A flit lost this way is recovered by a nak or the
 replay timer.
 
-A transmitter that receives a good flit with ``retrain`` = 1 sends an extra
-ALIGN within 16 transmit cycles, so the far receiver does not wait for the
-periodic one.
+A transmitter sends an extra ALIGN within 28 ns of the last word of each good
+flit with ``retrain`` = 1 reaching its receive pins (16 transmit cycles after
+the flit is checked), so the far receiver does not wait for the periodic one.
 
 Link protocol
 -------------

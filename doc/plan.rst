@@ -746,7 +746,8 @@ the same bound, and are safe because the pointer that qualifies them takes at
 least two destination cycles. The register request crosses from ``reg_clk``
 into ``core_clk`` and the acknowledge back through ``athi_sync``, with the
 address and data held stable by the handshake. Single-bit signals (reset
-indications, the ALIGN request) cross through ``athi_sync``. The project's
+indications, and the extra ALIGN request and its answer, which are toggles of
+a handshake) cross through ``athi_sync``. The project's
 Gray report gives the delay and skew of every pointer in all eight instances.
 
 Resets

@@ -77,8 +77,8 @@ reason = "the link layer writes these fields of every flit it sends (CRC in bits
 # clock-domain crossings (specification, "Clock domains and crossings")
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_rx_lane.eb_wptr_gray", "g_lane[*].u_rx_lane.count", "u_tx_gearbox.write_gray", "u_tx_gearbox.read_gray", "u_rx_link.rx_retrain_seen"]
-reason = "Gray write pointers of the elastic buffers (lane to core) and the gearbox's write and read pointers (core to transmit and back), each through a two-stage synchronizer; the binary count's top bit equals its Gray pointer's and synthesis keeps one register for both; the retrain flag is a level that the transmit side samples through a synchronizer as its ALIGN request"
+from = ["g_lane[*].u_rx_lane.eb_wptr_gray", "g_lane[*].u_rx_lane.count", "u_tx_gearbox.write_gray", "u_tx_gearbox.read_gray", "u_tx_gearbox.align_toggle", "u_tx_gearbox.align_done"]
+reason = "Gray write pointers of the elastic buffers (lane to core) and the gearbox's write and read pointers (core to transmit and back), each through a two-stage synchronizer; the binary count's top bit equals its Gray pointer's and synthesis keeps one register for both; the extra ALIGN request and its answer are toggles of a handshake, each held until the other side has answered"
 
 [[crossing]]
 scheme = "qualified"

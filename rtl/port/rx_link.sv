@@ -189,9 +189,7 @@ module rx_link (
       rx_nak_request <= send_nak && !link_restart;
       rx_crc_error <= bad;
       rx_credit_valid <= use_fields && (credit_increment != 8'd0) && !link_restart;
-      if (good) begin
-        rx_retrain_seen <= check_flit[RETRAIN_BIT];
-      end
+      rx_retrain_seen <= good && check_flit[RETRAIN_BIT];
       if (use_fields) begin
         rx_ack_seq <= check_flit[ACK_SEQ_LSB +: 8];
         rx_ack_nak <= check_flit[NAK_BIT];

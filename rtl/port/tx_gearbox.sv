@@ -83,10 +83,40 @@ module tx_gearbox (
   assign gb_full       = !core_rst_n || write_gray == {~read_gray_core[3:2], read_gray_core[1:0]};
   assign gb_empty_core = core_rst_n && write_gray == read_gray_core;
 
+  // extra align request
+  // Each request toggles a line into tx_pclk, which answers with a toggle back. A request that comes while
+  // one is open asks again after the answer, because the open one may already have been sent.
+  logic align_toggle;
+  logic align_again;
+  logic align_open;
+  logic align_done;
+  logic align_done_core;
+  logic align_toggle_tx;
+
+  athi_sync #(
+    .WIDTH (1)
+  ) u_align_done_sync (
+    .clk (core_clk),
+    .d   (align_done),
+    .q   (align_done_core)
+  );
+
+  assign align_open = align_toggle != align_done_core;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      align_toggle <= 1'b0;
+      align_again  <= 1'b0;
+    end else if (!align_open && (align_request || align_again)) begin
+      align_toggle <= !align_toggle;
+      align_again  <= 1'b0;
+    end else if (align_request) begin
+      align_again  <= 1'b1;
+    end
+  end
+
   // read side in tx_pclk
-  logic       align_request_tx;
   logic [7:0] align_count;
-  logic [3:0] extra_count;
   logic       send_align;
   logic       send_flit;
 
@@ -102,26 +132,22 @@ module tx_gearbox (
     .WIDTH (1)
   ) u_align_sync (
     .clk (tx_pclk),
-    .d   (align_request),
-    .q   (align_request_tx)
+    .d   (align_toggle),
+    .q   (align_toggle_tx)
   );
 
   // periodic align and the extra one asked for by a far receiver out of lock
   always_ff @(posedge tx_pclk) begin
     if (!tx_rst_n) begin
       align_count <= '0;
-      extra_count <= '0;
+      align_done  <= 1'b0;
     end else begin
       align_count <= align_count + 8'd1;
-      if (align_request_tx) begin
-        extra_count <= extra_count + 4'd1;
-      end else begin
-        extra_count <= '0;
-      end
+      align_done  <= align_toggle_tx;
     end
   end
 
-  assign send_align = align_count == 8'hFF || (align_request_tx && extra_count == 4'hF);
+  assign send_align = align_count == 8'hFF || align_toggle_tx != align_done;
   assign send_flit  = read_gray != write_gray_tx && !send_align;
 
   assign read_bin_next = read_bin + 4'd1;
