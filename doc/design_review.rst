@@ -424,7 +424,7 @@ before the closure work on both levels.
 Protocol models
 ---------------
 
-The Murphi models (*Athi-LL protocol models*) found three faults in the
+The Murphi models (*Athi-LL protocol models*) found five faults in the
 rules as first written. Each is fixed in the interface manual and has a
 testbench case.
 
@@ -447,8 +447,7 @@ testbench case.
      - Flits granted to a port whose link is down need staging room but no
        credit, and the port discards them.
      - ``make model-variants`` (``link_ring_no_discard``),
-       ``+test=link_faults`` (fails until the allocator grants to a down
-       link, listed in ``signoff/pending``)
+       ``+test=link_faults``
    * - A retry entry written at the field stage is read by a nak that
        arrives a cycle later, and old content is sent under a new sequence
        number.
@@ -456,3 +455,68 @@ testbench case.
        assigned.
      - ``make model-variants`` (``tx_pipeline_late_retry_write``),
        ``+test=link_faults`` (naks at every offset)
+   * - A flit granted with no credit check before the allocator saw the
+       credit load reaches staging after UP and is sent without a credit.
+     - The port discards staging until ``xbar_link_up``, which rises no
+       sooner than 16 cycles after ACKING.
+     - ``make model-variants`` (``link_start_early_issue``,
+       ``link_start_short_wait``), ``+test=resets_core``
+   * - Grants that reach a down port in every cycle keep its staging from
+       ever reading empty, so it never leaves DOWN.
+     - A port leaves DOWN once its transit buffer is empty and the hold-off
+       has passed, whatever its staging holds.
+     - ``make model-variants`` (``link_start_staging_guard``),
+       ``+test=oversubscribe``
+
+Faults found in the landed design
+---------------------------------
+
+These cases were run on the landed design or worked through its RTL. Each
+mended one has a bench test that failed before the mend, except the transmit
+reset, which simulation cannot show.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 54
+
+   * - id
+     - failing case
+     - covered by
+   * - F1
+     - A flit granted with no credit check before the credit load reaches
+       the allocator is sent as a data flit after UP, and the far end drops
+       it.
+     - ``+test=resets_core`` (twelve restarts with far regions of 1 to 3
+       entries); the link start model
+   * - F2
+     - A down port under continuous grants never restarts.
+     - ``+test=oversubscribe`` (restart bound 785 ns, loss bound by the
+       restart time); the link start model
+   * - F3
+     - A transmit reset, asserted between ``core_clk`` edges, reaches core
+       logic that it does not reset and can split one flit between
+       registers. The lane resets had the same structure.
+     - ``+test=resets_link`` (the reset at four points of a cycle, replay
+       checked), which passed before the mend as well; sign-off's crossings
+       check on the narrowed reset entries
+   * - F4
+     - A retrain episode of one to four flits gets no extra ALIGN.
+     - the 28 ns ALIGN check in every bench run, with short episodes in
+       ``+test=latency``
+   * - F5
+     - Uniform forwarded traffic moves 723 to 730 flits per 1,000 cycles on
+       the worst port, against the goal of 780.
+     - ``+test=workload``; open, in ``signoff/pending`` (*forwarding
+       throughput 1*)
+   * - F6
+     - A link-down after the first credit load has reached the allocator but
+       before ``xbar_link_up`` rises leaves the allocator's load mark set,
+       which is cleared only when ``xbar_link_up`` falls, so in the following
+       DOWN the port is granted nothing and its flits wait in other ports'
+       regions. Found by reasoning with the link start model.
+     - open, no test yet
+   * - F7
+     - A ``core_rst_n`` pulse of under about 20 ns while ``reg_ack`` is high
+       can start the access again on the reset registers, with no
+       acknowledge. Found by reading ``reg_port``.
+     - open, not simulated

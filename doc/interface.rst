@@ -369,9 +369,12 @@ A source sends each destination on one network (``INJECT_ROUTE``), so the
 flits of one source to one destination keep their order.
 
 Throughput: each link moves one flit per transmit cycle less one slot in 256
-for ALIGN, which is 797 flits per 1,000 core cycles. The transit buffers and
-the crossbar sustain that rate on every port in both directions at once for
-forwarded traffic. The mesh channels carry at most one flit per cycle each
+for ALIGN, which is 797 flits per 1,000 core cycles. Each region is read at
+its head, so forwarded traffic reaches that rate on every port in both
+directions at once only when each input's flits go to few outputs (the bench's
+ring of three, 779 to 795 per 1,000 cycles). Forwarded traffic spread evenly
+over the seven other sockets moves about 730 flits per 1,000 core cycles on
+every port each way (*forwarding throughput 1*). The mesh channels carry at most one flit per cycle each
 way, which bounds local traffic. A link reaches its rate with the default
 regions only when its traffic is spread over enough pools to cover the credit
 loop. The specification derives the loop and the regions that a given spread

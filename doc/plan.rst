@@ -471,8 +471,10 @@ lane for the +-200 ppm case and the edges of the measurement window. A busy
 link sends no control flits, because data flits carry the acknowledgement and
 credit fields. The crossbar and the transit buffer move one flit per core
 cycle, 1.25 times the link rate, and the allocator sees the heads of all eight
-regions of an input, so head-of-line blocking inside one region does not stop
-the input.
+regions of an input. Head-of-line blocking inside the regions still limits the
+matching when an input's flits spread over many outputs: uniform forwarded
+traffic reaches 729.7 per 1,000 cycles on the worst port, under the goal
+(*forwarding throughput 1*).
 
 The mesh channels carry one flit per cycle in each direction, so all eight
 links together can deliver at most 1,000 flits per 1,000 cycles to this
@@ -616,7 +618,7 @@ pin to the port buffer's output (BUFx24)        40          0
 port buffer to each partition pin (trunk)       230         10
 partition pin to its flops (own tree)           240         35
 partition flops                                 510         45
-top registers and register files               510         45
+top registers and register files                510         45
 insertion, every register                       510
 skew, latest arrivals                                       45
 limit                                           595         100

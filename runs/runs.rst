@@ -294,7 +294,8 @@ and macro area.
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the
-specification's protocol model section. The flat clock check of both levels
+specification's protocol model section, and the uniform forwarded workload
+against the throughput goal in `forwarding_throughput_1.rst`_. The flat clock check of both levels
 after their trees is `clock_check_1.rst`_, the sign-off of the first routed pass
 of both levels is `signoff_1.rst`_, and that of the partition after its ECO is
 `signoff_2.rst`_, the top's first whole run with the partition's third
@@ -310,6 +311,7 @@ route 5 after its flavour ECO is `signoff_8.rst`_.
 .. _mutants_1.rst: mutants_1.rst
 .. _mutants_2.rst: mutants_2.rst
 .. _mutants_3.rst: mutants_3.rst
+.. _forwarding_throughput_1.rst: forwarding_throughput_1.rst
 .. _clock_check_1.rst: clock_check_1.rst
 .. _signoff_1.rst: signoff_1.rst
 .. _signoff_2.rst: signoff_2.rst
