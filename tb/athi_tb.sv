@@ -1142,6 +1142,12 @@ module athi_tb;
       #50;
     end
 
+    // each lane of port 0 alone on a quiet link, twice, because a lane whose read side is left uncleared still
+    // drops lock when its read position happens to fall outside the safe range
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < LANES; lane++) quiet_lane_reset(0, lane);
+    end
+
     // lane 0 of every port, staggered, with STATUS read while the lanes are held
     for (int p = 0; p < PORTS; p++) begin
       retrain_before[p] = dut_retrain_flits[p];
@@ -1183,6 +1189,75 @@ module athi_tb;
     #200;
     drain(4000.0);
     check_errors_clear(8'hFF);
+  endtask
+
+  // one lane of a port held in reset while its far end sends nothing, so that the reset alone must drop lock. From
+  // LOCK_DROP_NS after the assertion until the release, every flit at the transmit pins must carry retrain = 1 and
+  // STATUS must show the lanes unlocked. The margin covers the reset synchronizer, the flits already in the gearbox
+  // and its crossing. Without the reset the lanes must stay locked on a quiet link.
+  localparam real QUIET_SETTLE_NS = 40.0;
+  localparam real LOCK_DROP_NS = 40.0;
+  localparam int HELD_FLITS_MIN = 20;
+
+  task automatic open_retrain_window(input int port, input real from_ns, input real to_ns);
+    window_locked_flits[port] = 0;
+    window_retrain_flits[port] = 0;
+    window_last_locked[port] = 0.0;
+    retrain_window_from[port] = from_ns;
+    retrain_window_until[port] = to_ns;
+  endtask
+
+  task automatic quiet_lane_reset(input int port, input int lane);
+    logic [31:0] status;
+    int relock_naks_before;
+    real start;
+    real hold;
+    real relock;
+
+    // quiet link, lanes locked
+    far_quiet[port] = 1;
+    #(QUIET_SETTLE_NS);
+    open_retrain_window(port, $realtime, 1.0e12);
+    #(random_real(10.0, 20.0));
+    if (window_retrain_flits[port] != 0 || window_locked_flits[port] == 0) begin
+      fail($sformatf("port %0d: %0d flits with retrain = 1 and %0d with 0 while its far end was quiet, before the reset of lane %0d",
+                     port, window_retrain_flits[port], window_locked_flits[port], lane));
+    end
+
+    // lane held in reset
+    hold = random_real(180.0, 240.0);
+    relock_naks_before = dut_relock_naks[port];
+    rx_rst_n[port][lane] = 1'b0;
+    start = $realtime;
+    open_retrain_window(port, start, start + hold);
+    #(LOCK_DROP_NS);
+    port_read(port, REG_STATUS, status);
+    if (status[STATUS_LOCKED]) fail($sformatf("port %0d STATUS shows the lanes locked while lane %0d is in reset (%h)", port, lane, status));
+    if ($realtime < start + hold) #(start + hold - $realtime);
+    rx_rst_n[port][lane] = 1'b1;
+    if (window_last_locked[port] > start + LOCK_DROP_NS) begin
+      fail($sformatf("port %0d: flit with retrain = 0 at its transmit pins %0.1f ns after lane %0d went into reset, still held",
+                     port, window_last_locked[port] - start, lane));
+    end
+    if (window_retrain_flits[port] + window_locked_flits[port] < HELD_FLITS_MIN) begin
+      fail($sformatf("port %0d: only %0d flits at its transmit pins while lane %0d was in reset", port,
+                     window_retrain_flits[port] + window_locked_flits[port], lane));
+    end
+
+    // relock on the far end's next ALIGN, and one nak
+    #10;
+    far_quiet[port] = 0;
+    nak_cause_time[port] = $realtime;
+    relock = $realtime;
+    while (dut_relock_naks[port] == relock_naks_before && $realtime - relock < 400.0) #1;
+    if (dut_relock_naks[port] == relock_naks_before) begin
+      fail($sformatf("port %0d: no relock and nak within 400 ns after the reset of lane %0d", port, lane));
+    end
+    note($sformatf("port %0d lane %0d held %0.0f ns: %0d flits with retrain = 0 up to %0.1f ns after the assertion, %0d with retrain = 1, nak %0.1f ns after the far end resumed",
+                   port, lane, hold, window_locked_flits[port],
+                   (window_locked_flits[port] == 0) ? 0.0 : window_last_locked[port] - start, window_retrain_flits[port],
+                   $realtime - relock));
+    #(random_real(20.0, 60.0));
   endtask
 
   // transmit resets of one port at four points of a core_clk cycle, while five far ends send it forwarded flits at

@@ -519,7 +519,9 @@ module athi_tb_far_end
     have_flit = 0;
     tag = 0;
     is_new = 0;
-    if (align_count == ALIGN_PERIOD - 1 || extra_align) begin
+    if (far_quiet[PORT]) begin
+      // nothing is sent, and the ALIGN cadence resumes where it stopped
+    end else if (align_count == ALIGN_PERIOD - 1 || extra_align) begin
       push_control(WORD_ALIGN);
       if (align_count == ALIGN_PERIOD - 1) align_count = 0;
       else align_count++;
@@ -786,6 +788,14 @@ module athi_tb_far_end
     end
     if (returned[pool] > spent[pool]) begin
       fail($sformatf("port %0d: pool %0d returned %0d credits for %0d flits", PORT, pool, returned[pool], spent[pool]));
+    end
+    if ($realtime >= retrain_window_from[PORT] && $realtime <= retrain_window_until[PORT]) begin
+      if (flit_retrain(flit)) begin
+        window_retrain_flits[PORT]++;
+      end else begin
+        window_locked_flits[PORT]++;
+        window_last_locked[PORT] = $realtime;
+      end
     end
     if (flit_retrain(flit)) begin
       dut_retrain_flits[PORT]++;

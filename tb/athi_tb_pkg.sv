@@ -139,6 +139,9 @@ package athi_tb_pkg;
   int bad_code_lane [PORTS];
   int nak_flood [PORTS];
 
+  // the far transmitter sends nothing, as in its own transmit reset, and holds its flits back
+  bit far_quiet [PORTS];
+
   // far-end observations
   longint far_sent_new [PORTS];
   longint far_accepted [PORTS];
@@ -172,6 +175,13 @@ package athi_tb_pkg;
   longint retrain_answered [PORTS];
   real retrain_answer_max_ns [PORTS];
   longint credit_checks [PORTS];
+
+  // good flits from the dut in a window at its transmit pins, by their retrain bit
+  real retrain_window_from [PORTS];
+  real retrain_window_until [PORTS];
+  longint window_retrain_flits [PORTS];
+  longint window_locked_flits [PORTS];
+  real window_last_locked [PORTS];
 
   // mesh model
   int mesh_rate = 0;
@@ -231,6 +241,12 @@ package athi_tb_pkg;
       bad_code_request[p] = 0;
       bad_code_lane[p] = 0;
       nak_flood[p] = 0;
+      far_quiet[p] = 0;
+      retrain_window_from[p] = 0.0;
+      retrain_window_until[p] = 0.0;
+      window_retrain_flits[p] = 0;
+      window_locked_flits[p] = 0;
+      window_last_locked[p] = 0.0;
       flood_naks[p] = 0;
       flood_naks_after_drop[p] = 0;
       flood_dropped[p] = 0;
