@@ -97,7 +97,7 @@ reason = "lane and transmit reset pins clear only reset synchronizers asynchrono
 
 [[crossing]]
 scheme = "reset"
-from = ["g_lane_reset[*].u_lane_release.stage2", "u_tx_core_release.stage2", "u_tx_core_sync.stage2"]
+from = ["g_lane_reset[*].u_lane_release.stage2", "u_tx_core_release.stage2", "u_tx_core_sync.q"]
 reason = "a domain's released reset carried into another clears that domain's synchronizer asynchronously, and is released through it"
 
 [[coverage.exclude]]
