@@ -291,6 +291,14 @@ and macro area.
      -
      -
      -
+   * - `athi_port route 6 <athi_port_route_6.rst>`_ (`signoff_9.rst`_)
+     - the link mends, built from synthesis with clock tree 4's settings; both routings to the router's end; GDS; SIGNOFF PASS
+     - +7.4 (sign-off, func SS)
+     - 0
+     - +2.7 (sign-off, FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,467.5 (sign-off cell area)
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the
@@ -306,7 +314,8 @@ its reset pins held in shift, and the routed top's constraint checks on the
 same terms, are `signoff_6.rst`_. The top's next power grid, tried on route 3's
 database rebuilt with it, is `athi_ll_grid_2.rst`_ (after `athi_ll_grid_1.rst`_).
 The partition against its outline goal is `signoff_7.rst`_, and the top of
-route 5 after its flavour ECO is `signoff_8.rst`_.
+route 5 after its flavour ECO is `signoff_8.rst`_. The partition with the link mends (route 6) is
+signed off in `signoff_9.rst`_.
 
 .. _mutants_1.rst: mutants_1.rst
 .. _mutants_2.rst: mutants_2.rst
@@ -321,5 +330,6 @@ route 5 after its flavour ECO is `signoff_8.rst`_.
 .. _signoff_6.rst: signoff_6.rst
 .. _signoff_7.rst: signoff_7.rst
 .. _signoff_8.rst: signoff_8.rst
+.. _signoff_9.rst: signoff_9.rst
 .. _athi_ll_grid_2.rst: athi_ll_grid_2.rst
 .. _athi_ll_grid_1.rst: athi_ll_grid_1.rst

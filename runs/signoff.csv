@@ -18,20 +18,23 @@ athi_ll,synth_cells,47650
 athi_ll,timed_endpoints,42134
 athi_ll,wire_length_um,1.06264e+06
 athi_port,bench_local_share_1to1,0.501
-athi_port,bench_local_share_3to1,0.748
+athi_port,bench_local_share_3to1,0.75
 athi_port,bench_passthrough_ns,21.5
-athi_port,bench_port_flits_per_kcycle,790
+athi_port,bench_port_flits_per_kcycle,729.7
+athi_port,bench_ring_port_flits_per_kcycle,779.3
 athi_port,bench_single_pool_flits_per_kcycle,796.7
-athi_port,cell_area_um2,4401.85
+athi_port,bench_workload_end_ns,9203
+athi_port,bench_workload_start_ns,4003
+athi_port,cell_area_um2,4467.49
 athi_port,core_area_um2,10112.7
 athi_port,die_area_um2,10553.6
-athi_port,excepted_endpoints,1284
+athi_port,excepted_endpoints,1288
 athi_port,exceptions,17
-athi_port,hold_slack_ns,0.003825
+athi_port,hold_slack_ns,0.002732
 athi_port,max_delays_ns,1.3
 athi_port,period_ns,1
-athi_port,power_mw,39.136
-athi_port,setup_slack_ns,0.004635
-athi_port,synth_cells,24277
-athi_port,timed_endpoints,26108
-athi_port,wire_length_um,148400
+athi_port,power_mw,38.2464
+athi_port,setup_slack_ns,0.007445
+athi_port,synth_cells,24420
+athi_port,timed_endpoints,26167
+athi_port,wire_length_um,150072

@@ -18,12 +18,12 @@ figure                value
 ====================  ==========================
 verdict               BENCH PASS
 seed                  1
-commit                153d736
+commit                d7be484
 slips asked per lane  10
 slips per lane        10 to 19
 flits checked         173,451
 traffic               112.9 us of simulated time
-run time              377 s on one thread
+run time              115 s on one thread
 ====================  ==========================
 
 Every flit that entered the block arrived once, unchanged and in order, and every lane absorbed at least 10 slips.

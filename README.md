@@ -12,20 +12,27 @@ macros.
 
 ## Status
 
-Release 1.0 is not declared. The partition signs off; the top does not yet,
-and `make signoff` has not been run from a clean checkout, since a full
-rebuild takes longer than a working session (the top's detailed routing
-alone took 5 h 29 min in route 5).
+Release 1.0 is not declared. The RTL now holds the mends of the link
+restart, the transmit and lane resets and the extra ALIGN. The partition is
+rebuilt with them and signs off; the top's RTL is unchanged by them, but its
+layout is not yet rebuilt on the new partition, and `make signoff` has not
+been run from a clean checkout, since the top's detailed routing alone takes
+a working session (5 h 29 min in route 5).
 
-- `athi_port` (route 5): **SIGNOFF PASS**, with the outline goal
-  (`runs/signoff_7.rst`).
+- `athi_port` (route 6): **SIGNOFF PASS**, with the outline goal
+  (`runs/signoff_9.rst`).
 - `athi_ll` (route 5 after its flavour ECO, `runs/signoff_8.rst`): SIGNOFF
-  FAIL. 25 checks pass, routing, drc, lvs and IR drop among them. Slack,
-  electrical and clock slew are open, each by a few pins or endpoints, and
-  each wants buffers that change wires (`runs/athi_ll_route_5.rst`).
-- The project's own checks: the `core_clk` tree misses its flat insertion,
-  skew and partition limits; the lane and transmit clocks, the 48 Gray
-  pointer buses, the SLVT share and the IR split meet theirs.
+  FAIL, on the partition of route 5 and the RTL before the mends. 25 checks
+  pass, routing, drc, lvs and IR drop among them. Slack, electrical and
+  clock slew are open, each by a few pins or endpoints. Its database was
+  lost with the machine; the top is being built again from synthesis on
+  route 6's views.
+- The throughput goal is missed on uniform forwarded traffic: 729.7 flits
+  per 1,000 cycles on the worst port against 780
+  (`runs/forwarding_throughput_1.rst`).
+- The project's own checks (on Sign-off 8): the `core_clk` tree misses its
+  flat insertion, skew and partition limits; the lane and transmit clocks,
+  the 48 Gray pointer buses, the SLVT share and the IR split meet theirs.
 
 The figures below come from the runs named. Each run record names its
 commit. Earlier status notes are kept in `runs/history.rst`.
@@ -34,23 +41,23 @@ commit. Earlier status notes are kept in `runs/history.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| link throughput (`bench_port_flits_per_kcycle`) | at least 780 | 790 | bench `+test=workload`, Sign-off 8 |
-| pass-through latency (`bench_passthrough_ns`) | at most 26 ns | 21.5 ns | bench `+test=latency`, Sign-off 8 |
-| single pool at link rate (R1) | 797 | 796.7 | bench `+test=single_pool`, Sign-off 8 |
-| local share at RATIO 1:1 and 3:1 | within 5% | 0.501 and 0.748 | bench `+test=ratio`, Sign-off 8 |
+| link throughput (`bench_port_flits_per_kcycle`) | at least 780 | 729.7 on uniform forwarded traffic (ring of three: 779.3) | bench `+test=workload`, `runs/forwarding_throughput_1.rst` |
+| pass-through latency (`bench_passthrough_ns`) | at most 26 ns | 21.5 ns | bench `+test=latency`, Sign-off 9 |
+| single pool at link rate (R1) | 797 | 796.7 | bench `+test=single_pool`, Sign-off 9 |
+| local share at RATIO 1:1 and 3:1 | within 0.05 | 0.501 and 0.750 | bench `+test=ratio`, Sign-off 9 |
 | lane clock tolerance | no flit lost at ±200 ppm and skew across the deskew range | 173,451 flits checked, 10 to 19 slips per lane, BENCH PASS | `make bench-ppm`, `doc/handover/lane_clock_tolerance.rst` |
-| coverage, lines and branches | 90% at each level | 100% and 100% at both levels | `runs/mutants_3.rst`, Sign-off 8 |
-| mutants caught, all and control | 26 of 30, 14 of 20 | partition 26 and 20, top 27 and 18 | `runs/mutants_3.rst` |
-| partition cells | 24,000 (estimate) | 24,081 at first synthesis (`EB_DEPTH` 12), 27,693 as placed | `runs/athi_port_synth_1.rst`, route 5 |
+| coverage, lines and branches | 90% at each level | 100% and 100% at both levels | `runs/signoff_9.rst` (partition), `runs/mutants_3.rst` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | partition 26 and 18, top 27 and 18 | `runs/signoff_9.rst`, CI's function run at 31b44dc (top) |
+| partition cells | 24,000 (estimate) | 24,081 at first synthesis (`EB_DEPTH` 12), 28,124 as placed (route 6, taps and fill apart) | `runs/athi_port_synth_1.rst`, `runs/athi_port_route_6.rst` |
 | top's own cells | 18,000 (estimate); the plan allows 36,000 since the design review added the allocator's request pools (68 pools of 8 tags) | 47,650 at synthesis, 65,992 as placed | Sign-off 8, route 5 |
 | block cells as placed | about 210,000 | 287,536 (top 65,992 and 8 x 27,693, with clock tree, repair and hold buffers; 27,688 taps, decaps and fill cells apart), 40 SRAM macros | route 5 |
-| partition slack, routed | not negative | func setup +4.6 ps (SS), hold +3.8 ps (FF) | `runs/signoff_7.rst` |
+| partition slack, routed | not negative | func setup +7.4 ps (SS), hold +2.7 ps (FF) | `runs/signoff_9.rst` |
 | top slack, routed | not negative | func setup -15.1 ps (SS, 2 endpoints), hold -18.7 ps (SS, one scan input), -24.2 ps (FF, 183 crossbar outputs into two partitions) | `runs/signoff_8.rst` |
-| routing, drc, lvs | clean | both levels: no router or checker marker, drc and lvs pass | `runs/signoff_7.rst`, `runs/signoff_8.rst` |
-| slew and capacitance | Liberty's (0.32 ns, 46.08 fF) | partition met; top 165 pins over 0.32 ns at SS, 7 outputs over 46.08 fF | `runs/signoff_8.rst` |
-| clock slew | 60 ps at TT | partition met; top 89.7 ps on 15 of 8,229 pins | `runs/signoff_8.rst` |
-| IR drop | 3% in all, shared 1% partition and 2% top | partition 0.81%, top 1.79% VDD and 1.88% VSS, 2.69% in all | `runs/signoff_4.rst`, `runs/signoff_8.rst`, `make check-figures` |
-| power | none set | 39.14 mW a partition, 392.8 mW the block (TT workload) | `runs/signoff_7.rst`, `runs/signoff_8.rst` |
+| routing, drc, lvs | clean | both levels: no router or checker marker, drc and lvs pass | `runs/signoff_9.rst`, `runs/signoff_8.rst` |
+| slew and capacitance | Liberty's (0.32 ns, 46.08 fF) | partition met (route 6); top 165 pins over 0.32 ns at SS, 7 outputs over 46.08 fF | `runs/signoff_9.rst`, `runs/signoff_8.rst` |
+| clock slew | 60 ps at TT | partition 31.8 ps (route 6); top 89.7 ps on 15 of 8,229 pins | `runs/signoff_9.rst`, `runs/signoff_8.rst` |
+| IR drop | 3% in all, shared 1% partition and 2% top | partition 0.69% VDD and 0.85% VSS (route 6), top 1.79% VDD and 1.88% VSS; 2.69% in all with route 5's partition | `runs/signoff_9.rst`, `runs/signoff_8.rst`, `make check-figures` |
+| power | none set | 38.25 mW a partition (route 6), 392.8 mW the block with route 5's (TT workload) | `runs/signoff_9.rst`, `runs/signoff_8.rst` |
 | `core_clk`, flat, slow corner | insertion 595 ps (250 in a partition), skew 100 ps | 797.6 ps (277.8 in a partition), skew 174.6 ps | `make check-clocks` on Sign-off 8 |
 | lane clocks, flat, slow corner | 350 ps, 80 ps | 202.8 ps, 22.9 ps | `make check-clocks` on Sign-off 8 |
 | transmit clocks, flat, slow corner | 350 ps (250 in a partition), 80 ps | 111.5 ps, 10.1 ps | `make check-clocks` on Sign-off 8 |
@@ -59,18 +66,28 @@ commit. Earlier status notes are kept in `runs/history.rst`.
 | SLVT share | at most 32% | partition 5.4%, top 11.3%, block 6.8% of 287,536 cells | `make check-slvt` on route 5 |
 | partition utilization | 52% | 50.7% placed, 55.2% routed | `make check-figures`, `runs/signoff_4.rst` |
 | top channels | at most 12 um | 6.48 um (six channels) | `make check-figures` |
-| outline goals | 10,554 and 135,310 um2 | 10,553.6 and 135,309.3 um2 | `runs/signoff_7.rst`, `runs/signoff_8.rst` |
+| outline goals | 10,554 and 135,310 um2 | 10,553.6 and 135,309.3 um2 | `runs/signoff_9.rst`, `runs/signoff_8.rst` |
 | scan flush | every chain shifts in order | partition 8 chains, 6,113 flops; top 68 chains, 57,127 flops (route 3) | `make scan-flush-athi_port`, `make scan-flush-athi_ll` |
 | top floorplan check | crossbar and allocator within 48.5 um of the band's middle | 56.6 um east on route 5's placement; 36.7 um with the placement blockage now in the flow (placement only) | `make athi_ll-check`, `runs/athi_ll_place_4.rst` |
 
 ## Open items
 
-Each has a row in `signoff/pending` with its figure.
+Each miss of a limit or goal has a row in `signoff/pending` with its figure.
 
-- The top in the flow now differs from route 5: the placement blockage,
-  clock tree 3, and the global routing hook's electrical repair and
-  `test_mode` buffer tree. Its global routing database is the input of the
-  next detailed routing, which takes a session of its own.
+- Throughput on uniform forwarded traffic: 729.7 flits per 1,000 cycles on
+  the worst port against 780. Each region is read at its head, and a model
+  of the crossbar puts every allocator that fits the present transit buffer
+  and regions under 780 (`runs/forwarding_throughput_1.rst`). Not mended.
+- The top is to be rebuilt on route 6's partition: the link mends change
+  the partition's views, and route 5's database was lost with the machine.
+  The flow now differs from route 5 by the placement blockage, clock tree 3,
+  and the global routing hook's electrical repair and `test_mode` buffer
+  tree. Its detailed routing takes a session of its own.
+- Two faults found while mending the link, neither yet tested nor mended
+  (`doc/design_review.rst`, F6 and F7): a link-down after the allocator has
+  seen the credit load but before `xbar_link_up` rises leaves the port
+  without grants in the following DOWN, and a `core_rst_n` pulse shorter
+  than about 20 ns while `reg_ack` is high can repeat a register access.
 - Top slack, slew and clock slew (Sign-off 8): the hold misses at FF are
   the crossbar's output registers into two partitions, which clock gates
   and the register tree put 42 ps after the partitions' pins; the setup
@@ -87,9 +104,9 @@ Each has a row in `signoff/pending` with its figure.
   clock gates: on placement wires its registers come at 489.7 to 561.2 ps
   and the partitions' pins at 232.2 to 269.3 ps, against 681 to 823 ps and
   about 430 ps before. It is built to global routing (setup -15.9 ps,
-  hold -4.1 ps on the global routes), not yet routed in detail. The partition's tree is still about 35 ps over its share after
-  the trials of `runs/athi_port_cts_4.rst`, whose settings are in the flow
-  but not yet built.
+  hold -4.1 ps on the global routes), not yet routed in detail. The
+  partition's tree is built with the settings of `runs/athi_port_cts_4.rst`
+  in route 6.
 - Flat timing (Sign-off 8's netlists): the same setup endpoints as
   sign-off, and hold misses on the crossbar's outputs into the partitions
   at typical and fast, of the same cause as sign-off's at FF.
