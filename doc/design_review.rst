@@ -412,8 +412,8 @@ before the closure work on both levels.
    * - C5
      - The crossbar is placed away from the partitions' pins.
      - the top's floorplan check, and the crossbar's wire lengths before
-       and after; passes at placement with the blockage of
-       *athi_ll place 4*, not yet routed
+       and after; passes on the placement of *athi_ll route 6* (36.8 um),
+       not yet routed
    * - C6
      - The top's ECO cannot change wires.
      - an ECO run that adds buffers and passes routing and lvs, or its

@@ -299,6 +299,14 @@ and macro area.
      - 0
      - 0 (router), 0 (deck)
      - 4,467.5 (sign-off cell area)
+   * - `athi_ll route 6 <athi_ll_route_6.rst>`_
+     - the top on route 6's views from synthesis; tree and its repair; global routing and its hook
+     - +0.2 (flow, global routes)
+     -
+     - -0.3 (flow)
+     - 0
+     -
+     -
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the

@@ -25,8 +25,8 @@ a working session (5 h 29 min in route 5).
   FAIL, on the partition of route 5 and the RTL before the mends. 25 checks
   pass, routing, drc, lvs and IR drop among them. Slack, electrical and
   clock slew are open, each by a few pins or endpoints. Its database was
-  lost with the machine; the top is being built again from synthesis on
-  route 6's views.
+  lost with the machine. The top is built again on route 6's views to
+  global routing (`runs/athi_ll_route_6.rst`).
 - The throughput goal is missed on uniform forwarded traffic: 729.7 flits
   per 1,000 cycles on the worst port against 780
   (`runs/forwarding_throughput_1.rst`).
@@ -68,7 +68,7 @@ commit. Earlier status notes are kept in `runs/history.rst`.
 | top channels | at most 12 um | 6.48 um (six channels) | `make check-figures` |
 | outline goals | 10,554 and 135,310 um2 | 10,553.6 and 135,309.3 um2 | `runs/signoff_9.rst`, `runs/signoff_8.rst` |
 | scan flush | every chain shifts in order | partition 8 chains, 6,113 flops; top 68 chains, 57,127 flops (route 3) | `make scan-flush-athi_port`, `make scan-flush-athi_ll` |
-| top floorplan check | crossbar and allocator within 48.5 um of the band's middle | 56.6 um east on route 5's placement; 36.7 um with the placement blockage now in the flow (placement only) | `make athi_ll-check`, `runs/athi_ll_place_4.rst` |
+| top floorplan check | crossbar and allocator within 48.5 um of the band's middle | 36.8 um on route 6's placement (route 5's: 56.6 um) | `make athi_ll-check`, `runs/athi_ll_route_6.rst` |
 
 ## Open items
 
@@ -78,11 +78,11 @@ Each miss of a limit or goal has a row in `signoff/pending` with its figure.
   the worst port against 780. Each region is read at its head, and a model
   of the crossbar puts every allocator that fits the present transit buffer
   and regions under 780 (`runs/forwarding_throughput_1.rst`). Not mended.
-- The top is to be rebuilt on route 6's partition: the link mends change
-  the partition's views, and route 5's database was lost with the machine.
-  The flow now differs from route 5 by the placement blockage, clock tree 3,
-  and the global routing hook's electrical repair and `test_mode` buffer
-  tree. Its detailed routing takes a session of its own.
+- The top is rebuilt on route 6's partition to global routing (route 6:
+  no overflow, setup +0.2 ps and hold -0.3 ps on the global routes,
+  `runs/athi_ll_route_6.rst`), with the placement blockage, clock tree 3
+  and the global routing hook's repairs that route 5 lacked. Its detailed
+  routing, ECO and sign-off take a session of their own.
 - Two faults found while mending the link, neither yet tested nor mended
   (`doc/design_review.rst`, F6 and F7): a link-down after the allocator has
   seen the credit load but before `xbar_link_up` rises leaves the port
@@ -110,10 +110,6 @@ Each miss of a limit or goal has a row in `signoff/pending` with its figure.
 - Flat timing (Sign-off 8's netlists): the same setup endpoints as
   sign-off, and hold misses on the crossbar's outputs into the partitions
   at typical and fast, of the same cause as sign-off's at FF.
-- The top's floorplan check on route 5's placement (crossbar and allocator
-  56.6 um east of the band's middle); the placement blockage now in the
-  flow brings them within the limit at placement, not yet routed
-  (`runs/athi_ll_place_4.rst`).
 - The block has 287,536 cells as placed against about 210,000: the top's
   own logic is 2.6 times its estimate (the request pools), and clock tree,
   repair and hold buffers add 15% in the partition and 38% at the top.
