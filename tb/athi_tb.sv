@@ -974,8 +974,81 @@ module athi_tb;
   endtask
 
   localparam int FLOOD_NAKS = 1100;
+  localparam int STEP_TIMEOUT = 150;
 
-  // crc errors both ways, sequence gaps, a dropped nak, full windows, lock loss at the far end and a nak flood
+  // mesh flits of every class for one port alone, more than its link can carry
+  function automatic void mesh_saturate(int port);
+    mesh_rate = 1000;
+    for (int c = 0; c < CLASSES; c++) begin
+      mesh_weight[c] = 1;
+      mesh_dests[c].delete();
+      mesh_dests[c].push_back(port);
+    end
+  endfunction
+
+  // the far end spoils every flit it sends while the port fills its window of 127 flits, so that no acknowledgement
+  // arrives, and misses one flit on the way. The nak that ends the spell asks for a replay and opens the window at
+  // once while staging is full, and the far end checks that the replay comes ahead of the flits past the old window.
+  task automatic full_window_nak(input int port);
+    real start;
+    longint orders_before;
+    mesh_saturate(port);
+    #150;
+    orders_before = replay_orders[port];
+    far_blackout[port] = 1;
+    #20;
+    corrupt_from_dut_count[port] = 1;
+    start = $realtime;
+    while (dut_window[port] < WINDOW && $realtime - start < 400.0) #1;
+    note($sformatf("port %0d: window of %0d flits seen beyond the last acknowledgement after %0.1f ns without one", port,
+                   dut_window[port], $realtime - start + 20.0));
+    if (dut_window[port] < WINDOW) fail($sformatf("port %0d: window never filled while no acknowledgement arrived", port));
+    #40;
+    far_blackout[port] = 0;
+    start = $realtime;
+    while (replay_orders[port] == orders_before && $realtime - start < 300.0) #1;
+    if (replay_orders[port] == orders_before) fail($sformatf("port %0d: no replay after the nak that opened the full window", port));
+    mesh_rate = 0;
+    #200;
+  endtask
+
+  // the far end acknowledges in steps of exactly four flits while the port sends to it without pause. Each step
+  // follows the last well inside REPLAY_TIMEOUT and no nak is sent, so no flit may be sent again.
+  task automatic ack_steps(input int port);
+    logic [31:0] errors;
+    int replays_before;
+    longint duplicates_before;
+    longint steps_before;
+    mesh_saturate(port);
+    port_write(port, REG_REPLAY_TIMEOUT, 32'(STEP_TIMEOUT));
+    dut_timeout[port] = STEP_TIMEOUT;
+    ack_stride[port] = 4;
+    #100;
+    port_read(port, REG_ERRORS, errors);
+    replays_before = int'(errors[31:16]);
+    duplicates_before = far_duplicates[port];
+    steps_before = stride_steps[port];
+    #800;
+    port_read(port, REG_ERRORS, errors);
+    note($sformatf("port %0d: %0d acknowledgements in steps of four, %0d replays counted and %0d flits seen again, REPLAY_TIMEOUT %0d",
+                   port, stride_steps[port] - steps_before, int'(errors[31:16]) - replays_before,
+                   far_duplicates[port] - duplicates_before, STEP_TIMEOUT));
+    if (stride_steps[port] - steps_before < 100) begin
+      fail($sformatf("port %0d: only %0d acknowledgements in steps of four", port, stride_steps[port] - steps_before));
+    end
+    if (int'(errors[31:16]) != replays_before || far_duplicates[port] != duplicates_before) begin
+      fail($sformatf("port %0d: %0d replays and %0d flits sent again while the acknowledgement kept advancing in steps of four and no nak was sent, REPLAY_TIMEOUT %0d",
+                     port, int'(errors[31:16]) - replays_before, far_duplicates[port] - duplicates_before, STEP_TIMEOUT));
+    end
+    ack_stride[port] = 0;
+    mesh_rate = 0;
+    port_write(port, REG_REPLAY_TIMEOUT, REPLAY_TIMEOUT_RESET);
+    dut_timeout[port] = int'(REPLAY_TIMEOUT_RESET);
+    #200;
+  endtask
+
+  // crc errors both ways, sequence gaps, a dropped nak, full windows, lock loss at the far end and a nak flood, then
+  // a nak that opens a full window and acknowledgements in steps of four
   task automatic test_replay();
     logic [31:0] errors;
     longint replay_bound;
@@ -987,7 +1060,10 @@ module athi_tb;
     want_ring(2);
     want_inject_spread();
     want_timeout[6] = 150;
-    for (int q = 0; q < POOLS; q++) far_region[7][q] = 64;
+    for (int q = 0; q < POOLS; q++) begin
+      far_region[0][q] = 64;
+      far_region[7][q] = 64;
+    end
     bring_up();
     for (int p = 0; p < PORTS; p++) far_mix(p, 700, 9, 1);
     mesh_mix(400, 0, 8);
@@ -1067,6 +1143,9 @@ module athi_tb;
       fail($sformatf("port 7 ERRORS counts %0d replays for the nak flood, expected %0d to %0d", replays,
                      flood_naks_after_drop[7], replay_bound));
     end
+    full_window_nak(0);
+    ack_steps(0);
+    drain(2000.0);
     check_errors_clear(8'hFF);
   endtask
 
@@ -1121,6 +1200,7 @@ module athi_tb;
     port_read(3, REG_STATUS, data);
     #250;
     transmit_reset_offsets(3);
+    short_transmit_resets(0);
 
     // an unknown control code on each lane in turn beside ALIGN on the others
     for (int lane = 0; lane < LANES; lane++) begin
@@ -1324,6 +1404,31 @@ module athi_tb;
     end
   endtask
 
+  // transmit reset pulses shorter than a core_clk cycle, each at a new phase of core_clk and tx_pclk, while flits
+  // flow both ways. The gearbox must clear on both sides, so the port sends nothing from before the reset again other
+  // than by replay, and the far end's checks of ack_seq, credit totals and replayed content hold.
+  task automatic short_transmit_resets(input int port);
+    longint accepted_before;
+    longint gaps_before;
+    gaps_before = far_gaps[port];
+    for (int k = 0; k < 16; k++) begin
+      real offset;
+      accepted_before = far_accepted[port];
+      #(random_real(60.0, 90.0));
+      @(posedge core_clk);
+      offset = 0.05 + 0.05 * real'(k % 8);
+      #(offset);
+      tx_rst_n[port] = 1'b0;
+      #(random_real(0.1, 0.9 - offset));
+      tx_rst_n[port] = 1'b1;
+      if (far_state[port] != STATE_UP) fail($sformatf("port %0d: link not up after a short transmit reset", port));
+      if (far_accepted[port] == accepted_before) fail($sformatf("port %0d: no flit accepted between short transmit resets", port));
+    end
+    note($sformatf("port %0d: 16 transmit resets shorter than a core_clk cycle, %0d left a gap at the far end", port,
+                   far_gaps[port] - gaps_before));
+    #200;
+  endtask
+
   // port 1 restarted twelve times by its link enable and by its far end, while the mesh and, lightly, two links
   // send it flits. Its far end advertises regions of one to three entries and holds each entry 20 to 120 cycles,
   // so a flit that left without credit shows as a region overfilled.
@@ -1454,6 +1559,33 @@ module athi_tb;
     $display("FIGURE single_pool_flits_per_kcycle %0.1f", minimum);
     if (minimum < PORT_FLITS_GOAL) fail($sformatf("single pool stream moves %0.1f flits per kcycle", minimum));
     drain(2000.0);
+    full_region();
+  endtask
+
+  // region 7 of port 0, 64 entries, filled to the top behind its held output. A flit sent into it without credit
+  // must be dropped and set STATUS.overflow, and the port must still drain and start again.
+  task automatic full_region();
+    real start;
+    far_hold[5][3] = 1;
+    far_single(0, 1000, 7);
+    start = $realtime;
+    while ((far_credit[0][7] != 0 || far_occupancy[5][3] != far_region[5][3]) && $realtime - start < 1000.0) #10;
+    #200;
+    note($sformatf("port 0: far end holds %0d of %0d pool 7 credits, with %0d flits held at the far end of port 5",
+                   far_credit[0][7], dut_region[0][7], far_occupancy[5][3]));
+    if (far_credit[0][7] != 0) fail("port 0: region 7 did not fill behind its held output");
+    far_overdraw[0] = 1;
+    #300;
+    reg_expect(port_address(0, REG_STATUS), 32'(1 << STATUS_OVERFLOW), '1, "STATUS.overflow after a flit sent into the full region 7");
+    port_write(0, REG_STATUS, 32'(1 << STATUS_OVERFLOW));
+    far_hold[5][3] = 0;
+    drain(2000.0);
+    port_write(0, REG_CTRL, 32'h0);
+    wait_drained(0);
+    port_write(0, REG_CTRL, 32'h1);
+    wait_status_up(0);
+    wait_up(8'h01, 800.0);
+    reg_expect(port_address(0, REG_STATUS), 32'h3F, 32'h0B, "port 0 STATUS after the full region");
   endtask
 
   // one output fed by every input while its link replays, and regions that hover at one flit
@@ -1659,7 +1791,7 @@ module athi_tb;
     end
     begin
       int waiting;
-      waiting = sb_queue[9'(stream_index(1, 3, 1))].size() + sb_queue[9'(stream_index(2, 3, 1))].size();
+      waiting = sb_waiting(1, 3, 1) + sb_waiting(2, 3, 1);
       note($sformatf("port 3: far end holds %0d pool 1 flits, advertised %0d, %0d more waiting", far_occupancy[3][1],
                      far_region[3][1], waiting));
       if (waiting == 0) fail("port 3: no class 1 flit waiting behind the held pool");
@@ -1817,7 +1949,7 @@ module athi_tb;
   function automatic int held_between(int input_index, int output_index);
     int count;
     count = 0;
-    for (int c = 0; c < CLASSES; c++) count += sb_queue[9'(stream_index(input_index, output_index, c))].size();
+    for (int c = 0; c < CLASSES; c++) count += sb_waiting(input_index, output_index, c);
     return count;
   endfunction
 

@@ -19,6 +19,7 @@ module athi_tb_far_end
   localparam int LANE_QUEUE = 128;
   localparam int OCCUPANCY_QUEUE = 256;
   localparam int RETRAIN_MARKS = 64;
+  localparam int STRIDE_LULL = 16;
 
   // far transmit clock
   logic far_clk;
@@ -170,6 +171,15 @@ module athi_tb_far_end
   bit holdoff_watch;
   real restart_start_time;
   bit gap_open;
+  int stride_lull;
+  bit tx_reset_pulse;
+
+  // newest seq seen from the dut, and a nak of this end whose replay is still due
+  int dut_newest;
+  bit dut_newest_valid;
+  bit replay_watch;
+  int replay_watch_base;
+  int replay_watch_first;
 
   // credit that the dut can hold for each pool: the region advertised at the link start and the totals sent since
   int start_region [POOLS];
@@ -235,6 +245,7 @@ module athi_tb_far_end
     relock_episode_naks = 0;
     restart_pending = 0;
     holdoff_watch = 0;
+    tx_reset_pulse = 0;
     for (int l = 0; l < LANES; l++) lane_write[l] = 0;
     push_mark = 0;
     retrain_next = 0;
@@ -265,6 +276,9 @@ module athi_tb_far_end
     carrier_watch = 0;
     rotation_count = 0;
     gap_open = 0;
+    stride_lull = 0;
+    dut_newest_valid = 0;
+    replay_watch = 0;
     for (int s = 0; s < 256; s++) rx_seen[s] = 0;
     for (int q = 0; q < POOLS; q++) begin
       rx_last_total[q] = 0;
@@ -553,7 +567,9 @@ module athi_tb_far_end
           far_start_ack_time[PORT] = $realtime;
         end
         STATE_UP: begin
-          if (zero_flit_request[PORT]) begin
+          if (stride_wait()) begin
+            // nothing in this slot
+          end else if (zero_flit_request[PORT]) begin
             zero_flit_request[PORT] = 0;
             push_flit('0, 0);
             corrupted_to_dut[PORT]++;
@@ -588,8 +604,8 @@ module athi_tb_far_end
       int pool;
       nak_now = 0;
       if (state == STATE_UP) begin
-        nak_now = nak_pending;
-        nak_pending = 0;
+        nak_now = nak_pending && !far_blackout[PORT];
+        if (nak_now) nak_pending = 0;
         if (nak_flood[PORT] > 0) begin
           nak_flood[PORT]--;
           nak_now = 1;
@@ -610,7 +626,7 @@ module athi_tb_far_end
         flit = seal(flit);
         if (state == STATE_ACKING && spoil_start_ack[PORT]) flit[0] = ~flit[0];
       end
-      spoil = state == STATE_UP && corrupt_to_dut_all[PORT];
+      spoil = state == STATE_UP && (corrupt_to_dut_all[PORT] || far_blackout[PORT]);
       if (is_data(flit)) begin
         if (corrupt_to_dut_count[PORT] > 0) begin
           corrupt_to_dut_count[PORT]--;
@@ -636,6 +652,10 @@ module athi_tb_far_end
         end
         push_flit(flit, tag);
         if (state == STATE_UP) begin
+          if (nak_now) watch_replay();
+          if (ack_stride[PORT] > 0 && seq_distance(seq_add(expected, -1), ack_delivered) == ack_stride[PORT]) begin
+            stride_steps[PORT]++;
+          end
           ack_delivered = seq_add(expected, -1);
           advertise(flit);
         end
@@ -643,6 +663,58 @@ module athi_tb_far_end
     end
     if (phy_slips[PORT] && lane_write[0] == slot_write) push_control(WORD_IDLE);
   end
+
+  // while the acknowledgement has moved on by less than the stride, the slot stays empty, for at most STRIDE_LULL
+  // slots in a row
+  function automatic bit stride_wait();
+    int moved;
+    if (ack_stride[PORT] == 0) return 0;
+    moved = seq_distance(seq_add(expected, -1), ack_delivered);
+    if (moved > 0 && moved < ack_stride[PORT] && stride_lull < STRIDE_LULL) begin
+      stride_lull++;
+      return 1;
+    end
+    stride_lull = 0;
+    return 0;
+  endfunction
+
+  // a nak that leaves in a good flit while the dut has flits beyond its ack_seq. Until the dut uses this flit it
+  // knows no acknowledgement past that of the good flit before, so a seq more than WINDOW past that one can only be
+  // assigned after the nak and must follow the replay from ack_seq + 1 (interface manual, Link protocol).
+  function automatic void watch_replay();
+    int acknowledged;
+    int beyond;
+    acknowledged = seq_add(expected, -1);
+    beyond = seq_distance(dut_newest, acknowledged);
+    if (!dut_newest_valid || beyond == 0 || beyond > WINDOW) return;
+    replay_watch = 1;
+    replay_watch_base = ack_delivered;
+    replay_watch_first = seq_add(acknowledged, 1);
+  endfunction
+
+  // every flit from the dut with a good crc, before any spoiling by this end. A lock loss at the dut may have taken
+  // the nak, so a flit with retrain = 1 ends the watch.
+  function automatic void check_replay_order(logic [127:0] flit);
+    int seq;
+    bit newer;
+    if (flit_retrain(flit)) replay_watch = 0;
+    if (!is_data(flit)) return;
+    seq = flit_seq(flit);
+    newer = !dut_newest_valid || (seq_distance(seq, dut_newest) > 0 && seq_distance(seq, dut_newest) <= WINDOW);
+    if (replay_watch && seq == replay_watch_first) begin
+      replay_watch = 0;
+      replay_orders[PORT]++;
+    end else if (replay_watch && newer && seq_distance(seq, replay_watch_base) > WINDOW) begin
+      fail($sformatf("port %0d: new seq %0d ahead of the replay from seq %0d asked for by a nak, though the window from ack_seq %0d allowed it only after the nak",
+                     PORT, seq, replay_watch_first, replay_watch_base));
+      replay_watch = 0;
+    end
+    if (newer) begin
+      dut_newest = seq;
+      dut_newest_valid = 1;
+    end
+    dut_window[PORT] = seq_distance(dut_newest, ack_delivered);
+  endfunction
 
   // lock lost 0.5 to 4 ns before the dut's next periodic ALIGN is due here, so that only a few flits carry
   // retrain = 1 before that ALIGN relocks this end, or lost 100 to 200 ns before it
@@ -886,6 +958,7 @@ module athi_tb_far_end
       end
     end
     if (kind == SEQ_DUPLICATE) begin
+      far_duplicates[PORT]++;
       if (!rx_seen[flit_seq(flit)]) begin
         fail($sformatf("port %0d: seq %0d arrives as a duplicate (expected %0d) but was never received in this link start",
                        PORT, flit_seq(flit), expected));
@@ -954,6 +1027,7 @@ module athi_tb_far_end
 
   function automatic void receive_flit(logic [127:0] flit);
     bit spoil;
+    if (state == STATE_UP && crc_good(flit)) check_replay_order(flit);
     spoil = state == STATE_UP && corrupt_from_dut_all[PORT];
     if (is_data(flit) && state == STATE_UP) begin
       if (corrupt_from_dut_count[PORT] > 0) begin
@@ -1022,7 +1096,11 @@ module athi_tb_far_end
     // outputs are judged only once the transmit reset has acted
     if (tx_reset_cycles >= 2) armed = 1;
     if (armed) receive_words();
+    tx_reset_pulse = 0;
   end
+
+  // a transmit reset shorter than a transmit cycle can fall between the edges that sample the pin
+  always @(negedge tx_rst_n) tx_reset_pulse = 1;
 
   function automatic void receive_words();
     logic [127:0] flit;
@@ -1044,7 +1122,7 @@ module athi_tb_far_end
       end
     end
 
-    if (!tx_rst_n || !core_rst_n) begin
+    if (!tx_rst_n || !core_rst_n || tx_reset_pulse) begin
       cadence_valid = 0;
       rotation_count = 0;
       retrain_arrived.delete();

@@ -7,7 +7,10 @@ package athi_tb_pkg;
   localparam int MAX_FLITS = 1 << 18;
   localparam int MAX_EVENTS = 64;
   localparam int ERROR_LIMIT = 8;
-  localparam int STREAMS = 512;
+  // streams of network 1 start at 512. The array size stays a power of two, because with 648 queues the queue
+  // methods under Verilator 5.046 lost their updates.
+  localparam int NETWORK_STREAMS = 512;
+  localparam int STREAMS = 2 * NETWORK_STREAMS;
   localparam logic [7:0] CODE_UNKNOWN = 8'h3C;
   localparam real EXTRA_ALIGN_WINDOW_NS = 100.0;
   localparam real EXTRA_ALIGN_DEADLINE_NS = 28.0;
@@ -142,6 +145,12 @@ package athi_tb_pkg;
   // the far transmitter sends nothing, as in its own transmit reset, and holds its flits back
   bit far_quiet [PORTS];
 
+  // every flit of the far end spoiled, with a nak held back for the first good flit after the spell
+  bit far_blackout [PORTS];
+
+  // the far end sends a flit only once its acknowledgement has moved on by this many, or after a lull
+  int ack_stride [PORTS];
+
   // far-end observations
   longint far_sent_new [PORTS];
   longint far_accepted [PORTS];
@@ -175,6 +184,10 @@ package athi_tb_pkg;
   longint retrain_answered [PORTS];
   real retrain_answer_max_ns [PORTS];
   longint credit_checks [PORTS];
+  longint far_duplicates [PORTS];
+  longint stride_steps [PORTS];
+  longint replay_orders [PORTS];
+  int dut_window [PORTS];
 
   // good flits from the dut in a window at its transmit pins, by their retrain bit
   real retrain_window_from [PORTS];
@@ -242,6 +255,12 @@ package athi_tb_pkg;
       bad_code_lane[p] = 0;
       nak_flood[p] = 0;
       far_quiet[p] = 0;
+      far_blackout[p] = 0;
+      ack_stride[p] = 0;
+      far_duplicates[p] = 0;
+      stride_steps[p] = 0;
+      replay_orders[p] = 0;
+      dut_window[p] = 0;
       retrain_window_from[p] = 0.0;
       retrain_window_until[p] = 0.0;
       window_retrain_flits[p] = 0;
@@ -330,6 +349,7 @@ package athi_tb_pkg;
   byte sb_input [MAX_FLITS];
   byte sb_output [MAX_FLITS];
   byte sb_network [MAX_FLITS];
+  byte sb_in_network [MAX_FLITS];
   byte sb_status [MAX_FLITS];
   int sb_event [MAX_FLITS];
   real sb_pin_in [MAX_FLITS];
@@ -365,18 +385,29 @@ package athi_tb_pkg;
     return {random_word(), 8'(random_word()), 32'(id)};
   endfunction
 
+  // order holds per input, output and class, and for a link input per network, since each pool has its own region
+  function automatic int sb_stream(int input_index, int output_index, int cls, int network);
+    return stream_index(input_index, output_index, cls) + ((input_index != MESH && network == 1) ? NETWORK_STREAMS : 0);
+  endfunction
+
+  function automatic int sb_waiting(int input_index, int output_index, int cls);
+    return sb_queue[10'(sb_stream(input_index, output_index, cls, 0))].size()
+           + sb_queue[10'(sb_stream(input_index, output_index, cls, 1))].size();
+  endfunction
+
   function automatic void sb_add(int id, int input_index, int output_index, int network, logic [127:0] flit);
     int stream;
     sb_flit[id] = end_to_end(flit);
     sb_input[id] = byte'(input_index);
     sb_output[id] = byte'(output_index);
     sb_network[id] = byte'(network);
+    sb_in_network[id] = byte'(flit_network(flit));
     sb_status[id] = SB_PENDING;
     sb_event[id] = 0;
     sb_pin_in[id] = 0.0;
     sb_pin_out[id] = 0.0;
-    stream = stream_index(input_index, output_index, flit_class(flit));
-    sb_queue[9'(stream)].push_back(id);
+    stream = sb_stream(input_index, output_index, flit_class(flit), flit_network(flit));
+    sb_queue[10'(stream)].push_back(id);
   endfunction
 
   function automatic string where_name(int index);
@@ -425,13 +456,14 @@ package athi_tb_pkg;
       fail($sformatf("flit %0d at %s has network %0d, expected %0d", id, where_name(output_index),
                      flit_network(flit), sb_network[id]));
     end
-    stream = stream_index(sb_input[id], output_index, flit_class(sb_flit[id]));
-    while (sb_queue[9'(stream)].size() > 0 && sb_queue[9'(stream)][0] != id) begin
+    stream = sb_stream(sb_input[id], output_index, flit_class(sb_flit[id]), sb_in_network[id]);
+    while (sb_queue[10'(stream)].size() > 0 && sb_queue[10'(stream)][0] != id) begin
       int skipped;
-      skipped = sb_queue[9'(stream)].pop_front();
+      skipped = sb_queue[10'(stream)].pop_front();
       if (sb_event[skipped] == 0) begin
-        fail($sformatf("order: flit %0d from %s class %0d reached %s ahead of flit %0d", id, input_name(sb_input[id]),
-                       flit_class(sb_flit[id]), where_name(output_index), skipped));
+        fail($sformatf("order: flit %0d from %s class %0d%s reached %s ahead of flit %0d", id, input_name(sb_input[id]),
+                       flit_class(sb_flit[id]), (sb_input[id] == MESH) ? "" : $sformatf(" network %0d", sb_in_network[id]),
+                       where_name(output_index), skipped));
         sb_status[skipped] = SB_LOST;
       end else begin
         sb_status[skipped] = SB_LOST;
@@ -439,11 +471,11 @@ package athi_tb_pkg;
         sb_lost++;
       end
     end
-    if (sb_queue[9'(stream)].size() == 0) begin
+    if (sb_queue[10'(stream)].size() == 0) begin
       fail($sformatf("flit %0d missing from its stream queue", id));
       return;
     end
-    void'(sb_queue[9'(stream)].pop_front());
+    void'(sb_queue[10'(stream)].pop_front());
     sb_status[id] = SB_DELIVERED;
     sb_delivered++;
   endfunction
@@ -464,10 +496,12 @@ package athi_tb_pkg;
   function automatic void sb_mark_output(int output_index, int loss_event);
     for (int i = 0; i < ENDPOINTS; i++) begin
       for (int c = 0; c < CLASSES; c++) begin
-        int stream;
-        stream = stream_index(i, output_index, c);
-        for (int k = 0; k < sb_queue[9'(stream)].size(); k++) begin
-          if (sb_event[sb_queue[9'(stream)][k]] == 0) sb_event[sb_queue[9'(stream)][k]] = loss_event;
+        for (int n = 0; n < 2; n++) begin
+          int stream;
+          stream = sb_stream(i, output_index, c, n);
+          for (int k = 0; k < sb_queue[10'(stream)].size(); k++) begin
+            if (sb_event[sb_queue[10'(stream)][k]] == 0) sb_event[sb_queue[10'(stream)][k]] = loss_event;
+          end
         end
       end
     end
@@ -479,8 +513,8 @@ package athi_tb_pkg;
 
   function automatic void sb_mark_all(int loss_event);
     for (int stream = 0; stream < STREAMS; stream++) begin
-      for (int k = 0; k < sb_queue[9'(stream)].size(); k++) begin
-        if (sb_event[sb_queue[9'(stream)][k]] == 0) sb_event[sb_queue[9'(stream)][k]] = loss_event;
+      for (int k = 0; k < sb_queue[10'(stream)].size(); k++) begin
+        if (sb_event[sb_queue[10'(stream)][k]] == 0) sb_event[sb_queue[10'(stream)][k]] = loss_event;
       end
     end
   endfunction
@@ -489,8 +523,8 @@ package athi_tb_pkg;
     int count;
     count = 0;
     for (int stream = 0; stream < STREAMS; stream++) begin
-      for (int k = 0; k < sb_queue[9'(stream)].size(); k++) begin
-        if (sb_event[sb_queue[9'(stream)][k]] == 0) count++;
+      for (int k = 0; k < sb_queue[10'(stream)].size(); k++) begin
+        if (sb_event[sb_queue[10'(stream)][k]] == 0) count++;
       end
     end
     return count;
@@ -500,9 +534,9 @@ package athi_tb_pkg;
     int shown;
     shown = 0;
     for (int stream = 0; stream < STREAMS; stream++) begin
-      while (sb_queue[9'(stream)].size() > 0) begin
+      while (sb_queue[10'(stream)].size() > 0) begin
         int id;
-        id = sb_queue[9'(stream)].pop_front();
+        id = sb_queue[10'(stream)].pop_front();
         if (sb_event[id] == 0) begin
           if (shown < 4) begin
             fail($sformatf("flit %0d from %s class %0d to %s never arrived", id, input_name(sb_input[id]),
