@@ -1,22 +1,25 @@
 name,figure,value
 athi_ll,bench_local_share_1to1,0.501
-athi_ll,bench_local_share_3to1,0.748
+athi_ll,bench_local_share_3to1,0.75
 athi_ll,bench_passthrough_ns,21.5
-athi_ll,bench_port_flits_per_kcycle,790
+athi_ll,bench_port_flits_per_kcycle,729.7
+athi_ll,bench_ring_port_flits_per_kcycle,779.3
 athi_ll,bench_single_pool_flits_per_kcycle,796.7
-athi_ll,cell_area_um2,8923.09
+athi_ll,bench_workload_end_ns,9203
+athi_ll,bench_workload_start_ns,4003
+athi_ll,cell_area_um2,9877.13
 athi_ll,core_area_um2,135047
 athi_ll,die_area_um2,135309
-athi_ll,excepted_endpoints,1045
+athi_ll,excepted_endpoints,1044
 athi_ll,exceptions,15
-athi_ll,hold_slack_ns,-0.010294
+athi_ll,hold_slack_ns,-0.006967
 athi_ll,max_delays_ns,0.8
 athi_ll,period_ns,1
-athi_ll,power_mw,391.844
-athi_ll,setup_slack_ns,-0.008031
+athi_ll,power_mw,400.583
+athi_ll,setup_slack_ns,-0.025596
 athi_ll,synth_cells,47650
-athi_ll,timed_endpoints,42134
-athi_ll,wire_length_um,1.06264e+06
+athi_ll,timed_endpoints,42175
+athi_ll,wire_length_um,1.14496e+06
 athi_port,bench_local_share_1to1,0.501
 athi_port,bench_local_share_3to1,0.75
 athi_port,bench_passthrough_ns,21.5

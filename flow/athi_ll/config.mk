@@ -151,25 +151,28 @@ export HOLD_SLACK_MARGIN    = 5
 export SETUP_SLACK_MARGIN   = 40
 export TNS_END_PERCENT      = 100
 
-# routed-database ECO (flow/athi_ll/route_eco.tcl) on the extracted wires. It changes only cell flavours, which
-# keeps every footprint, pin and wire:
-# - the LVT drivers of nets over the slew or capacitance limit go to SLVT (athi_ll route 3 left 2,414 pins over
-#   0.32 ns at SS on 513 nets, since its flow leaves out repair_design after global routing);
-# - the combinational cells of failing setup paths go from LVT to SLVT (athi_ll route 3: -79.8 to -8.0 ps, 543 cells).
-# Its other repairs (stronger sizes and buffers for slew, hold buffers, delay cells, clock buffers) change wires, and
-# the incremental detailed routing that they need fails here, in a session of its own on the routed database: the
-# router's first pass met 1.6 million violations by 40% of the top (903 changed cells, 2,077 nets to route), and on a
-# copy of the partition (226 hold buffers) 330,100 by 30%, whether or not the untouched nets kept their global
-# routing guides; with the guides cleared it then reported the untouched nets' wires broken and crashed
-# (runs/athi_ll_route_3.rst). They stay off (with ATHI_ECO_REROUTE = 0 the script stops if any is asked for).
+# routed-database ECO (flow/athi_ll/route_eco.tcl) on the extracted wires, rerouting only the nets whose pins
+# changed. The router's first pass still visits the whole die (runs/athi_ll_route_5.rst, ECO 2), so every repair
+# that needs wires belongs in the global routing hook, and this ECO is for the few endpoints left after it.
+# - drivers of nets over the slew or capacitance limit take a stronger size, or a buffer
+# - the combinational cells of failing setup paths go from LVT to SLVT, then the launching registers of paths that
+#   still fail, unless their hold would drop under the margin
+# - endpoints that hold by less than ATHI_ECO_HOLD_MARGIN at either corner get a buffer in front
 export ATHI_ECO_SLEW       = 1
-export ATHI_ECO_SLEW_MODE  = vt
+export ATHI_ECO_SLEW_MODE  = resize
 export ATHI_ECO_SETUP      = 1
-# - the launching registers of paths that still fail go to SLVT unless their hold would drop under the margin
-#   (on route 3's routed database: 2 registers, -8.0 to -3.8 ps in the ECO's own timing)
 export ATHI_ECO_SETUP_REGISTERS = 1
-export ATHI_ECO_HOLD       = 0
-export ATHI_ECO_REROUTE    = 0
+export ATHI_ECO_HOLD       = 1
+export ATHI_ECO_HOLD_MARGIN = 3
+export ATHI_ECO_REROUTE    = 1
+# Three launching registers of the allocator miss setup by 18 to 26 ps at SS after the flavour swaps (athi_ll
+# route 6), into endpoints whose clocks arrive 60 to 90 ps earlier than theirs. Each takes its clock from its own
+# buffer one balance delay upstream, which gains about 32 ps at SS and 15 ps at FF, where their worst hold was
+# 21.5 to 35 ps. The net names are those of clock tree 3's build of route 6.
+export ATHI_ECO_CLOCK_MOVES = u_xbar_alloc.out_pool\[9\]\$$_DFF_P_ clkdelay_net_559 \
+	u_xbar_alloc.inject_grant_class\[0\]\$$_DFF_P_ clkdelay_net_256 \
+	u_xbar_alloc.inject_grant_class\[1\]\$$_DFF_P_ clkdelay_net_256
+export ATHI_ECO_CLOCK_MOVE_CELL = BUFx2_ASAP7_75t_L
 
 # final report: the flow's drop analysis needs a resistance on M8 and M9
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/athi_ll/supply_rc.tcl

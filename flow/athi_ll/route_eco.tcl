@@ -118,6 +118,37 @@ if {$clock_limit ne ""} {
 }
 puts "clock buffers for slew: $clock_buffers"
 
+# early clocks: each register named in ATHI_ECO_CLOCK_MOVES (pairs of register and clock net) takes its clock from
+# a new buffer on the named net, upstream of the balance delays on its own branch
+set clock_moves 0
+set move_cell [[ord::get_db] findMaster [env_or ATHI_ECO_CLOCK_MOVE_CELL BUFx4_ASAP7_75t_L]]
+foreach {register source} [env_or ATHI_ECO_CLOCK_MOVES {}] {
+  set inst [sta::sta_to_db_inst [get_cells -quiet [string map {[ \\[ ] \\]} $register]]]
+  set net [sta::sta_to_db_net [get_nets -quiet $source]]
+  if {$inst eq "NULL" || $inst eq ""} { error "ECO: ATHI_ECO_CLOCK_MOVES names $register, which is no instance" }
+  if {$net eq "NULL" || $net eq ""} { error "ECO: ATHI_ECO_CLOCK_MOVES names $source, which is no net" }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} { error "ECO: $register has no CLK pin" }
+  set tag [eco_name eco_clock]
+  set new [odb::dbNet_create $block eco_net_$tag]
+  $new setSigType CLOCK
+  set buffer [odb::dbInst_create $block $move_cell $tag]
+  set old [[$clock_pin getNet] getName]
+  $clock_pin disconnect
+  $clock_pin connect $new
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "ECO: clock of $register from $old to [$move_cell getName] $tag on $source"
+  incr clock_moves
+}
+if {$clock_moves} {
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+puts "registers on an earlier clock: $clock_moves"
+
 set upsized 0
 set slew_buffers 0
 if {[env_or ATHI_ECO_SLEW 0]} {
