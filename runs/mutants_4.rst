@@ -43,12 +43,23 @@ run                         all          control      survivors
 ==========================  ===========  ===========  =========================
 partition, Sign-off 9       26 of 30     18 of 20     2, 7, 8, 24, 101, 102
 partition, Sign-off 11      27 of 30     20 of 20     7, 8, 24
+partition, function only    28 of 30     20 of 20     8, 24
+(bench of the next commit)
 top, Sign-off 10 (bench of  27 of 30     18 of 20     19, 24, 29, 91, 104
 e0ceb55)
 ==========================  ===========  ===========  =========================
 
-Mutant 7 still survives in *Sign-off 11*: it sits on one of the eight pools
-of the transit buffer, and the check fills only region 7 to 64 entries.
+Mutant 7 still survived *Sign-off 11*: it sits on one of the eight pools of
+the transit buffer, and the check filled only region 7 to 64 entries. The
+``single_pool`` run now takes port 0's pools in pairs, sets the pair's
+regions to 64 entries and the others to 0, fills both and holds each at 63
+flits for 25 trials of one arrival and one ejection, the arrival moved from
+12 cycles before to 12 after the ejection, so that some land in the same
+cycle. It checks overflow on one flit past the full region, no loss or
+reorder, every credit returned and ``drained``. Hand-made copies with the
+stuck bit on pool 0 and on pool 5 fail; the run takes 3.4 s of CPU instead
+of 1. ``signoff run signoff/athi_port.toml --only bench,coverage,mutants -j
+2`` on that bench (26 minutes, a partial run, not a sign-off) catches 7.
 
 The top's survivors are those of ``runs/mutants_3.rst``. A partial run at
 ``-j 1`` on the same commit (``--only bench,coverage,mutants``) also left

@@ -975,6 +975,8 @@ module athi_tb;
 
   localparam int FLOOD_NAKS = 1100;
   localparam int STEP_TIMEOUT = 150;
+  localparam int TOP_OFFSET_FIRST = -12;
+  localparam int TOP_OFFSET_LAST = 12;
 
   // mesh flits of every class for one port alone, more than its link can carry
   function automatic void mesh_saturate(int port);
@@ -1560,6 +1562,8 @@ module athi_tb;
     if (minimum < PORT_FLITS_GOAL) fail($sformatf("single pool stream moves %0.1f flits per kcycle", minimum));
     drain(2000.0);
     full_region();
+    for (int c = 0; c < CLASSES; c++) regions_at_top(c, 4 + (c + 1) % CLASSES);
+    restore_regions();
   endtask
 
   // region 7 of port 0, 64 entries, filled to the top behind its held output. A flit sent into it without credit
@@ -1586,6 +1590,142 @@ module athi_tb;
     wait_status_up(0);
     wait_up(8'h01, 800.0);
     reg_expect(port_address(0, REG_STATUS), 32'h3F, 32'h0B, "port 0 STATUS after the full region");
+  endtask
+
+  // regions first and second of port 0 at 64 entries and the other six empty, since the sizes add up to at most 128.
+  // ROUTE[0] = 8 ejects both pools, each in its own class. Once full behind the blocked classes, each region holds
+  // 63 flits while one flit arrives and one leaves per trial. The send moves against the ejection by one cycle per
+  // trial, so that in some trials the arrival and the grant fall in the same cycle.
+  task automatic regions_at_top(input int first, input int second);
+    logic [CLASSES-1:0] classes;
+    real start;
+    classes = '0;
+    classes[first % CLASSES] = 1'b1;
+    classes[second % CLASSES] = 1'b1;
+
+    // sizes and route while drained
+    port_write(0, REG_CTRL, 32'h0);
+    wait_drained(0);
+    for (int q = 0; q < POOLS; q++) if (q != first && q != second) region_write(0, q, 0, 1);
+    region_write(0, first, 64, 1);
+    region_write(0, second, 64, 1);
+    route_write(0, 0, 8, 1);
+    reg_expect(port_address(0, REG_STATUS), 32'(1 << STATUS_REJECTED), 32'h0, $sformatf("STATUS.rejected after sizing regions %0d and %0d", first, second));
+    port_write(0, REG_CTRL, 32'h1);
+    wait_status_up(0);
+    wait_up(8'h01, 800.0);
+
+    // fill behind the blocked classes
+    for (int c = 0; c < CLASSES; c++) if (classes[c]) mesh_block[c] = 1;
+    for (int q = 0; q < POOLS; q++) far_weight[0][q] = (q == first || q == second) ? 1 : 0;
+    far_rate[0] = 1000;
+    start = $realtime;
+    while ((far_credit[0][first] != 0 || far_credit[0][second] != 0) && $realtime - start < 1000.0) #10;
+    far_rate[0] = 0;
+    if (far_credit[0][first] != 0 || far_credit[0][second] != 0) begin
+      fail($sformatf("port 0: regions %0d and %0d did not fill behind blocked ejection", first, second));
+    end
+    #50;
+    @(posedge core_clk);
+    eject_one(classes);
+
+    // one arrival and one grant in each region per trial
+    for (int offset = TOP_OFFSET_FIRST; offset <= TOP_OFFSET_LAST; offset++) begin
+      await_credit(first, second, 1);
+      fork
+        begin
+          repeat (offset > 0 ? offset : 0) @(posedge core_clk);
+          eject_one(classes);
+        end
+        begin
+          repeat (offset < 0 ? -offset : 0) @(posedge core_clk);
+          send_each(first, second);
+        end
+      join
+    end
+
+    // full, then one flit without credit for each region
+    await_credit(first, second, 1);
+    send_each(first, second);
+    await_credit(first, second, 0);
+    #100;
+    for (int c = 0; c < CLASSES; c++) begin
+      int pool;
+      if (!classes[c]) continue;
+      pool = (first % CLASSES == c) ? first : second;
+      far_single(0, 0, pool);
+      far_overdraw[0] = 1;
+      far_burst[0] = 1;
+      start = $realtime;
+      while (far_overdraw[0] && $realtime - start < 300.0) #5;
+      far_burst[0] = 0;
+      #150;
+      reg_expect(port_address(0, REG_STATUS), 32'(1 << STATUS_OVERFLOW), '1,
+                 $sformatf("STATUS.overflow after a flit sent into the full region %0d", pool));
+      port_write(0, REG_STATUS, 32'(1 << STATUS_OVERFLOW));
+    end
+
+    // drain and every credit back
+    for (int c = 0; c < CLASSES; c++) mesh_block[c] = 0;
+    drain(2000.0);
+    #100;
+    for (int q = 0; q < POOLS; q++) begin
+      if (far_credit[0][q] != dut_region[0][q]) begin
+        fail($sformatf("port 0: far end holds %0d of %0d pool %0d credits after the regions drained", far_credit[0][q],
+                       dut_region[0][q], q));
+      end
+    end
+    note($sformatf("port 0: regions %0d and %0d filled to 64 and drained", first, second));
+  endtask
+
+  // mesh_ej_ready high for three cycles, one class at a time, takes exactly one flit of each class. The block offers
+  // in the cycle after it has seen ready twice, and only one class at a time.
+  task automatic eject_one(input logic [CLASSES-1:0] classes);
+    for (int c = 0; c < CLASSES; c++) begin
+      if (!classes[c]) continue;
+      mesh_block[c] = 0;
+      repeat (3) @(posedge core_clk);
+      mesh_block[c] = 1;
+    end
+  endtask
+
+  // one flit in each pool, the second as soon as the first has left
+  task automatic send_each(input int first, input int second);
+    real start;
+    start = $realtime;
+    far_single(0, 0, first);
+    far_burst[0] = 1;
+    while (far_burst[0] != 0 && $realtime - start < 200.0) #0.5;
+    far_single(0, 0, second);
+    far_burst[0] = 1;
+    while (far_burst[0] != 0 && $realtime - start < 200.0) #0.5;
+    if (far_burst[0] != 0) fail($sformatf("port 0: far end sent no flit in pools %0d and %0d", first, second));
+    far_burst[0] = 0;
+  endtask
+
+  task automatic await_credit(input int first, input int second, input int credit);
+    real start;
+    start = $realtime;
+    while ((far_credit[0][first] != credit || far_credit[0][second] != credit || far_burst[0] != 0)
+           && $realtime - start < 400.0) #1;
+    if (far_credit[0][first] != credit || far_credit[0][second] != credit || far_burst[0] != 0) begin
+      fail($sformatf("port 0: far end holds %0d and %0d credits of pools %0d and %0d, expected %0d each",
+                     far_credit[0][first], far_credit[0][second], first, second, credit));
+      far_burst[0] = 0;
+    end
+    repeat (8) @(posedge core_clk);
+  endtask
+
+  task automatic restore_regions();
+    port_write(0, REG_CTRL, 32'h0);
+    wait_drained(0);
+    for (int q = 0; q < POOLS; q++) if (dut_region[0][q] > 16) region_write(0, q, 16, 1);
+    for (int q = 0; q < POOLS; q++) if (dut_region[0][q] <= 16) region_write(0, q, 16, 1);
+    route_write(0, 0, 5, 1);
+    port_write(0, REG_CTRL, 32'h1);
+    wait_status_up(0);
+    wait_up(8'h01, 800.0);
+    reg_expect(port_address(0, REG_STATUS), 32'h3F, 32'h0B, "port 0 STATUS after the regions at the top");
   endtask
 
   // one output fed by every input while its link replays, and regions that hover at one flit
@@ -2347,7 +2487,7 @@ module athi_tb;
         test_resets_core();
       end
       "single_pool": begin
-        watchdog_ns = 14000.0;
+        watchdog_ns = 40000.0;
         test_single_pool();
       end
       "oversubscribe": begin
