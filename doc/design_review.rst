@@ -407,8 +407,9 @@ before the closure work on both levels.
    * - C4
      - A detailed routing of nearly four hours makes a full rebuild longer
        than a working session.
-     - the stage times of one ``make signoff``; open, the router's passes
-       are read in *athi_ll route 5*
+     - the stage times of one ``make signoff``; open: the top's detailed
+       routing took 1 h 46 min in *athi_ll route 6* with the machine to
+       itself, and its rerouting ECO as long again
    * - C5
      - The crossbar is placed away from the partitions' pins.
      - the top's floorplan check, and the crossbar's wire lengths before
@@ -417,9 +418,10 @@ before the closure work on both levels.
    * - C6
      - The top's ECO cannot change wires.
      - an ECO run that adds buffers and passes routing and lvs, or its
-       record; *athi_ll route 5* ECO 2 routes 1,159 changed nets with the
-       other wires kept, but its rerouting costs as much as a full
-       routing and was stopped in its second pass
+       record; the rerouting ECO of *athi_ll route 6* (45 hold buffers,
+       3 slew buffers, 9 resized drivers, 3 clock buffers, 133 nets) ends
+       with no router violation in 1 h 44 min; sign-off's routing and lvs
+       are not yet run on it
 
 Protocol models
 ---------------

@@ -1,13 +1,13 @@
-athi_ll route 6: the top on route 6's partition, to global routing
-===================================================================
+athi_ll route 6: the top on route 6's partition
+===============================================
 
 The machine had been replaced and held no build, and the link mends change
 the partition's views, so the top was built again from synthesis on the views
 of *athi_port route 6* (commit d7be484): ``make athi_ll-cts`` at 8 threads,
 then ORFS's ``grt`` at the 14 threads of ``TOP_ROUTE_CORES``, with the global
 routing hook (``flow/athi_ll/grt_repair.tcl``). The top's RTL and flow are
-those of *athi_ll clock tree 3*. Detailed routing is left for a session of
-its own.
+those of *athi_ll clock tree 3*. Detailed routing followed in the next
+session, from the saved global routes.
 
 ==========================  ==========  =======================================
 stage                       minutes     result
@@ -32,8 +32,69 @@ and -0.3 ps instead of -15.9 ps and -4.1 ps, with the same routing load (M2
 slew limit on the global routes and none over the capacitance limit. ``make athi_ll-check`` passes on this placement, in both modes of the
 constraint check as well.
 
-The database ``5_1_grt.odb`` in ``build/athi_ll`` is the input of the next
-detailed routing (``do-5_2_route`` at 14 threads, then the top's ECO, fill
-and finish as ``make athi_ll-route`` runs them). It lives only in the build
-folder; a new machine rebuilds it with ``make athi_ll-cts`` and ORFS's
-``grt`` in about 75 minutes.
+Detailed routing
+----------------
+
+ORFS's ``do-5_2_route`` at 14 threads on ``5_1_grt.odb`` (commit e0ceb55),
+beside one thread of function runs (the top's bench and mutants, then a
+helper's bench builds):
+
+==========  ======  ======  ======  ======  ======  ======  ======
+pass        0       1       2       3       4       5       6
+==========  ======  ======  ======  ======  ======  ======  ======
+minutes     26      37      24      13      4       0.2     1
+markers     37,903  7,351   5,454   293     2       2       0
+==========  ======  ======  ======  ======  ======  ======  ======
+
+The router ended with no violation in 1 h 46 min (21 h 53 min of CPU, 22.9
+GB at most): 1,144,959 um of wire and 953,268 vias. Route 5 took 5 h 29 min
+for about as many first-pass markers (37,339); it ran beside other jobs, and
+its first pass alone took 99 minutes.
+
+The routed-database ECO in the configuration of that commit (flavours only)
+read setup -38.8 ps (TNS -505.3 ps) and hold -7.0 ps on the extracted wires.
+It moved 6 LVT drivers over the slew limit, 65 cells of failing paths and 2
+launching registers to SLVT, for setup -25.6 ps, and fill, final report and
+GDS followed (6 minutes). That database is *Sign-off 10*.
+
+Routed-database ECO with rerouting
+----------------------------------
+
+*Sign-off 10* left three allocator registers (``out_pool[9]``,
+``inject_grant_class[0]`` and ``[1]``) 18 to 26 ps short into endpoints
+clocked 60 to 90 ps earlier, 16 hold endpoints and 7 slew pins. The top's
+ECO now reroutes (commit 1f2037f): it runs from the database before the
+flavour ECO, at 14 threads, as ``make athi_ll-route`` has it::
+
+    step                       result
+    early clocks               3 registers to a BUFx2 one balance delay
+                               upstream (ATHI_ECO_CLOCK_MOVES)
+    slew, rounds 1 to 3        11 drivers over a limit: 9 resized, 3 buffers
+    setup, flavours            65 cells and 1 register to SLVT
+                               (out_pool[9] kept at LVT: its hold at FF
+                               would be -0.9 ps); setup -12.8 ps, TNS -32.5
+    hold                       45 endpoints under 3 ps, 45 buffers
+    nets rerouted              133 (59 cells new, resized or moved)
+
+The incremental detailed routing ended with no violation in 1 h 44 min at
+14 threads (first pass 27 minutes, 5,400 markers; 3,700 after the second
+and third passes, 3 after the fourth): 1,145,181 um of wire and 954,064
+vias. Fill, final report and GDS followed (7 minutes). Like route 5's ECO 2,
+the first passes visit the whole die, so the ECO costs about as much as the
+routing itself.
+
+This database is **not signed off**: the session's time ran out before
+``signoff run`` could be started on it, and the flow's final report writes
+no timing. What stands for it is the ECO's own timing before rerouting
+(setup -12.8 ps at SS on ``g_output[0].u_tx_arbiter.room[3]`` and
+``inject_grant_valid`` into ``s1_grant[63]`` and ``[79]``, no slew or
+capacitance pin over its limit, hold buffered to 3 ps) and the router's
+clean end.
+
+The next round was tried in timing only, on *Sign-off 10*'s database and
+parasitics (OpenSTA in the flow's session, not a flow step): the same three
+moves plus ``inject_grant_valid`` to ``clkdelay_net_239``,
+``g_output[0].u_tx_arbiter.room[3]`` to ``clkdelay_net_335`` and a BUFx2
+behind ``s1_grant[63]`` on its own leaf net (a later capture, 41 ps of
+setup slack out of it) read setup +0.8 ps at SS, with hold from the moved
+registers at FF 11.8 to 30.7 ps. It needs another incremental routing.

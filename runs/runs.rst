@@ -299,14 +299,14 @@ and macro area.
      - 0
      - 0 (router), 0 (deck)
      - 4,467.5 (sign-off cell area)
-   * - `athi_ll route 6 <athi_ll_route_6.rst>`_
-     - the top on route 6's views from synthesis; tree and its repair; global routing and its hook
-     - +0.2 (flow, global routes)
-     -
-     - -0.3 (flow)
+   * - `athi_ll route 6 <athi_ll_route_6.rst>`_ (`signoff_10.rst`_)
+     - the top on route 6's views from synthesis; detailed routing in 1 h 46 min; flavour ECO, Sign-off 10 FAIL; rerouting ECO routed clean, not signed off
+     - -25.6 (sign-off, SS); -12.8 after the rerouting ECO (its own timing)
+     - -255.4 (sign-off); -32.5 (ECO)
+     - -7.0 (sign-off, FF)
      - 0
-     -
-     -
+     - 0 (router), 0 (deck)
+     - 9,877.1 (sign-off cell area)
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the
@@ -323,7 +323,10 @@ same terms, are `signoff_6.rst`_. The top's next power grid, tried on route 3's
 database rebuilt with it, is `athi_ll_grid_2.rst`_ (after `athi_ll_grid_1.rst`_).
 The partition against its outline goal is `signoff_7.rst`_, and the top of
 route 5 after its flavour ECO is `signoff_8.rst`_. The partition with the link mends (route 6) is
-signed off in `signoff_9.rst`_.
+signed off in `signoff_9.rst`_, and again with the bench's new checks in
+`signoff_11.rst`_. The top of route 6 after its flavour ECO is
+`signoff_10.rst`_, and the mutant checks of the link mends are
+`mutants_4.rst`_.
 
 .. _mutants_1.rst: mutants_1.rst
 .. _mutants_2.rst: mutants_2.rst
@@ -338,6 +341,9 @@ signed off in `signoff_9.rst`_.
 .. _signoff_6.rst: signoff_6.rst
 .. _signoff_7.rst: signoff_7.rst
 .. _signoff_8.rst: signoff_8.rst
+.. _signoff_10.rst: signoff_10.rst
+.. _signoff_11.rst: signoff_11.rst
+.. _mutants_4.rst: mutants_4.rst
 .. _signoff_9.rst: signoff_9.rst
 .. _athi_ll_grid_2.rst: athi_ll_grid_2.rst
 .. _athi_ll_grid_1.rst: athi_ll_grid_1.rst

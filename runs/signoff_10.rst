@@ -71,5 +71,5 @@ The setup misses come from three allocator registers whose clocks arrive 60
 to 90 ps after those of their endpoints: each sits behind three or four
 balance delays of clock tree 3. The hold misses want buffers and the slew
 pins stronger drivers, both of which change wires, so route 6 takes the
-routed-database ECO with rerouting (``runs/athi_ll_route_6.rst``) and is
-signed off again in *Sign-off 12*.
+routed-database ECO with rerouting (``runs/athi_ll_route_6.rst``), whose
+database is routed clean but not yet signed off.

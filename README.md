@@ -8,31 +8,31 @@ of one hardened partition (`athi_port`) and a top (`athi_ll`) that holds the
 crossbar, its allocator, the mesh queues and the register port, with 40 SRAM
 macros.
 
-![athi_ll route 5, routed and filled: the eight partitions drawn from their abstracts, the band between them with the mesh queues' register files at its west end](runs/pictures/athi_ll_route_5.png)
+![athi_ll route 6 after its rerouting ECO, routed and filled: the eight partitions drawn from their abstracts, the band between them with the mesh queues' register files at its west end](runs/pictures/athi_ll_route_6.png)
 
 ## Status
 
-Release 1.0 is not declared. The RTL now holds the mends of the link
-restart, the transmit and lane resets and the extra ALIGN. The partition is
-rebuilt with them and signs off; the top's RTL is unchanged by them, but its
-layout is not yet rebuilt on the new partition, and `make signoff` has not
-been run from a clean checkout, since the top's detailed routing alone takes
-a working session (5 h 29 min in route 5).
+Release 1.0 is not declared. The RTL holds the mends of the link restart,
+the transmit and lane resets and the extra ALIGN. The partition is rebuilt
+with them and signs off. The top is rebuilt on the new partition and routed
+(route 6); it does not sign off yet, and `make signoff` has not been run
+from a clean checkout.
 
 - `athi_port` (route 6): **SIGNOFF PASS**, with the outline goal
   (`runs/signoff_9.rst`).
-- `athi_ll` (route 5 after its flavour ECO, `runs/signoff_8.rst`): SIGNOFF
-  FAIL, on the partition of route 5 and the RTL before the mends. 25 checks
-  pass, routing, drc, lvs and IR drop among them. Slack, electrical and
-  clock slew are open, each by a few pins or endpoints. Its database was
-  lost with the machine. The top is built again on route 6's views to
-  global routing (`runs/athi_ll_route_6.rst`).
+- `athi_ll` (route 6 after its flavour ECO, `runs/signoff_10.rst`):
+  SIGNOFF FAIL. 25 checks pass, routing, drc, lvs, IR drop and clocks among
+  them. Setup misses by 25.6 ps on 18 endpoints, hold by 7.0 ps on 16, and 7
+  pins are over the slew limit at SS. The ECO with rerouting that answers
+  them (`runs/athi_ll_route_6.rst`) is routed clean but not signed off: its
+  own timing reads setup -12.8 ps on three endpoints and no slew pin over.
 - The throughput goal is missed on uniform forwarded traffic: 729.7 flits
   per 1,000 cycles on the worst port against 780
   (`runs/forwarding_throughput_1.rst`).
-- The project's own checks (on Sign-off 8): the `core_clk` tree misses its
-  flat insertion, skew and partition limits; the lane and transmit clocks,
-  the 48 Gray pointer buses, the SLVT share and the IR split meet theirs.
+- The project's own checks were last run on Sign-off 8 (route 5): the
+  `core_clk` tree missed its flat insertion, skew and partition limits; the
+  lane and transmit clocks, the 48 Gray pointer buses, the SLVT share and
+  the IR split met theirs. They are not yet run on route 6.
 
 The figures below come from the runs named. Each run record names its
 commit. Earlier status notes are kept in `runs/history.rst`.
@@ -47,17 +47,17 @@ commit. Earlier status notes are kept in `runs/history.rst`.
 | local share at RATIO 1:1 and 3:1 | within 0.05 | 0.501 and 0.750 | bench `+test=ratio`, Sign-off 9 |
 | lane clock tolerance | no flit lost at ±200 ppm and skew across the deskew range | 173,451 flits checked, 10 to 19 slips per lane, BENCH PASS | `make bench-ppm`, `doc/handover/lane_clock_tolerance.rst` |
 | coverage, lines and branches | 90% at each level | 100% and 100% at both levels | `runs/signoff_9.rst` (partition), `runs/mutants_3.rst` |
-| mutants caught, all and control | 26 of 30, 14 of 20 | partition 26 and 18, top 27 and 18 | `runs/signoff_9.rst`, CI's function run at 31b44dc (top) |
+| mutants caught, all and control | 26 of 30, 14 of 20 | partition 27 and 20 (Sign-off 11), 28 and 20 on the latest bench (function run); top 27 and 18 (Sign-off 10) | `runs/mutants_4.rst` |
 | partition cells | 24,000 (estimate) | 24,081 at first synthesis (`EB_DEPTH` 12), 28,124 as placed (route 6, taps and fill apart) | `runs/athi_port_synth_1.rst`, `runs/athi_port_route_6.rst` |
 | top's own cells | 18,000 (estimate); the plan allows 36,000 since the design review added the allocator's request pools (68 pools of 8 tags) | 47,650 at synthesis, 65,992 as placed | Sign-off 8, route 5 |
 | block cells as placed | about 210,000 | 287,536 (top 65,992 and 8 x 27,693, with clock tree, repair and hold buffers; 27,688 taps, decaps and fill cells apart), 40 SRAM macros | route 5 |
 | partition slack, routed | not negative | func setup +7.4 ps (SS), hold +2.7 ps (FF) | `runs/signoff_9.rst` |
-| top slack, routed | not negative | func setup -15.1 ps (SS, 2 endpoints), hold -18.7 ps (SS, one scan input), -24.2 ps (FF, 183 crossbar outputs into two partitions) | `runs/signoff_8.rst` |
-| routing, drc, lvs | clean | both levels: no router or checker marker, drc and lvs pass | `runs/signoff_9.rst`, `runs/signoff_8.rst` |
-| slew and capacitance | Liberty's (0.32 ns, 46.08 fF) | partition met (route 6); top 165 pins over 0.32 ns at SS, 7 outputs over 46.08 fF | `runs/signoff_9.rst`, `runs/signoff_8.rst` |
-| clock slew | 60 ps at TT | partition 31.8 ps (route 6); top 89.7 ps on 15 of 8,229 pins | `runs/signoff_9.rst`, `runs/signoff_8.rst` |
-| IR drop | 3% in all, shared 1% partition and 2% top | partition 0.69% VDD and 0.85% VSS (route 6), top 1.79% VDD and 1.88% VSS; 2.69% in all with route 5's partition | `runs/signoff_9.rst`, `runs/signoff_8.rst`, `make check-figures` |
-| power | none set | 38.25 mW a partition (route 6), 392.8 mW the block with route 5's (TT workload) | `runs/signoff_9.rst`, `runs/signoff_8.rst` |
+| top slack, routed | not negative | func setup -25.6 ps (SS, 18 endpoints), hold -7.0 ps (FF, 16 endpoints); after the rerouting ECO -12.8 ps setup in the ECO's own timing, not signed off | `runs/signoff_10.rst`, `runs/athi_ll_route_6.rst` |
+| routing, drc, lvs | clean | both levels: no router or checker marker, drc and lvs pass | `runs/signoff_11.rst`, `runs/signoff_10.rst` |
+| slew and capacitance | Liberty's (0.32 ns, 46.08 fF) | partition met (route 6); top 7 pins over 0.32 ns at SS, none over 46.08 fF | `runs/signoff_11.rst`, `runs/signoff_10.rst` |
+| clock slew | 60 ps at TT | partition 31.8 ps, top 46.2 ps (route 6) | `runs/signoff_11.rst`, `runs/signoff_10.rst` |
+| IR drop | 3% in all, shared 1% partition and 2% top | partition 0.69% VDD and 0.85% VSS, top 1.81% VDD and 1.88% VSS (route 6) | `runs/signoff_11.rst`, `runs/signoff_10.rst` |
+| power | none set | 38.25 mW a partition, 400.6 mW the block (route 6, TT workload) | `runs/signoff_11.rst`, `runs/signoff_10.rst` |
 | `core_clk`, flat, slow corner | insertion 595 ps (250 in a partition), skew 100 ps | 797.6 ps (277.8 in a partition), skew 174.6 ps | `make check-clocks` on Sign-off 8 |
 | lane clocks, flat, slow corner | 350 ps, 80 ps | 202.8 ps, 22.9 ps | `make check-clocks` on Sign-off 8 |
 | transmit clocks, flat, slow corner | 350 ps (250 in a partition), 80 ps | 111.5 ps, 10.1 ps | `make check-clocks` on Sign-off 8 |
@@ -78,25 +78,16 @@ Each miss of a limit or goal has a row in `signoff/pending` with its figure.
   the worst port against 780. Each region is read at its head, and a model
   of the crossbar puts every allocator that fits the present transit buffer
   and regions under 780 (`runs/forwarding_throughput_1.rst`). Not mended.
-- The top is rebuilt on route 6's partition to global routing (route 6:
-  no overflow, setup +0.2 ps and hold -0.3 ps on the global routes,
-  `runs/athi_ll_route_6.rst`), with the placement blockage, clock tree 3
-  and the global routing hook's repairs that route 5 lacked. Its detailed
-  routing, ECO and sign-off take a session of their own.
+- Top slack (route 6): the routed-database ECO with rerouting leaves
+  setup -12.8 ps in its own timing on two allocator launch registers into
+  `s1_grant[63]` and `[79]`; a next round of three more clock moves reads
+  +0.8 ps in timing only (`runs/athi_ll_route_6.rst`). Its database is not
+  signed off.
 - Two faults found while mending the link, neither yet tested nor mended
   (`doc/design_review.rst`, F6 and F7): a link-down after the allocator has
   seen the credit load but before `xbar_link_up` rises leaves the port
   without grants in the following DOWN, and a `core_rst_n` pulse shorter
   than about 20 ns while `reg_ack` is high can repeat a register access.
-- Top slack, slew and clock slew (Sign-off 8): the hold misses at FF are
-  the crossbar's output registers into two partitions, which clock gates
-  and the register tree put 42 ps after the partitions' pins; the setup
-  misses are two allocator grant endpoints whose cells are all SLVT. The
-  fixes are buffers, stronger sizes and delay cells on the routed top. The
-  routed-database ECO now makes them with an incremental detailed routing
-  (route 5 ECO 2, `runs/athi_ll_route_5.rst`), but its rerouting costs as
-  much as a full routing, so ECO 2 was stopped in its second pass; these
-  repairs belong in the global routing hook of the next routing.
 - `core_clk` flat (slow corner): insertion 797.6 ps against 595, skew
   174.6 ps against 100, 277.8 ps in a partition against 250 (Sign-off 8).
   The top's next tree (`runs/athi_ll_cts_3.rst`) starts in the band's
@@ -113,7 +104,9 @@ Each miss of a limit or goal has a row in `signoff/pending` with its figure.
 - The block has 287,536 cells as placed against about 210,000: the top's
   own logic is 2.6 times its estimate (the request pools), and clock tree,
   repair and hold buffers add 15% in the partition and 38% at the top.
-- Flow time: the top's detailed routing takes 4 to 5.5 hours. Its first
+- Flow time: the top's detailed routing took 1 h 46 min in route 6 with the
+  machine to itself and 5.5 hours in route 5 beside other jobs, and its
+  rerouting ECO as long again. Its first
   three passes reroute every net of every region that holds a marker, and
   the markers lie across the crossbar's area. More global routing room on
   M2 took the first pass's markers from 37,339 to 33,956 only
