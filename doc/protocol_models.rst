@@ -129,9 +129,10 @@ Link start model
 
 ``link_start.m`` has one port and the crossbar's column for it in core
 cycles, for one pool with a far region of 2 entries. In every cycle the far
-end can move the port from START to ACKING or from ACKING to UP, a link-down
-event can take it to DOWN from any other state, the far end can free a region
-entry, and the gearbox can refuse a flit. The crossbar grants the port a flit
+end can move the port from START to ACKING or from ACKING to UP, a good
+``START`` can take it from UP to DOWN, the host can clear the link enable,
+which takes it to DOWN from any state and holds it there, the far end can free
+a region entry, and the gearbox can refuse a flit. The crossbar grants the port a flit
 in any cycle in which the rules below allow it. In the second start state
 every input offers the port a flit in every cycle, so the crossbar grants
 whenever it may.
@@ -143,6 +144,11 @@ The model follows these rules of the interface manual and delays of the RTL:
   in the first 5 cycles after the port entered ACKING, until the first credit
   load has reached the allocator. It then grants nothing until
   ``xbar_link_up`` rises, and afterwards only with a credit.
+- The allocator's load mark, which stops the grants without a credit check,
+  is set by the first load and cleared when ``xbar_link_up`` falls. A port
+  that went down after entering ACKING and before ``xbar_link_up`` rose
+  raises it for one cycle once its eight loads are sent, and the mark clears
+  6 cycles after that.
 - A grant reaches staging 6 cycles after it is made, so the last flit granted
   without a credit check reaches staging 10 cycles after the port entered
   ACKING.
@@ -166,8 +172,10 @@ RTL, not derived by the model. With them, the 16 cycles before
 The checks are that no flit granted without a credit is sent, no data flit
 arrives for a full region, a returned credit never takes the count above the
 region, credits + credited flits on their way or in staging + region
-occupancy = region size while ``xbar_link_up`` is high, and from every state
-a state is reachable in which ``xbar_link_up`` is high.
+occupancy = region size while ``xbar_link_up`` is high, a port in DOWN is
+refused by the crossbar for fewer than 12 cycles in a row (the longest
+refusal is 9 cycles), and from every state a state is reachable in which
+``xbar_link_up`` is high.
 
 Ring model
 ----------
@@ -196,11 +204,11 @@ Results
 -------
 
 The figures below are from one ``make -C model model model-variants`` run with
-rumur 2025.02.02 and 4 threads on the shared build machine, which took 376 s
-in all. The run without resets spends 102 s in the search and the rest in the
-liveness proof, and it leaves the least margin under the 300 s limit (266 s
-in an earlier run on a busier machine). The state ranges of the variants
-cover that run and eight more runs of each variant's verifier.
+rumur 2025.02.02 and 4 threads on the shared build machine, which took 352 s
+in all, beside other runs. The run without resets leaves the least margin
+under the 300 s limit (266 s in an earlier run on a busier machine). The
+state ranges of the variants cover that run and earlier runs of each
+variant's verifier, and those of ``link_start_no_cancel`` six runs.
 
 .. list-table::
    :header-rows: 1
@@ -214,26 +222,26 @@ cover that run and eight more runs of each variant's verifier.
    * - ``link_messages``
      - as written
      - 8,811,184
-     - 143 s
+     - 137 s
      - no error
    * - ``link_messages_no_reset``
      - ``RESETS`` false
      - 5,864,420
-     - 168 s
+     - 153 s
      - no error
    * - ``tx_pipeline``
      - as written
      - 1,066,624
-     - 27 s
+     - 26 s
      - no error
    * - ``link_ring``
      - as written
      - 65,536
-     - 2 s
+     - 1 s
      - no error
    * - ``link_start``
      - as written
-     - 5,429
+     - 7,265
      - under 1 s
      - no error
    * - ``link_messages_no_holdoff``
@@ -248,7 +256,7 @@ cover that run and eight more runs of each variant's verifier.
      - replay of an unwritten retry entry
    * - ``tx_pipeline_stale_fields``
      - ``FIELDS_RENEWED`` false
-     - 170 to 630
+     - 170 to 910
      - under 1 s
      - replay carries stale fields
    * - ``link_ring_one_network``
@@ -263,19 +271,24 @@ cover that run and eight more runs of each variant's verifier.
      - deadlock
    * - ``link_start_early_issue``
      - ``DISCARD_UNTIL_LINK_UP`` false
-     - 160 to 420
+     - 60 to 420
      - under 1 s
      - data flit sent without a credit
    * - ``link_start_short_wait``
      - ``UP_WAIT`` 8
-     - 570 to 700
+     - 570 to 880
      - under 1 s
      - data flit sent without a credit
    * - ``link_start_staging_guard``
      - ``DOWN_IGNORES_STAGING`` false
-     - 5,173
+     - 6,659
      - under 1 s
      - the link never comes up (liveness)
+   * - ``link_start_no_cancel``
+     - ``LOAD_CANCEL`` false
+     - 730 to 1,620
+     - under 1 s
+     - a port in DOWN is never granted again
 
 The states of a failing variant, and which check fails first, vary from run
 to run with the thread schedule. A liveness failure is found only after the

@@ -10,7 +10,8 @@ MODEL_LIMIT := 300
 MODEL_RUNS := link_messages link_messages_no_reset tx_pipeline link_ring link_start
 MODEL_VARIANTS := link_messages_no_holdoff tx_pipeline_stale_fields \
 	tx_pipeline_late_retry_write link_ring_one_network link_ring_no_discard \
-	link_start_early_issue link_start_short_wait link_start_staging_guard
+	link_start_early_issue link_start_short_wait link_start_staging_guard \
+	link_start_no_cancel
 MODEL_ALL := $(MODEL_RUNS) $(MODEL_VARIANTS)
 
 .PHONY: model model-variants clean-model
@@ -61,6 +62,9 @@ $(MODEL_BUILD)/link_start_short_wait.m: $(MODEL_SOURCE)/link_start.m
 $(MODEL_BUILD)/link_start_staging_guard.m: $(MODEL_SOURCE)/link_start.m
 	mkdir -p $(MODEL_BUILD)
 	sed 's/DOWN_IGNORES_STAGING: true;/DOWN_IGNORES_STAGING: false;/' $< > $@
+$(MODEL_BUILD)/link_start_no_cancel.m: $(MODEL_SOURCE)/link_start.m
+	mkdir -p $(MODEL_BUILD)
+	sed 's/LOAD_CANCEL: true;/LOAD_CANCEL: false;/' $< > $@
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(MODEL_RUMUR) --output $@ $<

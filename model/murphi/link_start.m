@@ -1,6 +1,6 @@
 -- one port's transmit side and its crossbar column in core cycles, for one
--- pool; the far end's link flits, link-down events, far-end frees and
--- gearbox stalls are inputs of each cycle
+-- pool; the far end's link flits, the link enable, far-end frees and gearbox
+-- stalls are inputs of each cycle
 const
   REGION: 2;
   STAGING: 8;
@@ -9,10 +9,12 @@ const
   LOADS: 8;
   UNCHECKED_CYCLES: 5;
   UP_WAIT: 16;
+  REFUSED_LIMIT: 12;
 
   -- rule switches, each false value gives a failing variant
   DISCARD_UNTIL_LINK_UP: true;
   DOWN_IGNORES_STAGING: true;
+  LOAD_CANCEL: true;
 
 type
   link_t: enum { DOWN, START, ACKING, UP };
@@ -23,6 +25,8 @@ type
   count_t: 0..REGION;
   guard_t: 0..HOLDOFF;
   since_t: 0..UP_WAIT;
+  cancel_t: 0..UNCHECKED_CYCLES;
+  refused_t: 0..REFUSED_LIMIT;
 
 var
   -- every input offers the port a flit in every cycle
@@ -42,6 +46,16 @@ var
   credits: count_t;
   occupancy: count_t;
 
+  -- allocator's load mark, and a cancel pulse on its way to the allocator
+  marked: boolean;
+  cancel: cancel_t;
+
+  -- a start not yet ended by link_up or a cancel pulse
+  open: boolean;
+
+  -- consecutive cycles in DOWN in which the port could be granted nothing
+  refused: refused_t;
+
 function link_up(): boolean;
 begin
   if DISCARD_UNTIL_LINK_UP then
@@ -59,11 +73,18 @@ begin
   return state = UP;
 end;
 
--- the allocator grants without a credit check until the first credit load
--- has reached it
+-- while xbar_link_up is low the allocator grants without a credit check
+-- until the first credit load has set the mark
 function unchecked_allowed(): boolean;
 begin
-  return state = DOWN | state = START | since < UNCHECKED_CYCLES;
+  return !marked;
+end;
+
+-- xbar_link_up pulses in DOWN once the loads of a start that ended before
+-- link_up have all been sent
+function cancel_sent(): boolean;
+begin
+  return LOAD_CANCEL & open & state = DOWN & since >= LOADS;
 end;
 
 function in_flight(): 0..FLIGHT;
@@ -119,21 +140,33 @@ begin
   return NONE;
 end;
 
-ruleset grant: boolean; advance: boolean; fall: boolean; free: boolean; hold: boolean do
+ruleset grant: boolean; advance: boolean; fall: boolean; enable: boolean;
+        free: boolean; hold: boolean do
   rule "core cycle"
     (flood -> (grant = (grant_kind(hold) != NONE)))
     & (!grant | grant_kind(hold) != NONE)
-    & (!advance | state = START | state = ACKING)
-    & (!fall | state != DOWN)
+    & (!advance | ((state = START | state = ACKING) & enable))
+    & (!fall | (state = UP & enable))
     & (!free | occupancy > 0)
     & (!hold | (staged > 0 & issue_allowed()))
   ==>
   var kind: grant_t;
       head: grant_t;
       empty: boolean;
+      pulse: boolean;
   begin
     kind := grant_kind(hold);
     empty := staged = 0;
+    pulse := cancel_sent();
+
+    -- refusals in DOWN
+    if state = DOWN & kind = NONE then
+      if refused < REFUSED_LIMIT then
+        refused := refused + 1;
+      endif;
+    else
+      refused := 0;
+    endif;
 
     -- staging head: sent, discarded or held
     if pops(hold) then
@@ -186,14 +219,21 @@ ruleset grant: boolean; advance: boolean; fall: boolean; free: boolean; hold: bo
     endif;
 
     -- link state
-    if fall then
+    -- the eight credit loads go out after ACKING is entered whatever the
+    -- state, so the count runs on in DOWN
+    if link_up() | pulse then
+      open := false;
+    endif;
+    if since < UP_WAIT then
+      since := since + 1;
+    endif;
+    if state != DOWN & (fall | !enable) then
       state := DOWN;
       guard := HOLDOFF;
-      since := 0;
     else
       switch state
       case DOWN:
-        if guard = 0 & (DOWN_IGNORES_STAGING | empty) then
+        if enable & guard = 0 & (DOWN_IGNORES_STAGING | empty) then
           state := START;
         elsif guard > 0 then
           guard := guard - 1;
@@ -205,6 +245,7 @@ ruleset grant: boolean; advance: boolean; fall: boolean; free: boolean; hold: bo
         if advance then
           state := ACKING;
           since := 0;
+          open := LOAD_CANCEL;
           credits := REGION;
           occupancy := 0;
         endif;
@@ -213,15 +254,26 @@ ruleset grant: boolean; advance: boolean; fall: boolean; free: boolean; hold: bo
         if advance then
           state := UP;
         endif;
-        if since < UP_WAIT then
-          since := since + 1;
-        endif;
-
-      case UP:
-        if since < UP_WAIT then
-          since := since + 1;
-        endif;
       endswitch;
+    endif;
+
+    -- allocator's load mark
+    -- the cancel pulse takes the loads' path and one allocator register
+    -- more, so it clears the mark after the last load has reached it
+    if cancel = 1 then
+      marked := false;
+    endif;
+    if cancel > 0 then
+      cancel := cancel - 1;
+    endif;
+    if pulse then
+      cancel := UNCHECKED_CYCLES;
+    endif;
+    if since = UNCHECKED_CYCLES then
+      marked := true;
+    endif;
+    if link_up() then
+      marked := false;
     endif;
   end;
 endruleset;
@@ -232,7 +284,7 @@ ruleset f: boolean do
     flood := f;
     state := DOWN;
     guard := HOLDOFF;
-    since := 0;
+    since := UP_WAIT;
     for i: flight_t do
       flight[i] := NONE;
     endfor;
@@ -242,11 +294,18 @@ ruleset f: boolean do
     endfor;
     credits := 0;
     occupancy := 0;
+    marked := false;
+    cancel := 0;
+    open := false;
+    refused := 0;
   end;
 endruleset;
 
 invariant "credit conservation"
   link_up() -> credits + checked_held() + occupancy = REGION;
+
+invariant "a port in DOWN is granted again"
+  refused < REFUSED_LIMIT;
 
 liveness "the link comes up"
   link_up();
