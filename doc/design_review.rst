@@ -469,6 +469,13 @@ testbench case.
        has passed, whatever its staging holds.
      - ``make model-variants`` (``link_start_staging_guard``),
        ``+test=oversubscribe``
+   * - A link-down between the credit load and the rise of
+       ``xbar_link_up`` leaves the allocator's load mark set, and the down
+       port is never granted again.
+     - Such a port raises ``xbar_link_up`` for one cycle in DOWN once its
+       eight loads are sent, which clears the mark.
+     - ``make model-variants`` (``link_start_no_cancel``),
+       ``+test=link_faults``
 
 Faults found in the landed design
 ---------------------------------
@@ -516,9 +523,17 @@ reset, which simulation cannot show.
        which is cleared only when ``xbar_link_up`` falls, so in the following
        DOWN the port is granted nothing and its flits wait in other ports'
        regions. Found by reasoning with the link start model.
-     - open, no test yet
+     - ``+test=link_faults`` (a far end that stays in START with the link
+       disabled in ACKING, and a far-end START in UP before
+       ``xbar_link_up`` rises, each under mesh and forwarded traffic); the
+       link start model. A disable inside the 16 cycles before
+       ``xbar_link_up`` rises is covered by the model only, since the bench
+       cannot time a register write into them.
    * - F7
      - A ``core_rst_n`` pulse of under about 20 ns while ``reg_ack`` is high
        can start the access again on the reset registers, with no
        acknowledge. Found by reading ``reg_port``.
-     - open, not simulated
+     - ``+test=resets_core`` (acknowledged writes with a core reset 0.1 to
+       0.9 ``reg_clk`` periods after the host saw ``reg_ack``, held 0.5 to
+       2 ns at 2.5 ns and 4 to 12 ns at 10 ns, and accesses across short
+       and 100 ns resets that must still complete), with the links down

@@ -241,8 +241,10 @@ operation.
 Scan
 ----
 
-Every flop is on one of 68 scan chains, and each chain stays inside one clock
-domain, so no lockup latch is needed. To shift, the tester holds ``scan_en``
+Every flop is on one of 68 scan chains, except the reset synchronizers' and
+the register port's two request flops, which have an asynchronous reset.
+Each chain stays inside one clock domain, so no lockup latch is needed. To
+shift, the tester holds ``scan_en``
 and ``test_mode`` at 1 and every reset pin at 1, and runs every clock at
 100 MHz. Each chain shifts on the rising edge of its own clock. ``test_mode``
 opens every clock gate and hands every internal reset to its pin. Only the

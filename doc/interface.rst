@@ -262,7 +262,10 @@ On leaving START for ACKING the port loads the far end's region sizes, from the
 flit that moved it, as its credit counts for the eight pools.
 ``xbar_link_up`` rises in UP once the eight loads have been sent, and no sooner
 than 16 core cycles after the port entered ACKING. A normal flit that moves
-ACKING to UP is then handled as in UP. The transmitter's sequence and the
+ACKING to UP is then handled as in UP. A link-down event after ACKING was
+entered but before ``xbar_link_up`` rose raises ``xbar_link_up`` for one cycle
+once the eight loads have been sent, so that the crossbar takes the link as
+fallen and grants the port again. The transmitter's sequence and the
 receiver's expected sequence start at 0 on entering ACKING, and the credit
 totals sent and received start at 0. Transit entries freed outside UP do not
 count toward the totals. A flit that a state does not name is ignored: any
@@ -511,7 +514,8 @@ Resets
        link is down and runs its start sequence once the reset ends. Flits
        held in the block, or in flight on a link, are lost. The mesh and
        register ports accept nothing while it is asserted. A register access
-       in progress is completed after the reset ends.
+       that has not been acknowledged is completed after the reset ends, and
+       one already acknowledged is not done again.
    * - ``pN_rx_rst_nL``
      - The lane's buffer and its read side in ``core_clk`` are cleared, and the
        receiver drops lock and locks again on the next ALIGN after the reset
@@ -580,9 +584,11 @@ register and every input goes to a register, the SRAM read address aside.
        count to ``count``
    * - ``xbar_link_up``
      - out
-     - the link is UP and may carry data flits (see Link protocol). While it
-       is low and no credit load has come since it fell, flits granted to this
-       port need staging room but no credit, and are discarded
+     - the link is UP and may carry data flits (see Link protocol), or a
+       one-cycle pulse in DOWN that voids the credit load of a start that
+       ended before UP. While it is low and no credit load has come since it
+       fell, flits granted to this port need staging room but no credit, and
+       are discarded
    * - ``cfg_sel``, ``cfg_write``, ``cfg_addr[5:0]``, ``cfg_wdata[31:0]``
      - in
      - one-cycle register access to this port, at most once in four cycles

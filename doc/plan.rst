@@ -1066,7 +1066,8 @@ and M6 at 0.416 um and M7 at a 2.7 um pitch            1.72    1.78
 Scan
 ----
 
-Every flop is replaced by a scan flop after synthesis. The 68 chains are those
+Every flop without an asynchronous reset is replaced by a scan flop after
+synthesis. The 68 chains are those
 of the interface manual (section Scan): in each partition three on
 ``core_clk``, one for each lane clock and one for the transmit clock, and at
 the top three on ``core_clk`` and one on ``reg_clk``. A chain stays inside one
@@ -1086,7 +1087,9 @@ top ``reg_clk``                      100         80
 ===================================  ==========  ==========
 
 The stitched lengths are those of the placed databases (runs *athi_port clock
-tree 2* and *athi_ll clock tree 1*). The top's own logic came out larger than
+tree 2* and *athi_ll clock tree 1*). The register port's two request flops
+have since taken an asynchronous clear and left the ``reg_clk`` chain, which
+holds 78 flops in route 6 after its ECO. The top's own logic came out larger than
 planned, so its ``core_clk`` chains are longer. At 100 MHz the longest chain
 shifts in about 27 us. A project script
 simulates a shift through every chain.
@@ -1101,9 +1104,12 @@ Implementation rules
   gated through ``athi_clock_gate``, whose test enable is ``scan_en`` or
   ``test_mode``.
 - SRAMs, clock gates and synchronizers are used only through ``athi_sram_2p``,
-  ``athi_clock_gate``, ``athi_sync`` and ``athi_reset_sync``. Only
-  ``athi_reset_sync`` has an asynchronous reset, because no ASAP7 scan flop
-  has one.
+  ``athi_clock_gate``, ``athi_sync`` and ``athi_reset_sync``. No ASAP7 scan
+  flop has an asynchronous reset, so only ``athi_reset_sync`` and the
+  register port's request flops have one, and they are not scanned. The
+  request is cleared at once by the core reset's ``reg_clk`` copy, because a
+  clear at the next ``reg_clk`` edge can come after a short core reset has
+  ended, and the core logic would then repeat the last access.
 - Every Gray crossing is bounded with ``set_max_delay -ignore_clock_latency``
   and ``set_false_path -hold``, and every timing exception has a written
   reason beside it.

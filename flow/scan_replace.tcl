@@ -1,6 +1,7 @@
 # Every flop becomes its scan twin, under the same name. The swap is done in odb because scan_replace crashes on
 # this platform, and swapMaster refuses a master with more pins, so each flop is made anew.
-# Flops with an asynchronous reset have no twin and stay, as only the reset synchronizers use them.
+# Flops with an asynchronous reset have no twin and stay out of the chains: the reset synchronizers and the
+# register port's request flops.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -41,7 +42,7 @@ foreach inst [$block getInsts] {
   [$inst findITerm SE] connect $scan_enable
   incr swapped
 }
-puts "scan: $swapped flops replaced by scan flops, $kept reset synchronizer flops kept"
+puts "scan: $swapped flops replaced by scan flops, $kept flops with an asynchronous reset kept"
 
 # The swap took the old flops out of the exceptions, and write_sdc would keep them empty. The stage's SDC is
 # therefore the source file, whose queries find the new flops under the old names.

@@ -1460,7 +1460,147 @@ module athi_tb;
     drain(2000.0);
   endtask
 
-  // core reset and a far-end restart, each alone in mid-traffic
+  // register accesses against core resets, at the bench's reg_clk and at 100 MHz. A write that the host has seen
+  // acknowledged must not be done again after the reset, so the register reads its reset value. At 400 MHz a request
+  // still on its way is met only by a reset that ends within about a reg_clk cycle, so the pulses there last 0.5 to
+  // 2 ns. An access not yet acknowledged when the reset asserts must be completed after it.
+  localparam int ACKED_TRIALS [2] = '{12, 4};
+  localparam real ACKED_HOLD_MIN [2] = '{0.2, 0.4};
+  localparam real ACKED_HOLD_MAX [2] = '{0.8, 1.2};
+  localparam real ACKED_SETTLE_NS = 10.0;
+  localparam real LONG_RESET_NS = 100.0;
+
+  task automatic core_reset_pulse(input real hold_ns, input int loss);
+    real phase;
+
+    // the mesh model samples mesh_inj_ready at a core_clk edge, so a reset that would assert exactly there is
+    // moved 50 ps later
+    phase = ($realtime - 0.5) / (core_period_ns / 2.0);
+    if (phase - $floor(phase) < 0.01 || phase - $floor(phase) > 0.99) #0.05;
+    sb_mark_all(loss);
+    core_rst_n = 1'b0;
+    reset_tables();
+    #(hold_ns);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic await_reg_ack(input bit level, input logic [11:0] address, output bit seen);
+    int waited;
+    waited = 0;
+    while (reg_ack != level && waited < 400) begin
+      @(negedge reg_clk);
+      waited++;
+    end
+    seen = reg_ack == level;
+    if (!seen) fail($sformatf("reg_ack stays %0d in the access to %h across a core reset", !level, address));
+  endtask
+
+  task automatic acked_write_reset(input logic [11:0] address, input logic [31:0] data, input logic [31:0] mask,
+                                   input logic [31:0] reset_value, input real delay_ns, input real hold_ns,
+                                   input int loss);
+    bit seen;
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = address;
+    reg_wdata = data;
+    @(negedge reg_clk);
+    await_reg_ack(1'b1, address, seen);
+    reg_req = 1'b0;
+    if (!seen) return;
+    #(delay_ns);
+    core_reset_pulse(hold_ns, loss);
+    await_reg_ack(1'b0, address, seen);
+    #(ACKED_SETTLE_NS);
+    reg_expect(address, mask, reset_value,
+               $sformatf("register written %h, core reset %0.2f ns after the host saw reg_ack and held %0.2f ns (reg_clk %0.1f ns),",
+                         data & mask, delay_ns, hold_ns, reg_period_ns));
+  endtask
+
+  task automatic access_across_reset(input bit write, input logic [11:0] address, input logic [31:0] data,
+                                     input logic [31:0] mask, input logic [31:0] expected, input bit after_rise,
+                                     input real hold_ns, input int loss);
+    real start;
+    real offset;
+    bit seen;
+    logic [31:0] read_data;
+    string what;
+    @(negedge reg_clk);
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    start = $realtime;
+
+    // reg_ack rises at a rising edge of reg_clk and the host samples it at the falling edge
+    if (after_rise) begin
+      while (!reg_ack && $realtime - start < 1000.0) #0.1;
+      offset = random_real(0.05, 0.4) * reg_period_ns;
+    end else begin
+      offset = random_real(0.1, 0.9) * reg_period_ns;
+    end
+    #(offset);
+    what = $sformatf("%s of %h across a core reset %0.2f ns after %s and held %0.2f ns (reg_clk %0.1f ns)",
+                     write ? "write" : "read", address, offset, after_rise ? "reg_ack rose" : "reg_req rose", hold_ns,
+                     reg_period_ns);
+    if (!after_rise && reg_ack) fail($sformatf("%s: reg_ack rose before the reset", what));
+    core_reset_pulse(hold_ns, loss);
+    @(negedge reg_clk);
+    await_reg_ack(1'b1, address, seen);
+    read_data = reg_rdata;
+    reg_req = 1'b0;
+    if (!seen) return;
+    await_reg_ack(1'b0, address, seen);
+    if (write) begin
+      reg_read_word(address, read_data);
+      if ((read_data & mask) != (data & mask)) fail($sformatf("%s: reads %h afterwards, expected %h", what, read_data & mask, data & mask));
+    end else if ((read_data & mask) != (expected & mask)) begin
+      fail($sformatf("%s: returns %h, expected %h", what, read_data & mask, expected & mask));
+    end
+  endtask
+
+  task automatic register_core_resets();
+    real saved_period;
+    int loss;
+    loss = new_event("core resets against register accesses", -1);
+    saved_period = reg_period_ns;
+    for (int speed = 0; speed < 2; speed++) begin
+      reg_period_ns = (speed == 0) ? saved_period : REG_PERIOD_NS;
+
+      // acknowledged writes of INJECT_ROUTE, RATIO and REPLAY_TIMEOUT
+      if (speed == 1) acked_write_reset(top_address(REG_INJECT_ROUTE + 1), 32'h10, 32'h1F, INJECT_ROUTE_RESET, 8.0, 6.2, loss);
+      for (int k = 0; k < ACKED_TRIALS[speed]; k++) begin
+        real delay;
+        real hold;
+        delay = random_real(0.1, 0.9) * reg_period_ns;
+        hold = random_real(ACKED_HOLD_MIN[speed], ACKED_HOLD_MAX[speed]) * reg_period_ns;
+        case (k % 3)
+          0: acked_write_reset(top_address(REG_INJECT_ROUTE + random_below(8)), 32'(5'h10 | 5'(random_below(8))),
+                               32'h1F, INJECT_ROUTE_RESET, delay, hold, loss);
+          1: acked_write_reset(top_address(REG_RATIO + random_below(8)),
+                               32'({4'(1 + random_below(15)), 4'(2 + random_below(14))}), 32'hFF, RATIO_RESET, delay, hold,
+                               loss);
+          default: acked_write_reset(port_address(random_below(PORTS), REG_REPLAY_TIMEOUT), 32'(600 + random_below(1000)),
+                                     32'hFFFF, REPLAY_TIMEOUT_RESET, delay, hold, loss);
+        endcase
+      end
+
+      // accesses not yet acknowledged, across short and long resets
+      access_across_reset(1'b1, top_address(REG_RATIO + 4), 32'h13, 32'hFF, 32'h0, 1'b1,
+                          random_real(ACKED_HOLD_MIN[speed], ACKED_HOLD_MAX[speed]) * reg_period_ns, loss);
+      if (speed == 1) continue;
+      access_across_reset(1'b0, top_address(REG_ID), 32'h0, '1, ID_VALUE, 1'b0,
+                          random_real(ACKED_HOLD_MIN[speed], ACKED_HOLD_MAX[speed]) * reg_period_ns, loss);
+      access_across_reset(1'b1, top_address(REG_RATIO + 5), 32'h24, 32'hFF, 32'h0, 1'b0,
+                          random_real(ACKED_HOLD_MIN[speed], ACKED_HOLD_MAX[speed]) * reg_period_ns, loss);
+      access_across_reset(1'b1, top_address(REG_RATIO + 6), 32'h35, 32'hFF, 32'h0, 1'b1, LONG_RESET_NS, loss);
+      reg_write_word(top_address(REG_RATIO + 3), 32'h5A);
+      access_across_reset(1'b0, top_address(REG_RATIO + 3), 32'h0, 32'hFF, RATIO_RESET, 1'b1, LONG_RESET_NS, loss);
+    end
+    reg_period_ns = saved_period;
+  endtask
+
+  // core reset and a far-end restart, each alone in mid-traffic, then register accesses against core resets
   task automatic test_resets_core();
     logic [31:0] data;
     int loss;
@@ -1495,6 +1635,10 @@ module athi_tb;
     reg_expect(top_address(REG_ID), '1, ID_VALUE, "ID after the core reset");
     reg_expect(port_address(4, REG_ROUTE + 1), 32'hF, ROUTE_RESET, "ROUTE after the core reset");
     mesh_first_cycle_offer = 0;
+
+    // register accesses against further core resets, with no traffic
+    stop_traffic();
+    register_core_resets();
     for (int p = 0; p < PORTS; p++) far_mix(p, 80, 0, 1);
     mesh_mix(100, 0, 8);
 
@@ -2083,7 +2227,7 @@ module athi_tb;
   endtask
 
   // link faults: naks at every pipeline offset, fresh fields on replays, two links down with transit flits for each
-  // other, and quick restarts and a core reset on a long link
+  // other, a link left without START_ACK, and quick restarts and a core reset on a long link
   localparam int FAR_LINK_WORDS = 80;
 
   function automatic int held_between(int input_index, int output_index);
@@ -2215,6 +2359,158 @@ module athi_tb;
     #200;
   endtask
 
+  // port 5 is left without its START_ACK twice: in ACKING, where the host then clears its link enable, and in UP
+  // before xbar_link_up has risen, where the far end starts again and falls silent. After each link-down the
+  // crossbar must grant the port's flits with a staging check and discard them, so nothing else waits for them.
+  localparam int STALLED_PORT = 5;
+  localparam real STALL_HOLD_NS = 300.0;
+  localparam real STALL_PILE_NS = 50.0;
+  localparam real STALL_LIMIT_NS = 1000.0;
+  bit stall_marking;
+
+  // flits for the stalled port may be discarded from its link-down until it is up again
+  task automatic mark_stalled(input int loss);
+    while (stall_marking) begin
+      sb_mark_output(STALLED_PORT, loss);
+      #5;
+    end
+    sb_mark_output(STALLED_PORT, loss);
+  endtask
+
+  // flits for other outputs that entered before the given flit and are still in the block
+  function automatic int held_elsewhere(int boundary);
+    int count;
+    count = 0;
+    for (int i = 0; i < ENDPOINTS; i++) begin
+      for (int o = 0; o < ENDPOINTS; o++) begin
+        if (o == STALLED_PORT) continue;
+        for (int c = 0; c < CLASSES; c++) begin
+          for (int n = 0; n < ((i == MESH) ? 1 : 2); n++) begin
+            int stream;
+            stream = sb_stream(i, o, c, n);
+            for (int k = 0; k < sb_queue[10'(stream)].size(); k++) begin
+              if (sb_queue[10'(stream)][k] < boundary && sb_event[sb_queue[10'(stream)][k]] == 0) count++;
+            end
+          end
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // the flits that entered before the boundary and are not for the stalled port must leave within the limit
+  task automatic await_held_elsewhere(input int boundary, input string what);
+    real start;
+    int held;
+    start = $realtime;
+    held = held_elsewhere(boundary);
+    while (held != 0 && $realtime - start < STALL_LIMIT_NS) begin
+      #10;
+      held = held_elsewhere(boundary);
+    end
+    if (held != 0) begin
+      fail($sformatf("port %0d %s: %0d flits for other outputs that entered before it still undelivered %0.0f ns later",
+                     STALLED_PORT, what, held, $realtime - start));
+    end else begin
+      note($sformatf("port %0d %s: flits for other outputs delivered within %0.0f ns", STALLED_PORT, what, $realtime - start));
+    end
+  endtask
+
+  task automatic stalled_link();
+    logic [31:0] status;
+    real start;
+    int boundary;
+    int loss;
+    int polls;
+    int holdoff;
+
+    // odd destinations to the stalled port, the rest to other ports or ejection
+    for (int d = 0; d < 8; d++) begin
+      logic [4:0] entry;
+      entry = (d % 2 == 1) ? 5'(STALLED_PORT) : ((d == 0) ? 5'(EJECT) : 5'(d));
+      if (inject_table[d] != entry) inject_write(d, int'(entry), 0);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      far_dests[p].delete();
+      far_dests[p].push_back(0);
+      far_dests[p].push_back(1);
+      far_mix(p, (p == STALLED_PORT) ? 0 : 150, 3, 2);
+    end
+    mesh_mix(300, 0, 8);
+
+    // far end restarts and its receiver never trains, so the port waits in ACKING
+    loss = new_event($sformatf("port %0d without START_ACK", STALLED_PORT), -1);
+    holdoff = far_holdoff[STALLED_PORT];
+    far_holdoff[STALLED_PORT] = 8;
+    far_untrained[STALLED_PORT] = 1;
+    far_restart_request[STALLED_PORT] = 1;
+    #2;
+    stall_marking = 1;
+    fork
+      mark_stalled(loss);
+    join_none
+    polls = 0;
+    do begin
+      port_read(STALLED_PORT, REG_STATUS, status);
+      polls++;
+    end while (status[1:0] != 2'd2 && polls < 60);
+    if (status[1:0] != 2'd2) fail($sformatf("port %0d never reached ACKING after its far end restarted (STATUS %h)", STALLED_PORT, status));
+    #(STALL_HOLD_NS);
+
+    // link enable cleared in ACKING
+    port_write(STALLED_PORT, REG_CTRL, 32'h0);
+    boundary = sb_next_id;
+    await_held_elsewhere(boundary, "disabled in ACKING");
+    reg_expect(port_address(STALLED_PORT, REG_STATUS), 32'h7, 32'h4, "STATUS after the link enable was cleared in ACKING");
+
+    // start again with the far end silent, then a far-end START just after the port is UP
+    far_enable[STALLED_PORT] = 0;
+    far_untrained[STALLED_PORT] = 0;
+    far_holdoff[STALLED_PORT] = 0;
+    far_restart_acks[STALLED_PORT] = 2;
+    port_write(STALLED_PORT, REG_CTRL, 32'h1);
+    far_enable[STALLED_PORT] = 1;
+    start = $realtime;
+    while (far_state[STALLED_PORT] != STATE_ACKING && $realtime - start < 400.0) #0.5;
+    while (far_state[STALLED_PORT] == STATE_ACKING && $realtime - start < 400.0) #0.5;
+    if (far_state[STALLED_PORT] != STATE_START || far_restart_acks[STALLED_PORT] != 0) begin
+      fail($sformatf("port %0d: far end did not restart after two START_ACK flits (state %0d)", STALLED_PORT,
+                     far_state[STALLED_PORT]));
+    end
+    #5;
+    far_enable[STALLED_PORT] = 0;
+    #(STALL_PILE_NS);
+    boundary = sb_next_id;
+    reg_read_word(port_address(STALLED_PORT, REG_STATUS), status);
+    if (status[1:0] >= 2'd2) fail($sformatf("port %0d: link not down after a far-end START in UP (STATUS %h)", STALLED_PORT, status));
+    await_held_elsewhere(boundary, "down before xbar_link_up rose");
+
+    // every other flit delivered, then the link up again
+    drain(STALL_LIMIT_NS);
+    stall_marking = 0;
+    far_holdoff[STALLED_PORT] = 8;
+    far_untrained[STALLED_PORT] = 0;
+    far_enable[STALLED_PORT] = 1;
+    wait_up(1 << STALLED_PORT, 600.0);
+    far_holdoff[STALLED_PORT] = holdoff;
+  endtask
+
+  function automatic void link_faults_background();
+    stop_traffic();
+    far_mix(4, 600, 0, 1);
+    far_mix(6, 300, 0, 1);
+    mesh_rate = 700;
+    for (int c = 0; c < CLASSES; c++) begin
+      mesh_weight[c] = 1;
+      mesh_dests[c].delete();
+    end
+    mesh_dests[0].push_back(0);
+    mesh_dests[0].push_back(1);
+    mesh_dests[1].push_back(6);
+    mesh_dests[2].push_back(4);
+    mesh_dests[3].push_back(4);
+  endfunction
+
   // both ends of the long link start together, so that START_ACK flits of the far end are still on their way when
   // the dut is reset just after its link came up
   task automatic test_link_faults();
@@ -2232,22 +2528,13 @@ module athi_tb;
     want_route[3][5] = 2;
     far_dests[2].push_back(5);
     far_dests[3].push_back(5);
+    for (int p = 0; p < PORTS; p++) if (p != STALLED_PORT) want_route[p][1] = STALLED_PORT;
+    want_timeout[STALLED_PORT] = 100;
     for (int d = 0; d < 8; d++) want_inject[d] = 5'(d);
     bring_up();
 
     // background
-    far_mix(4, 600, 0, 1);
-    far_mix(6, 300, 0, 1);
-    mesh_rate = 700;
-    for (int c = 0; c < CLASSES; c++) begin
-      mesh_weight[c] = 1;
-      mesh_dests[c].delete();
-    end
-    mesh_dests[0].push_back(0);
-    mesh_dests[0].push_back(1);
-    mesh_dests[1].push_back(6);
-    mesh_dests[2].push_back(4);
-    mesh_dests[3].push_back(4);
+    link_faults_background();
     #400;
     mesh_weight[0] = 0;
 
@@ -2257,6 +2544,9 @@ module athi_tb;
       transit_drain();
       quick_restarts();
     join
+    stalled_link();
+    link_faults_background();
+    mesh_weight[0] = 0;
 
     // the long link goes down with nothing for it in the block
     far_rate[6] = 0;

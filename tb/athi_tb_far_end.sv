@@ -173,6 +173,7 @@ module athi_tb_far_end
   bit gap_open;
   int stride_lull;
   bit tx_reset_pulse;
+  int start_acks_sent;
 
   // newest seq seen from the dut, and a nak of this end whose replay is still due
   int dut_newest;
@@ -363,6 +364,7 @@ module athi_tb_far_end
       far_credit[PORT][q] = dut_sizes[q];
     end
     link_start_state();
+    start_acks_sent = 0;
     set_state(STATE_ACKING);
   endfunction
 
@@ -565,6 +567,12 @@ module athi_tb_far_end
           flit = control_flit(LINK_START_ACK, far_sizes());
           have_flit = 1;
           far_start_ack_time[PORT] = $realtime;
+          start_acks_sent++;
+          if (far_restart_acks[PORT] > 0 && start_acks_sent == far_restart_acks[PORT]) begin
+            far_restart_acks[PORT] = 0;
+            far_untrained[PORT] = 1;
+            far_restart_request[PORT] = 1;
+          end
         end
         STATE_UP: begin
           if (stride_wait()) begin
@@ -1169,7 +1177,7 @@ module athi_tb_far_end
         end
         relock_nak = 0;
       end
-    end else if (all_data && rx_locked) begin
+    end else if (all_data && rx_locked && !far_untrained[PORT]) begin
       for (int l = 0; l < LANES; l++) flit[32 * l +: 32] = tx_data[l];
       receive_flit(flit);
     end else if (all_data) begin

@@ -151,6 +151,12 @@ package athi_tb_pkg;
   // the far end sends a flit only once its acknowledgement has moved on by this many, or after a lull
   int ack_stride [PORTS];
 
+  // the far receiver never trains on the dut's lanes, so this end takes no flit from the dut and stays in START
+  bit far_untrained [PORTS];
+
+  // after this many START_ACK flits the far end restarts with its receiver untrained (0: never)
+  int far_restart_acks [PORTS];
+
   // far-end observations
   longint far_sent_new [PORTS];
   longint far_accepted [PORTS];
@@ -257,6 +263,8 @@ package athi_tb_pkg;
       far_quiet[p] = 0;
       far_blackout[p] = 0;
       ack_stride[p] = 0;
+      far_untrained[p] = 0;
+      far_restart_acks[p] = 0;
       far_duplicates[p] = 0;
       stride_steps[p] = 0;
       replay_orders[p] = 0;

@@ -312,6 +312,7 @@ module athi_port #(
   logic [2:0]   credit_load_pool;
   logic [7:0]   credit_load_count;
   logic         link_up;
+  logic         load_cancel;
 
   xbar_if u_xbar_if (
     .core_clk            (core_clk),
@@ -351,6 +352,7 @@ module athi_port #(
     .xbar_credit_pool    (xbar_credit_pool),
     .xbar_credit_count   (xbar_credit_count),
     .link_up             (link_up),
+    .load_cancel         (load_cancel),
     .xbar_link_up        (xbar_link_up)
   );
 
@@ -411,6 +413,7 @@ module athi_port #(
     .stage_flit        (stage_flit),
     .stage_pop         (stage_pop),
     .credit_load_valid (credit_load_valid),
+    .load_cancel       (load_cancel),
     .credit_load_pool  (credit_load_pool),
     .credit_load_count (credit_load_count),
     .retry_wr_en       (retry_wr_en),

@@ -24,6 +24,7 @@ module tx_link (
   input  logic [127:0] stage_flit,
   output logic         stage_pop,
   output logic         credit_load_valid,
+  output logic         load_cancel,
   output logic [2:0]   credit_load_pool,
   output logic [7:0]   credit_load_count,
   output logic         retry_wr_en,
@@ -150,6 +151,22 @@ module tx_link (
 
   assign credit_load_valid = loading;
   assign link_up           = in_up && !loading && up_wait == 5'd0;
+
+  // The top clears its load mark only when link_up falls, so a link-down before link_up rose ends with a
+  // one-cycle pulse of the crossbar's link_up once the last load is out.
+  logic load_open;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_open <= 1'b0;
+    end else if (enter_acking) begin
+      load_open <= 1'b1;
+    end else if (link_up || load_cancel) begin
+      load_open <= 1'b0;
+    end
+  end
+
+  assign load_cancel = load_open && in_down && !loading;
   assign credit_load_pool  = load_pool;
   assign credit_load_count = far_sizes[8*load_pool +: 8];
 

@@ -36,6 +36,7 @@ module xbar_if (
   output logic [2:0]   xbar_credit_pool,
   output logic [7:0]   xbar_credit_count,
   input  logic         link_up,
+  input  logic         load_cancel,
   output logic         xbar_link_up
 );
 
@@ -201,7 +202,7 @@ module xbar_if (
       xbar_staging_free <= stage_freed;
       xbar_credit_valid <= credit_load_valid || rx_credit_valid;
       xbar_credit_load <= credit_load_valid;
-      xbar_link_up <= link_up;
+      xbar_link_up <= link_up || load_cancel;
       if (credit_load_valid) begin
         xbar_credit_pool <= credit_load_pool;
         xbar_credit_count <= credit_load_count;

@@ -48,9 +48,15 @@ module reg_port (
 
   // request towards core_clk
   // The request rises only after the acknowledge of the last access has
-  // fallen, which also covers an access abandoned by a reg_clk reset.
-  always_ff @(posedge reg_clk) begin
-    if (!reg_rst_n) begin
+  // fallen, which also covers an access abandoned by a reg_clk reset. The
+  // core reset clears it at once, so that the core side, which leaves a
+  // short reset before a synchronous clear would reach it, never repeats an
+  // access acknowledged before the reset.
+  always_ff @(posedge reg_clk or negedge reg_core_rst_n) begin
+    if (!reg_core_rst_n) begin
+      request_in <= 1'b0;
+      request <= 1'b0;
+    end else if (!reg_rst_n) begin
       request_in <= 1'b0;
       request <= 1'b0;
     end else begin
@@ -73,6 +79,8 @@ module reg_port (
     .q   (ack_seen)
   );
 
+  // the acknowledge is cleared at an edge, and the request at once
+  /* verilator lint_off SYNCASYNCNET */
   always_ff @(posedge reg_clk) begin
     if (!reg_rst_n || !reg_core_rst_n) begin
       ack <= 1'b0;
@@ -84,6 +92,8 @@ module reg_port (
       end
     end
   end
+
+  /* verilator lint_on SYNCASYNCNET */
 
   assign reg_ack = ack && reg_rst_n && reg_core_rst_n;
 
