@@ -7,6 +7,12 @@ synth = "build/athi_ll/results/asap7/athi_ll/base/1_2_yosys.v"
 odb = "build/athi_ll/results/asap7/athi_ll/base/6_final.odb"
 gds = "build/athi_ll/results/asap7/athi_ll/base/6_final.gds"
 
+# The routed-database ECO (flow/athi_ll/route_eco.tcl) adds cells and rewires logic, the register port's clear
+# among it, and keeps the block's pins and outline.
+[frozen]
+start = "build/athi_ll/results/asap7/athi_ll/base/5_2_route_pre_eco.odb"
+keep = ["pins", "pin_order", "outline"]
+
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"

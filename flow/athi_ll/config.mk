@@ -169,10 +169,22 @@ export ATHI_ECO_REROUTE    = 1
 # route 6), into endpoints whose clocks arrive 60 to 90 ps earlier than theirs. Each takes its clock from its own
 # buffer one balance delay upstream, which gains about 32 ps at SS and 15 ps at FF, where their worst hold was
 # 21.5 to 35 ps. The net names are those of clock tree 3's build of route 6.
+# The next two launch registers (inject_grant_valid, g_output[0]'s room[3]) move the same way. s1_grant[63] takes
+# its clock through a buffer on its own leaf net, about 16 ps later, which the paths into it need and its own paths,
+# with 41 ps to spare, allow.
 export ATHI_ECO_CLOCK_MOVES = u_xbar_alloc.out_pool\[9\]\$$_DFF_P_ clkdelay_net_559 \
 	u_xbar_alloc.inject_grant_class\[0\]\$$_DFF_P_ clkdelay_net_256 \
-	u_xbar_alloc.inject_grant_class\[1\]\$$_DFF_P_ clkdelay_net_256
+	u_xbar_alloc.inject_grant_class\[1\]\$$_DFF_P_ clkdelay_net_256 \
+	u_xbar_alloc.inject_grant_valid\$$_SDFF_PN0_ clkdelay_net_239 \
+	u_xbar_alloc.g_output\[0\].u_tx_arbiter.room\[3\]\$$_SDFF_PN0_ clkdelay_net_335 \
+	u_xbar_alloc.s1_grant\[63\]\$$_SDFF_PN0_ clknet_leaf_288_clktrunk_net_0
 export ATHI_ECO_CLOCK_MOVE_CELL = BUFx2_ASAP7_75t_L
+
+# The register port's request flops of route 6 were synthesized without their asynchronous clear, which this ECO
+# adds (flow/athi_ll/eco_request_clear.tcl). A database synthesized from the present RTL has it, and the step
+# leaves it alone. The clear's test-mode input is the static test_mode buffer beside the register port.
+export ATHI_ECO_REQUEST_CLEAR = 1
+export ATHI_ECO_CLEAR_TEST_NET = static_test_mode_net_1
 
 # final report: the flow's drop analysis needs a resistance on M8 and M9
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/athi_ll/supply_rc.tcl

@@ -78,6 +78,14 @@ if {[env_or ATHI_ECO_REROUTE 0]} {
 
 source $::env(FLOW_DIR)/athi_ll/repair_procs.tcl
 
+# functional change of the register port (flow/athi_ll/eco_request_clear.tcl)
+set clear_nets {}
+if {[env_or ATHI_ECO_REQUEST_CLEAR 0]} {
+  source $::env(FLOW_DIR)/athi_ll/eco_request_clear.tcl
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+
 # clock slew: a leaf net whose register clock pins are over the limit hands those pins to a new clock buffer at their
 # centroid, so that the long wire to them is driven through one input pin
 set clock_buffers 0
@@ -371,6 +379,9 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
   }
+}
+foreach net $clear_nets {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]
