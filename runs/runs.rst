@@ -307,6 +307,14 @@ and macro area.
      - 0
      - 0 (router), 0 (deck)
      - 9,877.1 (sign-off cell area)
+   * - `athi_port route 7 <athi_port_route_7.rst>`_ (`signoff_12.rst`_)
+     - the load cancel (F6), built from synthesis with route 6's flow; both routings to the router's end; GDS; SIGNOFF PASS
+     - +7.1 (sign-off, func SS)
+     - 0
+     - +5.0 (sign-off, FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 4,452.0 (sign-off cell area)
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the
@@ -326,7 +334,9 @@ route 5 after its flavour ECO is `signoff_8.rst`_. The partition with the link m
 signed off in `signoff_9.rst`_, and again with the bench's new checks in
 `signoff_11.rst`_. The top of route 6 after its flavour ECO is
 `signoff_10.rst`_, and the mutant checks of the link mends are
-`mutants_4.rst`_.
+`mutants_4.rst`_. Three trial changes aimed at the throughput goal are
+`forwarding_throughput_2.rst`_. The partition with the load cancel is signed
+off in `signoff_12.rst`_.
 
 .. _mutants_1.rst: mutants_1.rst
 .. _mutants_2.rst: mutants_2.rst
@@ -344,6 +354,8 @@ signed off in `signoff_9.rst`_, and again with the bench's new checks in
 .. _signoff_10.rst: signoff_10.rst
 .. _signoff_11.rst: signoff_11.rst
 .. _mutants_4.rst: mutants_4.rst
+.. _forwarding_throughput_2.rst: forwarding_throughput_2.rst
+.. _signoff_12.rst: signoff_12.rst
 .. _signoff_9.rst: signoff_9.rst
 .. _athi_ll_grid_2.rst: athi_ll_grid_2.rst
 .. _athi_ll_grid_1.rst: athi_ll_grid_1.rst

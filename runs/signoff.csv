@@ -28,16 +28,16 @@ athi_port,bench_ring_port_flits_per_kcycle,779.3
 athi_port,bench_single_pool_flits_per_kcycle,796.7
 athi_port,bench_workload_end_ns,9203
 athi_port,bench_workload_start_ns,4003
-athi_port,cell_area_um2,4467.49
+athi_port,cell_area_um2,4452.02
 athi_port,core_area_um2,10112.7
 athi_port,die_area_um2,10553.6
 athi_port,excepted_endpoints,1288
 athi_port,exceptions,17
-athi_port,hold_slack_ns,0.002732
+athi_port,hold_slack_ns,0.005047
 athi_port,max_delays_ns,1.3
 athi_port,period_ns,1
-athi_port,power_mw,38.2464
-athi_port,setup_slack_ns,0.007445
-athi_port,synth_cells,24420
-athi_port,timed_endpoints,26167
-athi_port,wire_length_um,150072
+athi_port,power_mw,38.2618
+athi_port,setup_slack_ns,0.007128
+athi_port,synth_cells,24217
+athi_port,timed_endpoints,26171
+athi_port,wire_length_um,149363
