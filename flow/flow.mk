@@ -114,11 +114,13 @@ athi_ll-cts: athi_ll-place
 	$(call orfs,athi_ll,$(TOP_CORES)) cts
 
 # detailed routing, then the top's routed-database ECO (flow/athi_ll/route_eco.tcl), which keeps the wires of every
-# net that it does not touch; fill and the routing report follow it
+# net that it does not touch, and the last flavour swaps (flow/athi_ll/final_eco.tcl); fill and the routing report
+# follow them
 athi_ll-route: athi_ll-cts
 	rm -f $(athi_ll_results)/5_2_route_pre_eco.odb
 	$(call orfs,athi_ll,$(TOP_ROUTE_CORES)) route
 	$(call orfs,athi_ll,$(TOP_ROUTE_CORES)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/athi_ll/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
+	$(call orfs,athi_ll,$(TOP_CORES)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/athi_ll/final_eco.tcl RUN_LOG_NAME_STEM=5_2_route_final
 	$(call orfs,athi_ll,$(TOP_CORES)) do-5_3_fillcell do-5_route do-5_route.sdc
 
 athi_ll-final: athi_ll-route
