@@ -98,3 +98,80 @@ moves plus ``inject_grant_valid`` to ``clkdelay_net_239``,
 behind ``s1_grant[63]`` on its own leaf net (a later capture, 41 ps of
 setup slack out of it) read setup +0.8 ps at SS, with hold from the moved
 registers at FF 11.8 to 30.7 ps. It needs another incremental routing.
+
+Second rerouting ECO, with the register port's clear
+----------------------------------------------------
+
+The mend of design review F7 gives the register port's ``request_in`` and
+``request`` an asynchronous clear, and the mend of F6 changes only the
+partition (*athi_port route 7*). Route 6's database was therefore brought to
+the mended RTL by the same ECO, run again from the database before any ECO
+(commit ed1a9b8, 14 threads), beside the partition's run for most of its
+time:
+
+==========================  ==================================================
+step                        result
+==========================  ==================================================
+before the ECO              setup -38.8 ps (TNS -505.3 ps), hold -7.0 ps
+request clear               both flops made anew as DFFASRHQNx1 under the
+                            names of the new synthesis, cleared by an AO22
+                            of ``test_mode``, ``core_rst_n`` and the reset
+                            synchronizer's second stage; ``reg_clk`` chain 80
+                            to 78 flops
+early clocks                6 registers (the three of the first ECO, then
+                            ``inject_grant_valid``, ``g_output[0]``'s
+                            ``room[3]`` and a later clock for
+                            ``s1_grant[63]``): setup -20.3 ps
+slew, rounds 1 to 3         11 drivers over a limit: 9 resized, 3 buffers
+setup, flavours             65 cells to SLVT, ``out_pool[9]`` kept at LVT
+                            (its hold at FF would be -0.9 ps): setup -2.0 ps,
+                            TNS -3.3 ps
+hold                        45 endpoints under 3 ps, 45 buffers
+nets rerouted               152 (68 cells new, resized or moved)
+==========================  ==================================================
+
+The incremental detailed routing ended with no violation in 2 h 54 min
+(passes: 5,369, 3,757, 3,720, 35, 4, 3, 3, 0 markers): 1,145,281 um of wire
+and 954,168 vias. Fill, final report and GDS followed (7 minutes), the GDS
+with the partition of route 7. The first ECO's database was not signed off:
+its sign-off was stopped after 37 minutes to give its cores to this run.
+
+A sign-off run on this database (``signoff run signoff/athi_ll.toml -j 12``,
+stopped after 26 minutes, once its timing and layout checks had reported)
+read func setup -5.0 ps at SS on four endpoints, TNS -16.1 ps, with hold,
+slew, capacitance, equivalence with the new synthesis, LVS, routing and IR
+drop passing::
+
+    u_xbar_alloc.out_pool[9]          -> g_output[3].u_tx_arbiter.room[6]   -5.0 ps
+                                      -> room[3], room[2]                   -4.6, -4.3 ps
+    u_xbar_alloc.inject_grant_valid   -> s1_grant[79]                       -2.2 ps
+
+and failed ``macros``: the database still held route 6's partition master,
+whose blanket obstructions end at x = 111.809 um against 111.557 um in route
+7's LEF. Every cell between those registers is SLVT already.
+
+Final ECO
+---------
+
+``flow/athi_ll/final_eco.tcl`` (commit bfa93b5) runs after the rerouting
+ECO and before fill. It swaps the two launch registers to SLVT, which keeps
+their wires, and replaces the partition master with the one of the present
+LEF after checking its outline and every pin. OpenSTA on the stopped run's
+parasitics, with the block's SDC and no derates, gave:
+
+==================================  ==============  ==============
+figure                              LVT             SLVT
+==================================  ==============  ==============
+setup from ``out_pool[9]``, SS      +26.9 ps        +38.5 ps
+hold from ``out_pool[9]``, FF       +27.3 ps        +23.3 ps
+setup from ``inject_grant_valid``   +11.4 ps        +28.6 ps
+hold from ``inject_grant_valid``    +43.7 ps        +38.0 ps
+==================================  ==============  ==============
+
+Two SLVT clock buffers for the same registers (``eco_clock_0`` and
+``eco_clock_3``) were tried in the same session and moved nothing there, so
+they were left out. Fill, final report and GDS followed.
+
+*Sign-off 13* on this database: setup met (+1.2 ps at SS), hold -1.8 ps at FF
+on one scan input (``out_pool[9]`` into ``s1_grant[26]/SI``), every other
+check passing but the throughput goal (``runs/signoff_13.rst``).

@@ -32,8 +32,10 @@ The difference lies in the bench, not in the design. Commit c1fb1ca, built
 the same way, gives 729.7, 722.3 and 721.7 on seeds 1 to 3, and the base RTL
 under c1fb1ca's bench gives the same three figures. The bench has gained
 checks and far-end modes since then, and the same seed no longer gives the
-same traffic (port 0 receives 777.3 instead of 767.3). Which bench change
-moves the figure was not traced.
+same traffic (port 0 receives 777.3 instead of 767.3). The working tree's
+bench was being extended at the time (the F6 and F7 checks), and the bench
+as committed in 5cbeca0 gives 729.7 again on seed 1 (*Sign-off 12*). The
+attempts are compared with the base that they were measured against.
 
 Read-only counters, bound into ``xbar_alloc`` and ``tx_staging`` in the
 simulation and kept outside the repository, show where an output's cycles go

@@ -7,19 +7,19 @@ athi_ll,bench_ring_port_flits_per_kcycle,779.3
 athi_ll,bench_single_pool_flits_per_kcycle,796.7
 athi_ll,bench_workload_end_ns,9203
 athi_ll,bench_workload_start_ns,4003
-athi_ll,cell_area_um2,9877.13
+athi_ll,cell_area_um2,9881.86
 athi_ll,core_area_um2,135047
 athi_ll,die_area_um2,135309
-athi_ll,excepted_endpoints,1044
+athi_ll,excepted_endpoints,1050
 athi_ll,exceptions,15
-athi_ll,hold_slack_ns,-0.006967
+athi_ll,hold_slack_ns,-0.00177
 athi_ll,max_delays_ns,0.8
 athi_ll,period_ns,1
-athi_ll,power_mw,400.583
-athi_ll,setup_slack_ns,-0.025596
-athi_ll,synth_cells,47650
-athi_ll,timed_endpoints,42175
-athi_ll,wire_length_um,1.14496e+06
+athi_ll,power_mw,400.736
+athi_ll,setup_slack_ns,0.001183
+athi_ll,synth_cells,47617
+athi_ll,timed_endpoints,42174
+athi_ll,wire_length_um,1.14528e+06
 athi_port,bench_local_share_1to1,0.501
 athi_port,bench_local_share_3to1,0.75
 athi_port,bench_passthrough_ns,21.5

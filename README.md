@@ -8,27 +8,32 @@ of one hardened partition (`athi_port`) and a top (`athi_ll`) that holds the
 crossbar, its allocator, the mesh queues and the register port, with 40 SRAM
 macros.
 
-![athi_ll route 6 after its rerouting ECO, routed and filled: the eight partitions drawn from their abstracts, the band between them with the mesh queues' register files at its west end](runs/pictures/athi_ll_route_6.png)
+![athi_ll route 6 after its second rerouting ECO and final ECO, routed and filled: the eight partitions drawn from their abstracts, the band between them with the mesh queues' register files at its west end](runs/pictures/athi_ll_route_6.png)
 
 ## Status
 
 Release 1.0 is not declared. The RTL holds the mends of the link restart,
-the transmit and lane resets and the extra ALIGN. The partition is rebuilt
-with them and signs off. The top is rebuilt on the new partition and routed
-(route 6); it does not sign off yet, and `make signoff` has not been run
-from a clean checkout.
+the transmit and lane resets, the extra ALIGN, the allocator's load mark
+after an early link-down (F6) and the register access repeated after a short
+core reset (F7). The partition is rebuilt with them (route 7) and signs off.
+The top is route 6, synthesized from the RTL of commit dc11f88, before the
+F7 mend, and brought to the present RTL by its routed-database ECO
+(`flow/athi_ll/route_eco.tcl` with `flow/athi_ll/eco_request_clear.tcl`,
+then `flow/athi_ll/final_eco.tcl`, as configured at commit bfa93b5); the
+equivalence check against the new synthesis passes. It does not sign off
+yet, and `make signoff` has not been run from a clean checkout. A new run
+of the top from synthesis has the clear in its netlist, and the request
+clear step then leaves it alone.
 
-- `athi_port` (route 6): **SIGNOFF PASS**, with the outline goal
-  (`runs/signoff_9.rst`).
-- `athi_ll` (route 6 after its flavour ECO, `runs/signoff_10.rst`):
-  SIGNOFF FAIL. 25 checks pass, routing, drc, lvs, IR drop and clocks among
-  them. Setup misses by 25.6 ps on 18 endpoints, hold by 7.0 ps on 16, and 7
-  pins are over the slew limit at SS. The ECO with rerouting that answers
-  them (`runs/athi_ll_route_6.rst`) is routed clean but not signed off: its
-  own timing reads setup -12.8 ps on three endpoints and no slew pin over.
+- `athi_port` (route 7): **SIGNOFF PASS** (`runs/signoff_12.rst`).
+- `athi_ll` (route 6 after its second rerouting ECO and final ECO,
+  `runs/signoff_13.rst`): SIGNOFF OPEN. Setup is met in every mode and
+  corner; hold misses by 1.8 ps at FF on one scan input
+  (`out_pool[9]` into `s1_grant[26]/SI`), in func and shift. Every other
+  check passes, routing, drc, lvs, IR drop, slew and clocks among them.
 - The throughput goal is missed on uniform forwarded traffic: 729.7 flits
-  per 1,000 cycles on the worst port against 780
-  (`runs/forwarding_throughput_1.rst`).
+  per 1,000 cycles on the worst port against 780, after three trial changes
+  (`runs/forwarding_throughput_2.rst`).
 - The project's own checks were last run on Sign-off 8 (route 5): the
   `core_clk` tree missed its flat insertion, skew and partition limits; the
   lane and transmit clocks, the 48 Gray pointer buses, the SLVT share and
@@ -41,23 +46,23 @@ commit. Earlier status notes are kept in `runs/history.rst`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| link throughput (`bench_port_flits_per_kcycle`) | at least 780 | 729.7 on uniform forwarded traffic (ring of three: 779.3) | bench `+test=workload`, `runs/forwarding_throughput_1.rst` |
-| pass-through latency (`bench_passthrough_ns`) | at most 26 ns | 21.5 ns | bench `+test=latency`, Sign-off 9 |
-| single pool at link rate (R1) | 797 | 796.7 | bench `+test=single_pool`, Sign-off 9 |
-| local share at RATIO 1:1 and 3:1 | within 0.05 | 0.501 and 0.750 | bench `+test=ratio`, Sign-off 9 |
+| link throughput (`bench_port_flits_per_kcycle`) | at least 780 | 729.7 on uniform forwarded traffic (ring of three: 779.3); trial changes 753.7 at best | bench `+test=workload`, Sign-off 12, `runs/forwarding_throughput_2.rst` |
+| pass-through latency (`bench_passthrough_ns`) | at most 26 ns | 21.5 ns | bench `+test=latency`, Sign-off 12 |
+| single pool at link rate (R1) | 797 | 796.7 | bench `+test=single_pool`, Sign-off 12 |
+| local share at RATIO 1:1 and 3:1 | within 0.05 | 0.501 and 0.750 | bench `+test=ratio`, Sign-off 12 |
 | lane clock tolerance | no flit lost at ±200 ppm and skew across the deskew range | 173,451 flits checked, 10 to 19 slips per lane, BENCH PASS | `make bench-ppm`, `doc/handover/lane_clock_tolerance.rst` |
-| coverage, lines and branches | 90% at each level | 100% and 100% at both levels | `runs/signoff_9.rst` (partition), `runs/mutants_3.rst` |
-| mutants caught, all and control | 26 of 30, 14 of 20 | partition 27 and 20 (Sign-off 11), 28 and 20 on the latest bench (function run); top 27 and 18 (Sign-off 10) | `runs/mutants_4.rst` |
+| coverage, lines and branches | 90% at each level | 100% and 100% at both levels | `runs/signoff_12.rst`, `runs/signoff_13.rst` |
+| mutants caught, all and control | 26 of 30, 14 of 20 | partition 28 and 20 (Sign-off 12); top 27 and 18 (Sign-off 13) | `runs/signoff_12.rst`, `runs/signoff_13.rst`, `runs/mutants_4.rst` |
 | partition cells | 24,000 (estimate) | 24,081 at first synthesis (`EB_DEPTH` 12), 28,124 as placed (route 6, taps and fill apart) | `runs/athi_port_synth_1.rst`, `runs/athi_port_route_6.rst` |
 | top's own cells | 18,000 (estimate); the plan allows 36,000 since the design review added the allocator's request pools (68 pools of 8 tags) | 47,650 at synthesis, 65,992 as placed | Sign-off 8, route 5 |
 | block cells as placed | about 210,000 | 287,536 (top 65,992 and 8 x 27,693, with clock tree, repair and hold buffers; 27,688 taps, decaps and fill cells apart), 40 SRAM macros | route 5 |
-| partition slack, routed | not negative | func setup +7.4 ps (SS), hold +2.7 ps (FF) | `runs/signoff_9.rst` |
-| top slack, routed | not negative | func setup -25.6 ps (SS, 18 endpoints), hold -7.0 ps (FF, 16 endpoints); after the rerouting ECO -12.8 ps setup in the ECO's own timing, not signed off | `runs/signoff_10.rst`, `runs/athi_ll_route_6.rst` |
-| routing, drc, lvs | clean | both levels: no router or checker marker, drc and lvs pass | `runs/signoff_11.rst`, `runs/signoff_10.rst` |
-| slew and capacitance | Liberty's (0.32 ns, 46.08 fF) | partition met (route 6); top 7 pins over 0.32 ns at SS, none over 46.08 fF | `runs/signoff_11.rst`, `runs/signoff_10.rst` |
-| clock slew | 60 ps at TT | partition 31.8 ps, top 46.2 ps (route 6) | `runs/signoff_11.rst`, `runs/signoff_10.rst` |
-| IR drop | 3% in all, shared 1% partition and 2% top | partition 0.69% VDD and 0.85% VSS, top 1.81% VDD and 1.88% VSS (route 6) | `runs/signoff_11.rst`, `runs/signoff_10.rst` |
-| power | none set | 38.25 mW a partition, 400.6 mW the block (route 6, TT workload) | `runs/signoff_11.rst`, `runs/signoff_10.rst` |
+| partition slack, routed | not negative | func setup +7.1 ps (SS), hold +5.0 ps (FF) (route 7) | `runs/signoff_12.rst` |
+| top slack, routed | not negative | func setup +1.2 ps (SS); hold -1.8 ps (FF, one scan input, func and shift) | `runs/signoff_13.rst` |
+| routing, drc, lvs | clean | both levels: no router or checker marker, drc and lvs pass | `runs/signoff_12.rst`, `runs/signoff_13.rst` |
+| slew and capacitance | Liberty's (0.32 ns, 46.08 fF) | met at both levels | `runs/signoff_12.rst`, `runs/signoff_13.rst` |
+| clock slew | 60 ps at TT | partition 27.2 ps (route 7), top 46.2 ps (route 6) | `runs/signoff_12.rst`, `runs/signoff_13.rst` |
+| IR drop | 3% in all, shared 1% partition and 2% top | partition 0.86% at worst (route 7), top 1.88% at worst (route 6) | `runs/signoff_12.rst`, `runs/signoff_13.rst` |
+| power | none set | 38.26 mW a partition, 400.7 mW the block (TT workload) | `runs/signoff_12.rst`, `runs/signoff_13.rst` |
 | `core_clk`, flat, slow corner | insertion 595 ps (250 in a partition), skew 100 ps | 797.6 ps (277.8 in a partition), skew 174.6 ps | `make check-clocks` on Sign-off 8 |
 | lane clocks, flat, slow corner | 350 ps, 80 ps | 202.8 ps, 22.9 ps | `make check-clocks` on Sign-off 8 |
 | transmit clocks, flat, slow corner | 350 ps (250 in a partition), 80 ps | 111.5 ps, 10.1 ps | `make check-clocks` on Sign-off 8 |
@@ -77,17 +82,16 @@ Each miss of a limit or goal has a row in `signoff/pending` with its figure.
 - Throughput on uniform forwarded traffic: 729.7 flits per 1,000 cycles on
   the worst port against 780. Each region is read at its head, and a model
   of the crossbar puts every allocator that fits the present transit buffer
-  and regions under 780 (`runs/forwarding_throughput_1.rst`). Not mended.
-- Top slack (route 6): the routed-database ECO with rerouting leaves
-  setup -12.8 ps in its own timing on two allocator launch registers into
-  `s1_grant[63]` and `[79]`; a next round of three more clock moves reads
-  +0.8 ps in timing only (`runs/athi_ll_route_6.rst`). Its database is not
-  signed off.
-- Two faults found while mending the link, neither yet tested nor mended
-  (`doc/design_review.rst`, F6 and F7): a link-down after the allocator has
-  seen the credit load but before `xbar_link_up` rises leaves the port
-  without grants in the following DOWN, and a `core_rst_n` pulse shorter
-  than about 20 ns while `reg_ack` is high can repeat a register access.
+  and regions under 780 (`runs/forwarding_throughput_1.rst`). Three trial
+  changes on the bench (16 staging entries, a better-matching allocator,
+  the entry behind the head) reach 753.7 at best, together with the first
+  (`runs/forwarding_throughput_2.rst`). The cause is head-of-line blocking
+  in the regions, and 780 needs a transit buffer organised by output.
+- Top hold (route 6, Sign-off 13): -1.8 ps at FF on the scan input of
+  `s1_grant[26]`, behind `out_pool[9]`, which the final ECO took to SLVT
+  for setup. A hold buffer there needs another incremental routing of about
+  two hours; a faster clock buffer ahead of the capture leaf read -0.4 ps
+  in a trial (`runs/signoff_13.rst`).
 - `core_clk` flat (slow corner): insertion 797.6 ps against 595, skew
   174.6 ps against 100, 277.8 ps in a partition against 250 (Sign-off 8).
   The top's next tree (`runs/athi_ll_cts_3.rst`) starts in the band's
