@@ -30,7 +30,8 @@ clear step then leaves it alone.
   `runs/signoff_13.rst`): SIGNOFF OPEN. Setup is met in every mode and
   corner; hold misses by 1.8 ps at FF on one scan input
   (`out_pool[9]` into `s1_grant[26]/SI`), in func and shift. Every other
-  check passes, routing, drc, lvs, IR drop, slew and clocks among them.
+  check but the throughput goal passes, equivalence, routing, drc, lvs, IR
+  drop, slew and clocks among them.
 - The throughput goal is missed on uniform forwarded traffic: 729.7 flits
   per 1,000 cycles on the worst port against 780, after three trial changes
   (`runs/forwarding_throughput_2.rst`).
