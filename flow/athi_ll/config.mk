@@ -190,9 +190,13 @@ export ATHI_ECO_CLEAR_TEST_NET = static_test_mode_net_1
 # u_xbar_alloc.out_pool[9] 5.0 ps short into g_output[3]'s room[2], [3] and [6], and inject_grant_valid 2.2 ps
 # into s1_grant[79], every cell between them already SLVT. Both launch registers go to SLVT, which in OpenSTA on
 # the sign-off's parasitics gains 11.6 and 17.2 ps at SS and costs 4.0 and 5.7 ps of their 27.3 and 43.7 ps of
-# hold at FF.
+# hold at FF. The faster out_pool[9] then left its scan successor s1_grant[26] 1.8 ps short of hold at FF, so the
+# two clock buffers in front of that register's leaf go to SLVT as well, which clocks it and the leaf's ten other
+# registers about 3 ps earlier (hold +1.0 ps, setup unchanged, signoff --only slack on a copy).
 export ATHI_FINAL_SWAPS = u_xbar_alloc.out_pool\[9\]\$$_DFF_P_ SDFHx1_ASAP7_75t_SL \
-	u_xbar_alloc.inject_grant_valid\$$_SDFF_PN0_ SDFHx1_ASAP7_75t_SL
+	u_xbar_alloc.inject_grant_valid\$$_SDFF_PN0_ SDFHx1_ASAP7_75t_SL \
+	clkdelay_1111 BUFx2_ASAP7_75t_SL \
+	clkbuf_leaf_264_clktrunk_net_0 BUFx12_ASAP7_75t_SL
 
 # final report: the flow's drop analysis needs a resistance on M8 and M9
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/athi_ll/supply_rc.tcl
