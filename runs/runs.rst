@@ -300,10 +300,10 @@ and macro area.
      - 0 (router), 0 (deck)
      - 4,467.5 (sign-off cell area)
    * - `athi_ll route 6 <athi_ll_route_6.rst>`_ (`signoff_10.rst`_)
-     - the top on route 6's views from synthesis; detailed routing in 1 h 46 min; flavour ECO, Sign-off 10 FAIL; second rerouting ECO with the register port's clear and final ECO, Sign-off 13 OPEN (`signoff_13.rst`_)
-     - -25.6 (Sign-off 10, SS); +1.2 (Sign-off 13)
-     - -255.4 (Sign-off 10); 0 (Sign-off 13)
-     - -7.0 (Sign-off 10, FF); -1.8 (Sign-off 13, FF)
+     - the top on route 6's views from synthesis; detailed routing in 1 h 46 min; flavour ECO, Sign-off 10 FAIL; second rerouting ECO with the register port's clear and final ECO, Sign-off 13 OPEN on one hold end (`signoff_13.rst`_); final ECO with two clock buffers to SLVT, Sign-off 14 OPEN on the throughput goal alone (`signoff_14.rst`_)
+     - -25.6 (Sign-off 10, SS); +1.2 (Sign-off 13 and 14)
+     - -255.4 (Sign-off 10); 0 (Sign-off 13 and 14)
+     - -7.0 (Sign-off 10, FF); -1.8 (Sign-off 13, FF); +1.0 (Sign-off 14, FF)
      - 0
      - 0 (router), 0 (deck)
      - 9,877.1 (sign-off cell area)
@@ -337,7 +337,8 @@ signed off in `signoff_9.rst`_, and again with the bench's new checks in
 `mutants_4.rst`_. Three trial changes aimed at the throughput goal are
 `forwarding_throughput_2.rst`_. The partition with the load cancel is signed
 off in `signoff_12.rst`_, and the top after its second rerouting ECO and
-final ECO is `signoff_13.rst`_.
+final ECO is `signoff_13.rst`_, and with the hold fix in that final ECO
+`signoff_14.rst`_.
 
 .. _mutants_1.rst: mutants_1.rst
 .. _mutants_2.rst: mutants_2.rst
@@ -358,6 +359,7 @@ final ECO is `signoff_13.rst`_.
 .. _forwarding_throughput_2.rst: forwarding_throughput_2.rst
 .. _signoff_12.rst: signoff_12.rst
 .. _signoff_13.rst: signoff_13.rst
+.. _signoff_14.rst: signoff_14.rst
 .. _signoff_9.rst: signoff_9.rst
 .. _athi_ll_grid_2.rst: athi_ll_grid_2.rst
 .. _athi_ll_grid_1.rst: athi_ll_grid_1.rst

@@ -12,10 +12,10 @@ athi_ll,core_area_um2,135047
 athi_ll,die_area_um2,135309
 athi_ll,excepted_endpoints,1050
 athi_ll,exceptions,15
-athi_ll,hold_slack_ns,-0.00177
+athi_ll,hold_slack_ns,0.001048
 athi_ll,max_delays_ns,0.8
 athi_ll,period_ns,1
-athi_ll,power_mw,400.736
+athi_ll,power_mw,400.738
 athi_ll,setup_slack_ns,0.001183
 athi_ll,synth_cells,47617
 athi_ll,timed_endpoints,42174
