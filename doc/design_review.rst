@@ -387,41 +387,40 @@ before the closure work on both levels.
      - covered by
    * - C1
      - The top's register tree sets ``core_clk`` insertion and skew.
-     - flat clock check at every corner (``make check-clocks``); open,
-       797.6 ps and skew 174.6 ps at the slow corner on *Sign-off 8*; the
-       tree of *athi_ll clock tree 3* reads 489.7 to 561.2 ps on placement
-       wires, not yet routed
+     - flat clock check at every corner (``make check-clocks``); the
+       insertion meets its limit with the tree of *athi_ll clock tree 3*
+       (589.8 ps at the slow corner on *Sign-off 14*), the skew is open
+       there (120.4 ps), and the typical and fast corners meet both
    * - C2
      - The partition's tree is over its 250 ps share in its own view
        (264.2 ps in the partition's own flat run).
-     - sign-off of ``athi_port`` and the flat clock check; open, the
-       latest registers are read in *athi_port clock tree 3*, and
-       *athi_port clock tree 4* takes 20 ps off on placement wires
+     - sign-off of ``athi_port`` and the flat clock check; open, 264.2 ps
+       at the slow corner with the tree of *athi_port clock tree 4* in
+       route 7 (*Sign-off 12* and *Sign-off 14*)
    * - C3
      - Design repair is left out after global routing, so slew and
        capacitance are unmended on the routed wires.
-     - sign-off's electrical and clocks checks of ``athi_ll``; open on
-       *Sign-off 8* (165 slew pins, 15 clock slew pins); the global routing
-       hook of *athi_ll clock tree 3* repairs the nets over 80% of either
-       limit and buffers ``test_mode``, not yet routed
+     - sign-off's electrical and clocks checks of ``athi_ll``; pass on
+       *Sign-off 14*, after the global routing hook of *athi_ll clock tree
+       3* and the routed-database ECO
    * - C4
      - A detailed routing of nearly four hours makes a full rebuild longer
        than a working session.
      - the stage times of one ``make signoff``; open: the top's detailed
        routing took 1 h 46 min in *athi_ll route 6* with the machine to
-       itself, and its rerouting ECO as long again
+       itself, and its second rerouting ECO 2 h 54 min
    * - C5
      - The crossbar is placed away from the partitions' pins.
      - the top's floorplan check, and the crossbar's wire lengths before
        and after; passes on the placement of *athi_ll route 6* (36.8 um),
-       not yet routed
+       which is routed and meets setup (*Sign-off 14*)
    * - C6
      - The top's ECO cannot change wires.
      - an ECO run that adds buffers and passes routing and lvs, or its
        record; the rerouting ECO of *athi_ll route 6* (45 hold buffers,
        3 slew buffers, 9 resized drivers, 3 clock buffers, 133 nets) ends
-       with no router violation in 1 h 44 min; sign-off's routing and lvs
-       are not yet run on it
+       with no router violation in 1 h 44 min, and the second (152 nets)
+       passes sign-off's routing and lvs (*Sign-off 13* and *Sign-off 14*)
 
 Protocol models
 ---------------

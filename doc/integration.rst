@@ -173,27 +173,28 @@ PHY budgets count from the edge of the lane or transmit clock at its pin.
      - skew (ps)
      - run
    * - ``core_clk``, flat
-     - 711.1, of which 280.1 in a partition
-     - 178.9
-     - *athi_ll route 3* after its ECO with *athi_port route 5*
-       (``make check-clocks``, *Sign-off 5*)
+     - 589.8, of which 264.2 in a partition
+     - 120.4
+     - *athi_ll route 6* after its ECOs with *athi_port route 7*
+       (``make check-clocks`` on *Sign-off 14* and *Sign-off 12*)
    * - ``core_clk``, partition alone
-     - 264.2
-     - 25.2
-     - *athi_port route 5* (*Sign-off 4*)
+     - 249.3 on average (sign-off's clock arrival)
+     - 29.8
+     - *athi_port route 7* (*Sign-off 12*)
    * - lane clocks, flat
-     - 202.7
-     - 22.9
+     - 184.5
+     - 6.6
      - as the first row
    * - transmit clocks, flat
-     - 111.4
-     - 10.1
+     - 95.5
+     - 7.8
      - as the first row
 
-The partition's slow view of *athi_port route 5* gives its ``core_clk`` tree
-as 213.0 to 247.4 ps. On the global routes of *athi_ll clock tree 2*, with the
-trunk, the partitions' flops were clocked at about 648 to 696 ps and the top's
-registers at 686 to 823 ps, so the flat limits would still be missed there.
+The flat ``core_clk`` insertion meets its limit at the slow corner, but the
+partition's share and the skew do not. The partition's latest registers sit
+264.2 ps behind its pin against the 250 ps allowed, and the arrivals at all
+42,129 ``core_clk`` registers spread over 120.4 ps against 100. The typical
+and fast corners meet every clock limit.
 
 Resets
 ------
@@ -263,7 +264,7 @@ output only, so a chain has inverting stages, and the polarity of each bit at
    * - 8N, 8N + 1, 8N + 2
      - ``core_clk``
      - port N's edge, west of its partition (port 2 beside ``core_clk``)
-     - 1,403 to 1,404
+     - 1,410 to 1,411
    * - 8N + 3 to 8N + 6
      - ``pN_rx_lclk0`` to ``pN_rx_lclk3``
      - as above
@@ -271,7 +272,7 @@ output only, so a chain has inverting stages, and the polarity of each bit at
    * - 8N + 7
      - ``pN_tx_pclk``
      - as above
-     - 158
+     - 155
    * - 64 to 66
      - ``core_clk``
      - west edge
@@ -279,13 +280,13 @@ output only, so a chain has inverting stages, and the polarity of each bit at
    * - 67
      - ``reg_clk``
      - west edge
-     - 80
+     - 78
 
-The lengths are those that the stitcher wrote for *athi_port route 5* and
-for the top's database of *athi_ll clock tree 2*, 57,127 flops in all. The
-longest chain shifts in 27.2 us. A shift through every chain passes in
-simulation on the routed partition (*athi_port route 5*) and the routed top
-(*athi_ll route 3* after its ECO).
+The lengths are those of *athi_port route 7* and of the top's database of
+*athi_ll route 6* after its ECOs, 57,261 flops in all. The longest chain
+shifts in 27.2 us. A shift through every chain passes in simulation on both
+routed databases (``make scan-flush-athi_port`` and
+``make scan-flush-athi_ll``).
 
 Supplies and IR drop
 --------------------
@@ -318,8 +319,8 @@ points on those straps (``scripts/bump_sites.py``).
 
 The static IR drop of 3% per rail is shared between the levels, since their
 drops add. Each register file counts 1.5 mW (60 mW for the 40), and each
-partition counts at the power of its own workload run, 39.14 mW at the
-typical corner (*athi_port route 5*, *Sign-off 4*).
+partition counts at the power of its own workload run, 38.26 mW at the
+typical corner (*athi_port route 7*, *Sign-off 12*).
 
 .. list-table::
    :header-rows: 1
@@ -332,17 +333,16 @@ typical corner (*athi_port route 5*, *Sign-off 4*).
    * - partition, M6 pins to cells
      - 1.0%
      - 7.0 mV
-     - 0.81% (*athi_port route 5*, *Sign-off 4*)
+     - 0.86% (*athi_port route 7*, *Sign-off 12*)
    * - top, bumps to partition pins
      - 2.0%
      - 14.0 mV
-     - 3.42% VDD and 3.86% VSS (*athi_ll route 3* after its ECO, *Sign-off
-       5*). 1.72% and 1.78% with the present grid built on that database
-       (*athi_ll grid 2*)
+     - 1.81% VDD and 1.88% VSS (*athi_ll route 6* after its ECOs,
+       *Sign-off 14*)
    * - both
      - 3.0%
      - 21.0 mV
-     - 4.67% (0.81% and 3.86%, ``make check-figures``)
+     - 2.74% (0.86% and 1.88%, ``make check-figures``)
 
 Interface timing
 ----------------
@@ -493,9 +493,9 @@ rules have one RC corner, so the three SPEF files of a level are the same.
 The written constraints need none of the project's helper scripts. Their
 reference register for each budget is the one nearest the mean arrival at all
 three corners, where sign-off chooses it at each corner alone. Read at the
-slow corner with sign-off's parasitics, the partition's functional setup is
-+3.8 ps with the written constraints and +4.6 ps with the project's, and hold
-and shift read the same.
+slow corner with sign-off's parasitics, the functional setup of *athi_port
+route 5* was +3.8 ps with the written constraints and +4.6 ps with the
+project's, and hold and shift read the same (*Hand-off 1*).
 
 ``write_timing_model`` ends a clock's tree at the partitions' clock pins and
 leaves their own trees out of the clock tree paths (``min_clock_tree_path``
@@ -507,51 +507,35 @@ OpenSTA's clock latency with the partitions' trees included
 conditions as the rest of the model. The timing arcs of the ports were
 right before, since they are timed through the partition's own arcs.
 
-The views of both levels were written by *Hand-off 1*, from *athi_port
-route 5* (*Sign-off 7*, SIGNOFF PASS) and from *athi_ll route 5* after its
-flavour ECO (*Sign-off 8*, SIGNOFF FAIL with slack, electrical and clock slew
-open), so the top's views come from a database that is not signed off. Read
-with the partition's slow view and the top's slow parasitics, the top's
-written functional constraints give setup -15.1 ps (TNS -25.8 ps) and hold
--18.7 ps at the slow corner, and the shift constraints setup +32.6 ps and
-hold -18.7 ps, the figures of *Sign-off 8*. The clock tree
-paths of the top's slow view compare with the latencies of the same files
-as follows.
+The views of both levels were written by *Hand-off 2*, from *athi_port
+route 7* (*Sign-off 12*, SIGNOFF PASS) and from *athi_ll route 6* after its
+ECOs (*Sign-off 14*, SIGNOFF OPEN on the throughput goal alone). Read with
+the top's written constraints and sign-off's parasitics, neither mode of the
+top has negative setup slack. The clock tree paths of the top's slow view
+(max, rise) compare with the flat clock check of the same netlists as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 20 20 19 19
+   :widths: 34 33 33
 
    * - clock, slow corner, max rise (ps)
-     - view as ``write_timing_model`` wrote it
      - view as handed off
-     - with the driving cell and derate, partition as its view
-     - flat, partition as its netlist
+     - flat, partition as its netlist, latest register
    * - ``core_clk``
-     - 747.0
-     - 747.0
-     - 797.6
-     - 797.6
+     - 548.9
+     - 589.8
    * - lane clocks (32)
-     - 0.2 to 0.3
-     - 163.4 to 166.7
-     - 183.3 (``p0_rx_lclk0``)
-     - 202.8 at most
+     - 141.0 to 144.2
+     - 184.5 at most
    * - transmit clocks (8)
-     - 0.1
-     - 92.4
-     - 100.8 (``p0_tx_pclk``)
-     - 111.5 at most
+     - 74.9
+     - 95.5 at most
    * - ``reg_clk``
-     - 186.2
-     - 186.2
-     - 250.1
-     - 250.1
+     - 120.7
+     - 168.5
 
-The driving cell and the 5% late derate account for the difference between
-the view and the third column. The driving cell alone adds 52 ps on
-``reg_clk``. The rest, up to 20 ps on the lane clocks, is the partition's
-Liberty view against its netlist in the flat timing.
+The views carry neither the 5% late derate nor the clock ports' driving
+cells, and the flat check counts both.
 
 Open items
 ----------
@@ -565,49 +549,29 @@ The figures come from the runs named, whose records give the cause of each.
    * - item
      - figure
      - run
-   * - top setup
-     - -8.0 ps at SS on 5 allocator endpoints, whose combinational cells are
-       all SLVT already
-     - *athi_ll route 3* after its ECO, *Sign-off 5*
-   * - top hold
-     - -7.7 ps at SS on ``scan_in[5]`` and ``scan_in[6]`` into ``u_port0``,
-       in both modes
-     - *Sign-off 5*, *Sign-off 6*
-   * - top slew and capacitance
-     - 1,028 pins over 0.32 ns at SS (worst 1.295 ns, on a load of
-       ``test_mode``), 13 flop outputs over 46.08 fF
-     - *Sign-off 5*
-   * - top clock slew
-     - 109.1 ps against 60 at TT on 44 pins behind the clock gate of one
-       crossbar output
-     - *Sign-off 5*
-   * - top IR drop
-     - see `Supplies and IR drop`_
-     - *Sign-off 5*, *athi_ll grid 2*
+   * - throughput goal
+     - 729.7 flits per 1,000 cycles on the worst port under uniform
+       forwarded traffic, against 780
+     - *Sign-off 14*, *Forwarding throughput 2*
    * - flat ``core_clk``
      - see `Clocks`_
-     - ``make check-clocks``, *Sign-off 5*
+     - ``make check-clocks`` on *Sign-off 14* and *Sign-off 12*
    * - flat timing
-     - func setup -17.2 ps at slow. Func hold -12.9, -10.6 and -16.7 ps at
-       slow, typical and fast. Shift hold -6.0, -7.8 and -13.7 ps on mesh
-       inputs into the top's queue registers.
-     - ``make check-flat-timing``, *Sign-off 5*, *Sign-off 6*
-   * - top floorplan check
-     - crossbar and allocator centred 56.6 um east of the band's middle,
-       against 48.5 um allowed
-     - *athi_ll route 3*
+     - setup met at every corner. Hold on mesh inputs into the top's queue
+       registers -8.0, -0.7 and -4.1 ps at slow, typical and fast in func,
+       and -7.7, -1.8 and -4.9 ps in shift. The budgets count from the mean
+       ``core_clk`` arrival, which in the flat design takes in the
+       partitions' registers and comes about 90 ps before the top's queue
+       registers are clocked. Sign-off, with the partitions as views,
+       passes them.
+     - ``make check-flat-timing`` on *Sign-off 14* and *Sign-off 12*
+   * - top hold margin
+     - +1.0 ps at FF in sign-off, on the scan input of
+       ``u_xbar_alloc.s1_grant[26]``
+     - *Sign-off 14*
    * - top cell count
-     - 47,545 cells of the top's own logic against the 36,000 planned
-     - top synthesis
-   * - partition views at the top
-     - the top of route 3 was balanced on the partition's clock-tree views,
-       and the routed partition's outputs come up to 49 ps earlier at the
-       fast corner
-     - *athi_port route 5*
-   * - top with the trunk
-     - setup +10.3 ps, TNS 0, hold +4.4 ps on the global routes, not yet
-       routed in detail or handed off
-     - *athi_ll clock tree 2*
+     - 47,617 cells of the top's own logic against the 36,000 planned
+     - top synthesis, *Sign-off 14*
    * - PHY and channel delay
      - 8 ns each way, an assumption of the credit loop until the PHY data
        sheet gives it. The default regions reach the link rate up to 8.6 ns.

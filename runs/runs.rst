@@ -306,7 +306,7 @@ and macro area.
      - -7.0 (Sign-off 10, FF); -1.8 (Sign-off 13, FF); +1.0 (Sign-off 14, FF)
      - 0
      - 0 (router), 0 (deck)
-     - 9,877.1 (sign-off cell area)
+     - 9,877.1 (Sign-off 10 cell area); 9,881.9 (Sign-off 14)
    * - `athi_port route 7 <athi_port_route_7.rst>`_ (`signoff_12.rst`_)
      - the load cancel (F6), built from synthesis with route 6's flow; both routings to the router's end; GDS; SIGNOFF PASS
      - +7.1 (sign-off, func SS)
@@ -315,6 +315,14 @@ and macro area.
      - 0
      - 0 (router), 0 (deck)
      - 4,452.0 (sign-off cell area)
+   * - `hand-off 2 <handoff_2.rst>`_
+     - make handoff of athi_port route 7 (Sign-off 12) and of athi_ll route 6 after its ECOs (Sign-off 14), 24 views in 16 minutes
+     -
+     -
+     -
+     -
+     -
+     -
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the
@@ -338,7 +346,7 @@ signed off in `signoff_9.rst`_, and again with the bench's new checks in
 `forwarding_throughput_2.rst`_. The partition with the load cancel is signed
 off in `signoff_12.rst`_, and the top after its second rerouting ECO and
 final ECO is `signoff_13.rst`_, and with the hold fix in that final ECO
-`signoff_14.rst`_.
+`signoff_14.rst`_, whose views `handoff_2.rst`_ hands off.
 
 .. _mutants_1.rst: mutants_1.rst
 .. _mutants_2.rst: mutants_2.rst
@@ -360,6 +368,7 @@ final ECO is `signoff_13.rst`_, and with the hold fix in that final ECO
 .. _signoff_12.rst: signoff_12.rst
 .. _signoff_13.rst: signoff_13.rst
 .. _signoff_14.rst: signoff_14.rst
+.. _handoff_2.rst: handoff_2.rst
 .. _signoff_9.rst: signoff_9.rst
 .. _athi_ll_grid_2.rst: athi_ll_grid_2.rst
 .. _athi_ll_grid_1.rst: athi_ll_grid_1.rst

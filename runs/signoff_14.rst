@@ -85,6 +85,36 @@ clock slew, TT         46.2 ps            46.2 ps
 =====================  =================  =================
 
 Hold is met by 1.0 ps, with no margin left for a later change near this
-leaf. The project's own checks (``make checks``) and ``make handoff`` were
-run on this database afterwards: see the README and
-``doc/handover/``.
+leaf.
+
+The project's own checks ran on this run's netlists and parasitics with
+those of *Sign-off 12*, each target on its own (``make check-clocks``,
+``check-slvt``, ``check-figures``, ``check-flat-timing`` and ``gray-report``,
+4 or 3 threads), and the scan flush on both routed databases:
+
+======================  ===================================================
+check                   result
+======================  ===================================================
+flat ``core_clk``       slow: insertion 589.8 ps (595), 264.2 ps in a
+                        partition (250), skew 120.4 ps (100), MISS;
+                        typical and fast pass; lane clocks 184.5 ps and
+                        transmit clocks 95.5 ps at slow pass
+flat timing             setup met at every corner; hold MISS on mesh inputs
+                        into the top's queue registers: func -8.0, -0.7,
+                        -4.1 ps and shift -7.7, -1.8, -4.9 ps at slow,
+                        typical and fast (TNS -113.6 ps at fast func)
+Gray pointer buses      pass, 153.8 ps delay and 111.3 ps skew at worst
+SLVT share              pass: partition 5.4%, top 10.5%, block 6.6%
+floorplan figures, IR   pass: both levels' drop 2.74% against 3%
+scan flush              pass: 8 chains and 6,130 flops in the partition,
+                        68 chains and 57,261 flops in the top
+======================  ===================================================
+
+The flat hold misses lie on mesh inputs, whose budgets count from the mean
+``core_clk`` arrival. Flat, that mean takes in the partitions' registers: at
+slow the budget of ``mesh_ej_ready[1]`` counts from 430.9 ps (a register in
+``u_port2``), and ``u_eject_queue.ready_seen[1]`` is clocked at 524.1 ps.
+Sign-off, which times the partitions by their views, passes these paths.
+That its mean leaves the partitions' registers out is inferred from this,
+not traced. ``make handoff`` wrote both levels' views from
+these databases (``handoff_2.rst``).

@@ -33,48 +33,44 @@ after() {
   fi
 }
 
-# Three lanes run side by side with pinned threads, 12 in all: the flow with 4, the top's function checks with 5, the
-# partition's function checks and then its placed-database checks with 3. Adding a step means keeping that sum.
+# Three lanes run side by side with pinned threads, 15 in all: the top's function checks with 7, the partition's with
+# 4, and the flow with 4, which then takes the placed partition's checks and the short lane clock run. Adding a step
+# means keeping that sum.
 port_place=build/athi_port/results/asap7/athi_port/base/3_place.odb
 top_netlist=build/athi_ll/results/asap7/athi_ll/base/1_2_yosys.v
 
-# top function, 5 threads
+# top function, 7 threads
 {
   step lock signoff lock
   step gray-pointer make test-gray
   step xcheck-athi_port make xcheck-athi_port
   step xcheck-case make xcheck-case
-  step function-athi_ll signoff run signoff/athi_ll.toml --only lock,design,bench,coverage,mutants -j 5 \
+  step function-athi_ll signoff run signoff/athi_ll.toml --only lock,design,bench,coverage,mutants -j 7 \
     --out build/signoff/ci-athi_ll
-  step bench-ppm-short make bench-ppm-short
 } &
 top_function=$!
 
-# partition function, 3 threads
+# partition function, 4 threads
 {
-  step function-athi_port signoff run signoff/athi_port.toml --only lock,design,bench,coverage,mutants -j 3 \
+  step function-athi_port signoff run signoff/athi_port.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out build/signoff/ci-athi_port
 } &
 port_function=$!
 
-# flow, 4 threads: partition placement, its views, the top's synthesis and its early sign-off
+# flow, 4 threads: partition placement, its views, the top's synthesis and its early sign-off, then the placed
+# partition's checks and the short lane clock run
 step athi_port-place make athi_port-place FLOW_CORES=4
-{
-  step athi_port-abstract after athi_port-place make athi_port-abstract ABSTRACT_STAGE=3_place FLOW_CORES=4
-  step athi_ll-synth after athi_port-abstract make athi_ll-synth ABSTRACT_STAGE=3_place FLOW_CORES=4 TOP_CORES=4
-  step early-athi_ll after athi_ll-synth signoff run signoff/athi_ll.toml --early $top_netlist -j 4 \
-    --out build/signoff/early-athi_ll
-} &
-top_flow=$!
-
-# placed partition, on the threads that its function checks held
-wait $port_function
-step athi_port-check after athi_port-place make athi_port-check FLOW_CORES=3
-step early-athi_port after athi_port-place signoff run signoff/athi_port.toml --early $port_place -j 3 \
+step athi_port-abstract after athi_port-place make athi_port-abstract ABSTRACT_STAGE=3_place FLOW_CORES=4
+step athi_ll-synth after athi_port-abstract make athi_ll-synth ABSTRACT_STAGE=3_place FLOW_CORES=4 TOP_CORES=4
+step early-athi_ll after athi_ll-synth signoff run signoff/athi_ll.toml --early $top_netlist -j 4 \
+  --out build/signoff/early-athi_ll
+step athi_port-check after athi_port-place make athi_port-check FLOW_CORES=4
+step early-athi_port after athi_port-place signoff run signoff/athi_port.toml --early $port_place -j 4 \
   --out build/signoff/early-athi_port
-step scan-flush-athi_port after athi_port-place make scan-flush-athi_port SCAN_FLUSH_JOBS=3 SCAN_FLUSH_PORT=$port_place
+step scan-flush-athi_port after athi_port-place make scan-flush-athi_port SCAN_FLUSH_JOBS=4 SCAN_FLUSH_PORT=$port_place
+step bench-ppm-short make bench-ppm-short
 
-wait $top_function $top_flow
+wait $top_function $port_function
 
 # logs of the failed steps, once every lane has finished
 passed=0

@@ -51,8 +51,8 @@ Inputs
 ==========  =======================================================
 item        value
 ==========  =======================================================
-run         Sign-off 8
-commit      ``c3c19dc``
+run         Sign-off 14
+commit      ``c212151``
 written by  ``scripts/gray_report.py`` through ``make gray-report``
 corners     slow, typical, fast
 ==========  =======================================================
@@ -76,13 +76,13 @@ Results
 Every pointer meets both limits and its bound at every corner.
 The worst figures of each corner are below, in ps.
 
-=======  ===========  ====================  =========  ==============  ==========  =====================  =========
-corner   worst delay  at                    to 800 ps  least to bound  worst skew  at                     to 250 ps
-=======  ===========  ====================  =========  ==============  ==========  =====================  =========
-slow     156.1        u_port0 lane 0 write  643.9      343.9           129.6       u_port5 gearbox write  120.4
-typical  110.9        u_port0 lane 0 write  689.1      389.1           93.8        u_port5 gearbox write  156.2
-fast     85.2         u_port0 lane 0 write  714.8      414.8           73.8        u_port5 gearbox write  176.2
-=======  ===========  ====================  =========  ==============  ==========  =====================  =========
+=======  ===========  ====================  =========  ==============  ==========  ====================  =========
+corner   worst delay  at                    to 800 ps  least to bound  worst skew  at                    to 250 ps
+=======  ===========  ====================  =========  ==============  ==========  ====================  =========
+slow     153.8        u_port0 lane 3 write  646.2      346.2           111.3       u_port0 lane 3 write  138.7
+typical  109.3        u_port0 lane 3 write  690.7      390.7           79.3        u_port1 lane 3 write  170.7
+fast     84.1         u_port0 lane 3 write  715.9      415.9           61.8        u_port0 lane 3 write  188.2
+=======  ===========  ====================  =========  ==============  ==========  ====================  =========
 
 The table below gives every pointer at every corner, with the slack of its delay to the 800 ps
 limit and to its bound, and of its skew to the 250 ps limit. All figures are in ps.
@@ -90,148 +90,148 @@ limit and to its bound, and of its skew to the 250 ps limit. All figures are in 
 ========  =============  =======  =====  =====  =========  ========  =========  ======
 instance  pointer        corner   delay  skew   to 800 ps  to bound  to 250 ps  result
 ========  =============  =======  =====  =====  =========  ========  =========  ======
-u_port0   lane 0 write   slow     156.1  105.5  643.9      343.9     144.5      met
-u_port0   lane 0 write   typical  110.9  74.7   689.1      389.1     175.3      met
-u_port0   lane 0 write   fast     85.2   58.2   714.8      414.8     191.8      met
-u_port0   lane 1 write   slow     131.3  86.2   668.7      368.7     163.8      met
-u_port0   lane 1 write   typical  92.0   60.4   708.0      408.0     189.6      met
-u_port0   lane 1 write   fast     70.2   47.1   729.8      429.8     202.9      met
-u_port0   lane 2 write   slow     136.1  89.0   663.9      363.9     161.0      met
-u_port0   lane 2 write   typical  95.3   62.6   704.7      404.7     187.4      met
-u_port0   lane 2 write   fast     72.6   49.2   727.4      427.4     200.8      met
-u_port0   lane 3 write   slow     127.2  79.1   672.8      372.8     170.9      met
-u_port0   lane 3 write   typical  89.2   55.4   710.8      410.8     194.6      met
-u_port0   lane 3 write   fast     67.9   43.1   732.1      432.1     206.9      met
-u_port0   gearbox write  slow     116.1  126.5  683.9      383.9     123.5      met
-u_port0   gearbox write  typical  80.2   90.9   719.8      419.8     159.1      met
-u_port0   gearbox write  fast     59.4   71.1   740.6      440.6     178.9      met
-u_port0   gearbox read   slow     105.6  46.1   694.4      694.4     203.9      met
-u_port0   gearbox read   typical  73.4   32.0   726.6      726.6     218.0      met
-u_port0   gearbox read   fast     54.9   24.8   745.1      745.1     225.2      met
-u_port1   lane 0 write   slow     156.1  105.5  643.9      343.9     144.5      met
-u_port1   lane 0 write   typical  110.9  74.7   689.1      389.1     175.3      met
-u_port1   lane 0 write   fast     85.2   58.2   714.8      414.8     191.8      met
-u_port1   lane 1 write   slow     131.3  86.2   668.7      368.7     163.8      met
-u_port1   lane 1 write   typical  92.0   60.4   708.0      408.0     189.6      met
-u_port1   lane 1 write   fast     70.2   47.1   729.8      429.8     202.9      met
-u_port1   lane 2 write   slow     136.1  89.1   663.9      363.9     160.9      met
-u_port1   lane 2 write   typical  95.3   62.6   704.7      404.7     187.4      met
-u_port1   lane 2 write   fast     72.6   49.2   727.4      427.4     200.8      met
-u_port1   lane 3 write   slow     127.2  79.1   672.8      372.8     170.9      met
-u_port1   lane 3 write   typical  89.2   55.4   710.8      410.8     194.6      met
-u_port1   lane 3 write   fast     67.9   43.1   732.1      432.1     206.9      met
-u_port1   gearbox write  slow     116.1  127.2  683.9      383.9     122.8      met
-u_port1   gearbox write  typical  80.2   91.6   719.8      419.8     158.4      met
-u_port1   gearbox write  fast     59.4   71.8   740.6      440.6     178.2      met
-u_port1   gearbox read   slow     105.6  46.1   694.4      694.4     203.9      met
-u_port1   gearbox read   typical  73.4   32.0   726.6      726.6     218.0      met
-u_port1   gearbox read   fast     54.9   24.8   745.1      745.1     225.2      met
-u_port2   lane 0 write   slow     156.1  105.5  643.9      343.9     144.5      met
-u_port2   lane 0 write   typical  110.9  74.7   689.1      389.1     175.3      met
-u_port2   lane 0 write   fast     85.2   58.2   714.8      414.8     191.8      met
-u_port2   lane 1 write   slow     131.3  86.2   668.7      368.7     163.8      met
-u_port2   lane 1 write   typical  92.0   60.4   708.0      408.0     189.6      met
-u_port2   lane 1 write   fast     70.2   47.1   729.8      429.8     202.9      met
-u_port2   lane 2 write   slow     136.1  89.1   663.9      363.9     160.9      met
-u_port2   lane 2 write   typical  95.3   62.6   704.7      404.7     187.4      met
-u_port2   lane 2 write   fast     72.6   49.2   727.4      427.4     200.8      met
-u_port2   lane 3 write   slow     127.2  79.1   672.8      372.8     170.9      met
-u_port2   lane 3 write   typical  89.2   55.4   710.8      410.8     194.6      met
-u_port2   lane 3 write   fast     67.9   43.1   732.1      432.1     206.9      met
-u_port2   gearbox write  slow     116.1  127.5  683.9      383.9     122.5      met
-u_port2   gearbox write  typical  80.2   91.7   719.8      419.8     158.3      met
-u_port2   gearbox write  fast     59.4   71.9   740.6      440.6     178.1      met
-u_port2   gearbox read   slow     105.6  46.1   694.4      694.4     203.9      met
-u_port2   gearbox read   typical  73.4   32.0   726.6      726.6     218.0      met
-u_port2   gearbox read   fast     54.9   24.8   745.1      745.1     225.2      met
-u_port3   lane 0 write   slow     156.1  105.5  643.9      343.9     144.5      met
-u_port3   lane 0 write   typical  110.9  74.7   689.1      389.1     175.3      met
-u_port3   lane 0 write   fast     85.2   58.2   714.8      414.8     191.8      met
-u_port3   lane 1 write   slow     131.3  86.2   668.7      368.7     163.8      met
-u_port3   lane 1 write   typical  92.0   60.4   708.0      408.0     189.6      met
-u_port3   lane 1 write   fast     70.2   47.1   729.8      429.8     202.9      met
-u_port3   lane 2 write   slow     136.1  89.0   663.9      363.9     161.0      met
-u_port3   lane 2 write   typical  95.3   62.6   704.7      404.7     187.4      met
-u_port3   lane 2 write   fast     72.6   49.2   727.4      427.4     200.8      met
-u_port3   lane 3 write   slow     127.2  79.1   672.8      372.8     170.9      met
-u_port3   lane 3 write   typical  89.2   55.4   710.8      410.8     194.6      met
-u_port3   lane 3 write   fast     67.9   43.1   732.1      432.1     206.9      met
-u_port3   gearbox write  slow     116.1  127.1  683.9      383.9     122.9      met
-u_port3   gearbox write  typical  80.2   91.5   719.8      419.8     158.5      met
-u_port3   gearbox write  fast     59.4   71.7   740.6      440.6     178.3      met
-u_port3   gearbox read   slow     105.6  46.1   694.4      694.4     203.9      met
-u_port3   gearbox read   typical  73.4   32.0   726.6      726.6     218.0      met
-u_port3   gearbox read   fast     54.9   24.8   745.1      745.1     225.2      met
-u_port4   lane 0 write   slow     156.1  105.5  643.9      343.9     144.5      met
-u_port4   lane 0 write   typical  110.9  74.7   689.1      389.1     175.3      met
-u_port4   lane 0 write   fast     85.2   58.2   714.8      414.8     191.8      met
-u_port4   lane 1 write   slow     131.3  86.2   668.7      368.7     163.8      met
-u_port4   lane 1 write   typical  92.0   60.4   708.0      408.0     189.6      met
-u_port4   lane 1 write   fast     70.2   47.1   729.8      429.8     202.9      met
-u_port4   lane 2 write   slow     136.1  89.0   663.9      363.9     161.0      met
-u_port4   lane 2 write   typical  95.3   62.6   704.7      404.7     187.4      met
-u_port4   lane 2 write   fast     72.6   49.2   727.4      427.4     200.8      met
-u_port4   lane 3 write   slow     127.2  79.1   672.8      372.8     170.9      met
-u_port4   lane 3 write   typical  89.2   55.4   710.8      410.8     194.6      met
-u_port4   lane 3 write   fast     67.9   43.1   732.1      432.1     206.9      met
-u_port4   gearbox write  slow     116.1  127.9  683.9      383.9     122.1      met
-u_port4   gearbox write  typical  80.2   92.4   719.8      419.8     157.6      met
-u_port4   gearbox write  fast     59.4   72.5   740.6      440.6     177.5      met
-u_port4   gearbox read   slow     105.6  46.1   694.4      694.4     203.9      met
-u_port4   gearbox read   typical  73.4   32.0   726.6      726.6     218.0      met
-u_port4   gearbox read   fast     54.9   24.8   745.1      745.1     225.2      met
-u_port5   lane 0 write   slow     156.1  105.5  643.9      343.9     144.5      met
-u_port5   lane 0 write   typical  110.9  74.7   689.1      389.1     175.3      met
-u_port5   lane 0 write   fast     85.2   58.2   714.8      414.8     191.8      met
-u_port5   lane 1 write   slow     131.3  86.2   668.7      368.7     163.8      met
-u_port5   lane 1 write   typical  92.0   60.4   708.0      408.0     189.6      met
-u_port5   lane 1 write   fast     70.2   47.1   729.8      429.8     202.9      met
-u_port5   lane 2 write   slow     136.1  89.0   663.9      363.9     161.0      met
-u_port5   lane 2 write   typical  95.3   62.6   704.7      404.7     187.4      met
-u_port5   lane 2 write   fast     72.6   49.2   727.4      427.4     200.8      met
-u_port5   lane 3 write   slow     127.2  79.1   672.8      372.8     170.9      met
-u_port5   lane 3 write   typical  89.2   55.4   710.8      410.8     194.6      met
-u_port5   lane 3 write   fast     67.9   43.1   732.1      432.1     206.9      met
-u_port5   gearbox write  slow     116.1  129.6  683.9      383.9     120.4      met
-u_port5   gearbox write  typical  80.2   93.8   719.8      419.8     156.2      met
-u_port5   gearbox write  fast     59.4   73.8   740.6      440.6     176.2      met
-u_port5   gearbox read   slow     105.6  46.1   694.4      694.4     203.9      met
-u_port5   gearbox read   typical  73.4   32.0   726.6      726.6     218.0      met
-u_port5   gearbox read   fast     54.9   24.8   745.1      745.1     225.2      met
-u_port6   lane 0 write   slow     156.1  105.5  643.9      343.9     144.5      met
-u_port6   lane 0 write   typical  110.9  74.7   689.1      389.1     175.3      met
-u_port6   lane 0 write   fast     85.2   58.2   714.8      414.8     191.8      met
-u_port6   lane 1 write   slow     131.3  86.2   668.7      368.7     163.8      met
-u_port6   lane 1 write   typical  92.0   60.4   708.0      408.0     189.6      met
-u_port6   lane 1 write   fast     70.2   47.1   729.8      429.8     202.9      met
-u_port6   lane 2 write   slow     136.1  89.0   663.9      363.9     161.0      met
-u_port6   lane 2 write   typical  95.3   62.6   704.7      404.7     187.4      met
-u_port6   lane 2 write   fast     72.6   49.2   727.4      427.4     200.8      met
-u_port6   lane 3 write   slow     127.2  79.1   672.8      372.8     170.9      met
-u_port6   lane 3 write   typical  89.2   55.4   710.8      410.8     194.6      met
-u_port6   lane 3 write   fast     67.9   43.1   732.1      432.1     206.9      met
-u_port6   gearbox write  slow     116.1  129.3  683.9      383.9     120.7      met
-u_port6   gearbox write  typical  80.2   93.5   719.8      419.8     156.5      met
-u_port6   gearbox write  fast     59.4   73.6   740.6      440.6     176.4      met
-u_port6   gearbox read   slow     105.6  46.1   694.4      694.4     203.9      met
-u_port6   gearbox read   typical  73.4   32.0   726.6      726.6     218.0      met
-u_port6   gearbox read   fast     54.9   24.8   745.1      745.1     225.2      met
-u_port7   lane 0 write   slow     156.1  105.5  643.9      343.9     144.5      met
-u_port7   lane 0 write   typical  110.9  74.7   689.1      389.1     175.3      met
-u_port7   lane 0 write   fast     85.2   58.2   714.8      414.8     191.8      met
-u_port7   lane 1 write   slow     131.3  86.2   668.7      368.7     163.8      met
-u_port7   lane 1 write   typical  92.0   60.4   708.0      408.0     189.6      met
-u_port7   lane 1 write   fast     70.2   47.1   729.8      429.8     202.9      met
-u_port7   lane 2 write   slow     136.1  89.0   663.9      363.9     161.0      met
-u_port7   lane 2 write   typical  95.3   62.6   704.7      404.7     187.4      met
-u_port7   lane 2 write   fast     72.6   49.2   727.4      427.4     200.8      met
-u_port7   lane 3 write   slow     127.2  79.1   672.8      372.8     170.9      met
-u_port7   lane 3 write   typical  89.2   55.4   710.8      410.8     194.6      met
-u_port7   lane 3 write   fast     67.9   43.1   732.1      432.1     206.9      met
-u_port7   gearbox write  slow     116.1  128.6  683.9      383.9     121.4      met
-u_port7   gearbox write  typical  80.2   93.0   719.8      419.8     157.0      met
-u_port7   gearbox write  fast     59.4   73.1   740.6      440.6     176.9      met
-u_port7   gearbox read   slow     105.6  46.1   694.4      694.4     203.9      met
-u_port7   gearbox read   typical  73.4   32.0   726.6      726.6     218.0      met
-u_port7   gearbox read   fast     54.9   24.8   745.1      745.1     225.2      met
+u_port0   lane 0 write   slow     131.6  85.6   668.4      368.4     164.4      met
+u_port0   lane 0 write   typical  92.3   59.5   707.7      407.7     190.5      met
+u_port0   lane 0 write   fast     70.4   46.1   729.6      429.6     203.9      met
+u_port0   lane 1 write   slow     134.2  90.1   665.8      365.8     159.9      met
+u_port0   lane 1 write   typical  94.3   62.8   705.7      405.7     187.2      met
+u_port0   lane 1 write   fast     72.3   49.2   727.7      427.7     200.8      met
+u_port0   lane 2 write   slow     129.3  82.2   670.7      370.7     167.8      met
+u_port0   lane 2 write   typical  90.7   57.7   709.3      409.3     192.3      met
+u_port0   lane 2 write   fast     69.3   44.7   730.7      430.7     205.3      met
+u_port0   lane 3 write   slow     153.8  111.3  646.2      346.2     138.7      met
+u_port0   lane 3 write   typical  109.3  79.2   690.7      390.7     170.8      met
+u_port0   lane 3 write   fast     84.1   61.8   715.9      415.9     188.2      met
+u_port0   gearbox write  slow     104.6  92.3   695.4      395.4     157.7      met
+u_port0   gearbox write  typical  72.6   68.1   727.4      427.4     181.9      met
+u_port0   gearbox write  fast     54.4   54.8   745.6      445.6     195.2      met
+u_port0   gearbox read   slow     103.1  43.5   696.9      696.9     206.5      met
+u_port0   gearbox read   typical  71.8   30.6   728.2      728.2     219.4      met
+u_port0   gearbox read   fast     53.9   23.8   746.1      746.1     226.2      met
+u_port1   lane 0 write   slow     131.6  85.6   668.4      368.4     164.4      met
+u_port1   lane 0 write   typical  92.3   59.5   707.7      407.7     190.5      met
+u_port1   lane 0 write   fast     70.4   46.1   729.6      429.6     203.9      met
+u_port1   lane 1 write   slow     134.2  90.1   665.8      365.8     159.9      met
+u_port1   lane 1 write   typical  94.3   62.8   705.7      405.7     187.2      met
+u_port1   lane 1 write   fast     72.3   49.2   727.7      427.7     200.8      met
+u_port1   lane 2 write   slow     129.3  82.2   670.7      370.7     167.8      met
+u_port1   lane 2 write   typical  90.7   57.7   709.3      409.3     192.3      met
+u_port1   lane 2 write   fast     69.3   44.7   730.7      430.7     205.3      met
+u_port1   lane 3 write   slow     153.8  111.3  646.2      346.2     138.7      met
+u_port1   lane 3 write   typical  109.3  79.3   690.7      390.7     170.7      met
+u_port1   lane 3 write   fast     84.1   61.8   715.9      415.9     188.2      met
+u_port1   gearbox write  slow     104.6  93.4   695.4      395.4     156.6      met
+u_port1   gearbox write  typical  72.6   69.3   727.4      427.4     180.7      met
+u_port1   gearbox write  fast     54.4   55.8   745.6      445.6     194.2      met
+u_port1   gearbox read   slow     103.1  43.5   696.9      696.9     206.5      met
+u_port1   gearbox read   typical  71.8   30.6   728.2      728.2     219.4      met
+u_port1   gearbox read   fast     53.9   23.8   746.1      746.1     226.2      met
+u_port2   lane 0 write   slow     131.6  85.6   668.4      368.4     164.4      met
+u_port2   lane 0 write   typical  92.3   59.5   707.7      407.7     190.5      met
+u_port2   lane 0 write   fast     70.4   46.2   729.6      429.6     203.8      met
+u_port2   lane 1 write   slow     134.2  90.1   665.8      365.8     159.9      met
+u_port2   lane 1 write   typical  94.3   62.8   705.7      405.7     187.2      met
+u_port2   lane 1 write   fast     72.3   49.2   727.7      427.7     200.8      met
+u_port2   lane 2 write   slow     129.3  82.2   670.7      370.7     167.8      met
+u_port2   lane 2 write   typical  90.7   57.7   709.3      409.3     192.3      met
+u_port2   lane 2 write   fast     69.3   44.8   730.7      430.7     205.2      met
+u_port2   lane 3 write   slow     153.8  111.3  646.2      346.2     138.7      met
+u_port2   lane 3 write   typical  109.3  79.3   690.7      390.7     170.7      met
+u_port2   lane 3 write   fast     84.1   61.8   715.9      415.9     188.2      met
+u_port2   gearbox write  slow     104.6  93.4   695.4      395.4     156.6      met
+u_port2   gearbox write  typical  72.6   69.3   727.4      427.4     180.7      met
+u_port2   gearbox write  fast     54.4   55.8   745.6      445.6     194.2      met
+u_port2   gearbox read   slow     103.1  43.5   696.9      696.9     206.5      met
+u_port2   gearbox read   typical  71.8   30.6   728.2      728.2     219.4      met
+u_port2   gearbox read   fast     53.9   23.8   746.1      746.1     226.2      met
+u_port3   lane 0 write   slow     131.6  85.6   668.4      368.4     164.4      met
+u_port3   lane 0 write   typical  92.3   59.5   707.7      407.7     190.5      met
+u_port3   lane 0 write   fast     70.4   46.2   729.6      429.6     203.8      met
+u_port3   lane 1 write   slow     134.2  90.1   665.8      365.8     159.9      met
+u_port3   lane 1 write   typical  94.3   62.8   705.7      405.7     187.2      met
+u_port3   lane 1 write   fast     72.3   49.2   727.7      427.7     200.8      met
+u_port3   lane 2 write   slow     129.3  82.2   670.7      370.7     167.8      met
+u_port3   lane 2 write   typical  90.7   57.7   709.3      409.3     192.3      met
+u_port3   lane 2 write   fast     69.3   44.8   730.7      430.7     205.2      met
+u_port3   lane 3 write   slow     153.8  111.3  646.2      346.2     138.7      met
+u_port3   lane 3 write   typical  109.3  79.3   690.7      390.7     170.7      met
+u_port3   lane 3 write   fast     84.1   61.8   715.9      415.9     188.2      met
+u_port3   gearbox write  slow     104.6  92.8   695.4      395.4     157.2      met
+u_port3   gearbox write  typical  72.6   68.5   727.4      427.4     181.5      met
+u_port3   gearbox write  fast     54.4   55.1   745.6      445.6     194.9      met
+u_port3   gearbox read   slow     103.1  43.5   696.9      696.9     206.5      met
+u_port3   gearbox read   typical  71.8   30.6   728.2      728.2     219.4      met
+u_port3   gearbox read   fast     53.9   23.8   746.1      746.1     226.2      met
+u_port4   lane 0 write   slow     131.6  85.6   668.4      368.4     164.4      met
+u_port4   lane 0 write   typical  92.3   59.5   707.7      407.7     190.5      met
+u_port4   lane 0 write   fast     70.4   46.1   729.6      429.6     203.9      met
+u_port4   lane 1 write   slow     134.2  90.1   665.8      365.8     159.9      met
+u_port4   lane 1 write   typical  94.3   62.8   705.7      405.7     187.2      met
+u_port4   lane 1 write   fast     72.3   49.2   727.7      427.7     200.8      met
+u_port4   lane 2 write   slow     129.3  82.2   670.7      370.7     167.8      met
+u_port4   lane 2 write   typical  90.7   57.7   709.3      409.3     192.3      met
+u_port4   lane 2 write   fast     69.3   44.7   730.7      430.7     205.3      met
+u_port4   lane 3 write   slow     153.8  111.3  646.2      346.2     138.7      met
+u_port4   lane 3 write   typical  109.3  79.3   690.7      390.7     170.7      met
+u_port4   lane 3 write   fast     84.1   61.8   715.9      415.9     188.2      met
+u_port4   gearbox write  slow     104.6  94.1   695.4      395.4     155.9      met
+u_port4   gearbox write  typical  72.6   69.9   727.4      427.4     180.1      met
+u_port4   gearbox write  fast     54.4   56.5   745.6      445.6     193.5      met
+u_port4   gearbox read   slow     103.1  43.5   696.9      696.9     206.5      met
+u_port4   gearbox read   typical  71.8   30.6   728.2      728.2     219.4      met
+u_port4   gearbox read   fast     53.9   23.8   746.1      746.1     226.2      met
+u_port5   lane 0 write   slow     131.6  85.6   668.4      368.4     164.4      met
+u_port5   lane 0 write   typical  92.3   59.5   707.7      407.7     190.5      met
+u_port5   lane 0 write   fast     70.4   46.1   729.6      429.6     203.9      met
+u_port5   lane 1 write   slow     134.2  90.1   665.8      365.8     159.9      met
+u_port5   lane 1 write   typical  94.3   62.8   705.7      405.7     187.2      met
+u_port5   lane 1 write   fast     72.3   49.2   727.7      427.7     200.8      met
+u_port5   lane 2 write   slow     129.3  82.2   670.7      370.7     167.8      met
+u_port5   lane 2 write   typical  90.7   57.7   709.3      409.3     192.3      met
+u_port5   lane 2 write   fast     69.3   44.7   730.7      430.7     205.3      met
+u_port5   lane 3 write   slow     153.8  111.3  646.2      346.2     138.7      met
+u_port5   lane 3 write   typical  109.3  79.3   690.7      390.7     170.7      met
+u_port5   lane 3 write   fast     84.1   61.8   715.9      415.9     188.2      met
+u_port5   gearbox write  slow     104.6  96.0   695.4      395.4     154.0      met
+u_port5   gearbox write  typical  72.6   71.5   727.4      427.4     178.5      met
+u_port5   gearbox write  fast     54.4   58.0   745.6      445.6     192.0      met
+u_port5   gearbox read   slow     103.1  43.5   696.9      696.9     206.5      met
+u_port5   gearbox read   typical  71.8   30.6   728.2      728.2     219.4      met
+u_port5   gearbox read   fast     53.9   23.8   746.1      746.1     226.2      met
+u_port6   lane 0 write   slow     131.6  85.6   668.4      368.4     164.4      met
+u_port6   lane 0 write   typical  92.3   59.5   707.7      407.7     190.5      met
+u_port6   lane 0 write   fast     70.4   46.2   729.6      429.6     203.8      met
+u_port6   lane 1 write   slow     134.2  90.1   665.8      365.8     159.9      met
+u_port6   lane 1 write   typical  94.3   62.8   705.7      405.7     187.2      met
+u_port6   lane 1 write   fast     72.3   49.2   727.7      427.7     200.8      met
+u_port6   lane 2 write   slow     129.3  82.2   670.7      370.7     167.8      met
+u_port6   lane 2 write   typical  90.7   57.7   709.3      409.3     192.3      met
+u_port6   lane 2 write   fast     69.3   44.7   730.7      430.7     205.3      met
+u_port6   lane 3 write   slow     153.8  111.3  646.2      346.2     138.7      met
+u_port6   lane 3 write   typical  109.3  79.3   690.7      390.7     170.7      met
+u_port6   lane 3 write   fast     84.1   61.8   715.9      415.9     188.2      met
+u_port6   gearbox write  slow     104.6  95.2   695.4      395.4     154.8      met
+u_port6   gearbox write  typical  72.6   71.0   727.4      427.4     179.0      met
+u_port6   gearbox write  fast     54.4   57.4   745.6      445.6     192.6      met
+u_port6   gearbox read   slow     103.1  43.5   696.9      696.9     206.5      met
+u_port6   gearbox read   typical  71.8   30.6   728.2      728.2     219.4      met
+u_port6   gearbox read   fast     53.9   23.8   746.1      746.1     226.2      met
+u_port7   lane 0 write   slow     131.6  85.6   668.4      368.4     164.4      met
+u_port7   lane 0 write   typical  92.3   59.5   707.7      407.7     190.5      met
+u_port7   lane 0 write   fast     70.4   46.2   729.6      429.6     203.8      met
+u_port7   lane 1 write   slow     134.2  90.1   665.8      365.8     159.9      met
+u_port7   lane 1 write   typical  94.3   62.8   705.7      405.7     187.2      met
+u_port7   lane 1 write   fast     72.3   49.2   727.7      427.7     200.8      met
+u_port7   lane 2 write   slow     129.3  82.2   670.7      370.7     167.8      met
+u_port7   lane 2 write   typical  90.7   57.7   709.3      409.3     192.3      met
+u_port7   lane 2 write   fast     69.3   44.7   730.7      430.7     205.3      met
+u_port7   lane 3 write   slow     153.8  111.3  646.2      346.2     138.7      met
+u_port7   lane 3 write   typical  109.3  79.3   690.7      390.7     170.7      met
+u_port7   lane 3 write   fast     84.1   61.8   715.9      415.9     188.2      met
+u_port7   gearbox write  slow     104.6  94.6   695.4      395.4     155.4      met
+u_port7   gearbox write  typical  72.6   70.2   727.4      427.4     179.8      met
+u_port7   gearbox write  fast     54.4   56.7   745.6      445.6     193.3      met
+u_port7   gearbox read   slow     103.1  43.5   696.9      696.9     206.5      met
+u_port7   gearbox read   typical  71.8   30.6   728.2      728.2     219.4      met
+u_port7   gearbox read   fast     53.9   23.8   746.1      746.1     226.2      met
 ========  =============  =======  =====  =====  =========  ========  =========  ======
