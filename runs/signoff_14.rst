@@ -118,3 +118,16 @@ Sign-off, which times the partitions by their views, passes these paths.
 That its mean leaves the partitions' registers out is inferred from this,
 not traced. ``make handoff`` wrote both levels' views from
 these databases (``handoff_2.rst``).
+
+Whether flavour swaps could close the flat hold without new routing was read
+in two flat OpenSTA sessions (slow and fast, func, a script outside the
+tree): every endpoint within 3 ps of a hold miss, and the SLVT cells of the
+top on those paths. At slow the two misses on ``mesh_ej_ready[0]`` and
+``[1]`` pass through two SLVT input buffers and two SLVT AND gates with 78
+to 363 ps of setup through them, so LVT twins could serve there. At fast,
+98 of the 106 endpoints within 3 ps are ``u_inject_queue.in_data`` bits
+(worst ``in_data[40]``, -4.1 ps), and no cell on their paths is SLVT
+(``in_data[40]`` passes four LVT hold buffers and its LVT input buffer), so
+only more hold buffers, and another incremental routing, would close them.
+No swap was made.
+
