@@ -394,7 +394,9 @@ per cycle.
 Injection: ``mesh_inj_ready[c]`` is a register output, except that
 ``core_rst_n`` clears it asynchronously as it asserts. It does not depend on
 ``mesh_inj_valid`` in the same cycle, and it is high when the injection region
-of class c has room. The block takes the class from the ``valid`` bit that is
+of class c has room. Each class's injection region holds 64 flits, and a flit
+leaves it when the crossbar grants it to its output, so a class whose flits
+get no grant holds exactly 64 when ``mesh_inj_ready[c]`` falls. The block takes the class from the ``valid`` bit that is
 set and uses only the flit's ``dest``, ``source`` and ``payload``.
 ``mesh_inj_ready`` is low while ``core_clk`` logic is in reset.
 

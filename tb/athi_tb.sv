@@ -2095,6 +2095,20 @@ module athi_tb;
                        far_occupancy[port][4 + c], c, far_region[port][4 + c]));
       end
     end
+
+    // the injection regions fill behind the spent credits, and only a full region drops ready
+    @(negedge core_clk);
+    for (int c = 0; c < CLASSES; c++) begin
+      int held;
+      if (c == 1) continue;
+      held = 0;
+      for (int o = 0; o < ENDPOINTS; o++) held += sb_waiting(MESH, o, c);
+      note($sformatf("class %0d: %0d injected flits held in the block, mesh_inj_ready %b", c, held, mesh_inj_ready[c]));
+      if (held != INJECT_REGION || mesh_inj_ready[c]) begin
+        fail($sformatf("class %0d: %0d injected flits held with mesh_inj_ready %b, expected %0d and ready low", c,
+                       held, mesh_inj_ready[c], INJECT_REGION));
+      end
+    end
     far_hold[3][1] = 0;
     for (int p = 0; p < PORTS; p++) for (int q = 4; q < POOLS; q++) far_hold[p][q] = 0;
     drain(5000.0);

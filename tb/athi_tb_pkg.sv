@@ -20,6 +20,9 @@ package athi_tb_pkg;
   localparam real PORT_FLITS_FLOOR = 700.0;
   localparam real UNIFORM_FLITS_FLOOR = 650.0;
 
+  // flits of one class that the injection queue holds
+  localparam int INJECT_REGION = 64;
+
   // a restart's START and START_ACK cross the link once each way, each about 7 ns from tx_link to the transmit pins
   // and 7.5 ns from the receive pins to the checked flit, with the eight credit loads and margin
   localparam real START_SEQUENCE_NS = 64.0;
@@ -398,7 +401,9 @@ package athi_tb_pkg;
     return stream_index(input_index, output_index, cls) + ((input_index != MESH && network == 1) ? NETWORK_STREAMS : 0);
   endfunction
 
+  // the mesh has one stream per output and class, so its network 1 index names the same queue
   function automatic int sb_waiting(int input_index, int output_index, int cls);
+    if (input_index == MESH) return sb_queue[10'(sb_stream(input_index, output_index, cls, 0))].size();
     return sb_queue[10'(sb_stream(input_index, output_index, cls, 0))].size()
            + sb_queue[10'(sb_stream(input_index, output_index, cls, 1))].size();
   endfunction
