@@ -37,7 +37,7 @@ after() {
 # 4, and the flow with 4, which then takes the placed partition's checks and the short lane clock run. Adding a step
 # means keeping that sum.
 port_place=build/athi_port/results/asap7/athi_port/base/3_place.odb
-top_netlist=build/athi_ll/results/asap7/athi_ll/base/1_2_yosys.v
+top_netlist=build/athi_ll_rtl/results/asap7/athi_ll/base/1_2_yosys.v
 
 # top function, 7 threads
 {
@@ -61,7 +61,7 @@ port_function=$!
 # partition's checks and the short lane clock run
 step athi_port-place make athi_port-place FLOW_CORES=4
 step athi_port-abstract after athi_port-place make athi_port-abstract ABSTRACT_STAGE=3_place FLOW_CORES=4
-step athi_ll-synth after athi_port-abstract make athi_ll-synth ABSTRACT_STAGE=3_place FLOW_CORES=4 TOP_CORES=4
+step athi_ll-synth after athi_port-abstract make athi_ll-rtl-synth ABSTRACT_STAGE=3_place FLOW_CORES=4 TOP_CORES=4
 step early-athi_ll after athi_ll-synth signoff run signoff/athi_ll.toml --early $top_netlist -j 4 \
   --out build/signoff/early-athi_ll
 step athi_port-check after athi_port-place make athi_port-check FLOW_CORES=4

@@ -23,7 +23,11 @@ step() {
   fi
 }
 
-# partition
+# partitions: the present one, and route 6's from the RTL before the top's ECO, whose views the top is built on
+{
+  step athi_port-route6 make athi_port-route6
+} &
+route6_port=$!
 step athi_port-final make athi_port-final
 
 # partition sign-off, 4 threads, beside the top's build, which takes 8 up to its clock tree
@@ -32,6 +36,8 @@ step athi_port-final make athi_port-final
 } &
 port_signoff=$!
 step athi_port-abstract make athi_port-abstract
+step athi_ll-rtl-synth make athi_ll-rtl-synth
+wait $route6_port
 step athi_ll-cts make athi_ll-cts
 
 # The top's detailed routing takes 14 threads, so it starts only once the partition's sign-off has finished.

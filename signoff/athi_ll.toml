@@ -3,7 +3,8 @@ design = "designs/athi_ll.json"
 patience = 8
 
 [files]
-synth = "build/athi_ll/results/asap7/athi_ll/base/1_2_yosys.v"
+# the present RTL's synthesis (make athi_ll-rtl-synth), which the routed-database ECO brings the database of route 6 to
+synth = "build/athi_ll_rtl/results/asap7/athi_ll/base/1_2_yosys.v"
 odb = "build/athi_ll/results/asap7/athi_ll/base/6_final.odb"
 gds = "build/athi_ll/results/asap7/athi_ll/base/6_final.gds"
 
@@ -124,3 +125,8 @@ reason = "scan flops replace every flop and chains are stitched after placement"
 module = "*"
 text = ["test_mode ?"]
 reason = "test_mode is 0 in functional operation; in test mode these multiplexers pass each reset pin straight to the logic for scan, and the functional bench never raises test_mode"
+
+# an injection region one flit short, which the blocking run must find
+[[fault]]
+patch = "tests/faults/inject_ready_62.patch"
+fails = "bench"

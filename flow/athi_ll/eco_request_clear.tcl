@@ -25,6 +25,10 @@ if {[$block findInst {u_reg_port.request$_DFF_PN0_}] ne "NULL"} {
   set reset_pin [[$sync findITerm RESETN] getNet]
   set test_net [$block findNet [env_or ATHI_ECO_CLEAR_TEST_NET test_mode]]
   if {$test_net eq "NULL"} { error "ECO: request clear: no net [env_or ATHI_ECO_CLEAR_TEST_NET test_mode]" }
+  set test_source [lindex [eco_upstream_nets $test_net] end]
+  if {[lsearch -exact [lmap bterm [$test_source getBTerms] {$bterm getName}] test_mode] < 0} {
+    error "ECO: request clear: [$test_net getName] is not driven from the test_mode port"
+  }
   set at [$sync getLocation]
 
   proc clear_cell {master name pins} {

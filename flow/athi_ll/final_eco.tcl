@@ -16,6 +16,10 @@ foreach {name master_name} [expr {[info exists ::env(ATHI_FINAL_SWAPS)] ? $::env
   if {[$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
     error "final ECO: $master_name has another footprint than [$old getName]"
   }
+  # every swap is from LVT to SLVT, and any other master means another database than the list was written for
+  if {[$old getName] ne [regsub {_SL$} $master_name _L]} {
+    error "final ECO: $name is [$old getName], not the LVT twin of $master_name"
+  }
   $inst swapMaster $master
   puts "final ECO: $name from [$old getName] to $master_name"
 }

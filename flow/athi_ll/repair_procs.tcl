@@ -101,3 +101,30 @@ proc eco_buffer_driver {kind name cell} {
   $inst setPlacementStatus PLACED
   return $inst
 }
+
+# The nets upstream of a net, itself first, through the single input of each buffer, inverter or delay cell and the
+# clock input of a clock gate, as far as a port or another kind of cell. The ECO lists name objects of one database,
+# and a rebuilt database that differs can hold the same names on other nets, so each entry is checked against these.
+proc eco_upstream_nets {net} {
+  set nets [list $net]
+  while {[llength $nets] < 64} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} break
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs $iterm }
+    }
+    set next ""
+    foreach iterm $inputs {
+      if {[[$iterm getMTerm] getName] eq "CLK"} { set next [$iterm getNet] }
+    }
+    if {$next eq "" && [llength $inputs] == 1} { set next [[lindex $inputs 0] getNet] }
+    if {$next eq ""} break
+    set net $next
+    lappend nets $net
+  }
+  return $nets
+}

@@ -137,6 +137,9 @@ foreach {register source} [env_or ATHI_ECO_CLOCK_MOVES {}] {
   if {$net eq "NULL" || $net eq ""} { error "ECO: ATHI_ECO_CLOCK_MOVES names $source, which is no net" }
   set clock_pin [$inst findITerm CLK]
   if {$clock_pin eq "NULL"} { error "ECO: $register has no CLK pin" }
+  if {[lsearch -exact [eco_upstream_nets [$clock_pin getNet]] $net] < 0} {
+    error "ECO: $source is not on the clock path of $register, so this database is not the one ATHI_ECO_CLOCK_MOVES was written for"
+  }
   set tag [eco_name eco_clock]
   set new [odb::dbNet_create $block eco_net_$tag]
   $new setSigType CLOCK
