@@ -291,7 +291,10 @@ Data flits and acknowledgements
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Data flits carry sequence numbers 0, 1, 2 and so on, modulo 256. At most 127
-flits are unacknowledged. The receiver keeps an expected sequence ``E``.
+flits are unacknowledged. A port's transmit staging holds 8 flits, and the
+crossbar grants the port a flit only while its staging has room, so a port
+that receives no acknowledgement takes exactly 135 flits from the crossbar.
+The receiver keeps an expected sequence ``E``.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +408,9 @@ block offers class c only after it has seen ``mesh_ej_ready[c]`` high in the
 previous cycle. The ejected flit carries ``class``, ``dest``, ``source`` and
 ``payload`` as the source injected them. Its ``network`` is that of the last
 link crossed (free for a flit that crossed none), and its link fields are not
-specified.
+specified. Each class's ejection region holds 64 flits. A flit enters it when
+the crossbar grants it to ejection and leaves it when it transfers on the
+mesh, so a class whose ``mesh_ej_ready`` stays low takes exactly 64 flits.
 
 Register port
 -------------

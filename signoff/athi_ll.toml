@@ -130,3 +130,13 @@ reason = "test_mode is 0 in functional operation; in test mode these multiplexer
 [[fault]]
 patch = "tests/faults/inject_ready_62.patch"
 fails = "bench"
+
+# an ejection region one flit short, which the blocking run must find
+[[fault]]
+patch = "tests/faults/eject_space_63.patch"
+fails = "bench"
+
+# transmit staging one flit short, which the replay run must find
+[[fault]]
+patch = "tests/faults/staging_7.patch"
+fails = "bench"

@@ -1050,7 +1050,7 @@ module athi_tb;
   endtask
 
   // crc errors both ways, sequence gaps, a dropped nak, full windows, lock loss at the far end and a nak flood, then
-  // a nak that opens a full window and acknowledgements in steps of four
+  // a nak that opens a full window, acknowledgements in steps of four and staging filled behind a full window
   task automatic test_replay();
     logic [31:0] errors;
     longint replay_bound;
@@ -1066,6 +1066,8 @@ module athi_tb;
       far_region[0][q] = 64;
       far_region[7][q] = 64;
     end
+    // pool 0 of port 0 covers a full window and staging
+    far_region[0][0] = 160;
     bring_up();
     for (int p = 0; p < PORTS; p++) far_mix(p, 700, 9, 1);
     mesh_mix(400, 0, 8);
@@ -1148,7 +1150,36 @@ module athi_tb;
     full_window_nak(0);
     ack_steps(0);
     drain(2000.0);
+    staging_behind_window(0);
     check_errors_clear(8'hFF);
+  endtask
+
+  // no acknowledgement reaches the port while class 0 flits come from the mesh for it alone, so the block sends the
+  // window, fills staging behind it and then the injection region
+  task automatic staging_behind_window(input int port);
+    real start;
+    int held;
+    for (int c = 0; c < CLASSES; c++) begin
+      mesh_weight[c] = (c == 0) ? 1 : 0;
+      mesh_dests[c].delete();
+      mesh_dests[c].push_back(port);
+    end
+    far_blackout[port] = 1;
+    #20;
+    mesh_rate = 1000;
+    start = $realtime;
+    while ((mesh_inj_ready[0] || dut_window[port] < WINDOW) && $realtime - start < 400.0) @(negedge core_clk);
+    repeat (20) @(negedge core_clk);
+    held = sb_waiting(MESH, port, 0);
+    note($sformatf("port %0d: window of %0d flits, %0d class 0 flits held in the block, mesh_inj_ready %b", port,
+                   dut_window[port], held, mesh_inj_ready[0]));
+    if (dut_window[port] != WINDOW || held != INJECT_REGION + STAGING_FLITS || mesh_inj_ready[0]) begin
+      fail($sformatf("port %0d: %0d class 0 flits held behind a window of %0d with mesh_inj_ready %b, expected %0d and ready low",
+                     port, held, dut_window[port], mesh_inj_ready[0], INJECT_REGION + STAGING_FLITS));
+    end
+    mesh_rate = 0;
+    far_blackout[port] = 0;
+    drain(2000.0);
   endtask
 
   // lane, transmit and register resets, each alone in mid-traffic
@@ -2009,7 +2040,7 @@ module athi_tb;
     drain(5000.0);
   endtask
 
-  // one class blocked at the mesh on both sides, and forwarding under held network-1 pools
+  // one class blocked at the mesh on both sides, forwarding under held network-1 pools, and two full ejection regions
   task automatic test_blocking();
     int held_dest [CLASSES] = '{1, 7, 5, 3};
     longint flowing_before;
@@ -2112,6 +2143,36 @@ module athi_tb;
     far_hold[3][1] = 0;
     for (int p = 0; p < PORTS; p++) for (int q = 4; q < POOLS; q++) far_hold[p][q] = 0;
     drain(5000.0);
+
+    // classes 0 and 3 blocked at ejection with only local flits, so each fills its ejection region and then its
+    // injection region
+    for (int c = 0; c < CLASSES; c++) begin
+      mesh_weight[c] = (c == 0 || c == 3) ? 1 : 0;
+      mesh_block[c] = mesh_weight[c] != 0;
+      mesh_dests[c].delete();
+      mesh_dests[c].push_back(7);
+    end
+    mesh_rate = 1000;
+    begin
+      real start;
+      start = $realtime;
+      while ((mesh_inj_ready[0] || mesh_inj_ready[3]) && $realtime - start < 600.0) @(negedge core_clk);
+    end
+    repeat (20) @(negedge core_clk);
+    mesh_rate = 0;
+    for (int c = 0; c < CLASSES; c++) begin
+      int held;
+      if (!mesh_block[c]) continue;
+      held = sb_waiting(MESH, EJECT, c);
+      note($sformatf("class %0d blocked at ejection: %0d local flits held in the block, mesh_inj_ready %b", c, held,
+                     mesh_inj_ready[c]));
+      if (held != EJECT_REGION + INJECT_REGION || mesh_inj_ready[c]) begin
+        fail($sformatf("class %0d: %0d local flits held behind blocked ejection with mesh_inj_ready %b, expected %0d and ready low",
+                       c, held, mesh_inj_ready[c], EJECT_REGION + INJECT_REGION));
+      end
+    end
+    for (int c = 0; c < CLASSES; c++) mesh_block[c] = 0;
+    drain(2000.0);
     check_errors_clear(8'hFF);
   endtask
 

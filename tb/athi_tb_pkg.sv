@@ -20,16 +20,20 @@ package athi_tb_pkg;
   localparam real PORT_FLITS_FLOOR = 700.0;
   localparam real UNIFORM_FLITS_FLOOR = 650.0;
 
-  // flits of one class that the injection queue holds
+  // flits of one class that the injection and ejection queues hold
   localparam int INJECT_REGION = 64;
+  localparam int EJECT_REGION = 64;
 
   // a restart's START and START_ACK cross the link once each way, each about 7 ns from tx_link to the transmit pins
   // and 7.5 ns from the receive pins to the checked flit, with the eight credit loads and margin
   localparam real START_SEQUENCE_NS = 64.0;
 
+  // flits of one port's transmit staging
+  localparam int STAGING_FLITS = 8;
+
   // flits that a port can lose at a link-down event besides those granted to it while it is down: its retry
   // window, staging and the flits between them
-  localparam int PORT_HELD_FLITS = 127 + 8 + 8;
+  localparam int PORT_HELD_FLITS = 127 + STAGING_FLITS + 8;
 
   // bench random numbers, seeded from +seed
   longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
