@@ -323,6 +323,14 @@ and macro area.
      -
      -
      -
+   * - `rebuild 1 <athi_ll_rebuild_1.rst>`_
+     - make from an empty build folder: both partitions (route 6 from its RTL, route 7) with their records' SHA-256; the top of route 6 as recorded to global routing
+     - +0.2 (top, global routes)
+     -
+     - -0.3 (top, global routes)
+     - 0
+     -
+     -
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the
@@ -346,8 +354,11 @@ signed off in `signoff_9.rst`_, and again with the bench's new checks in
 `forwarding_throughput_2.rst`_. The partition with the load cancel is signed
 off in `signoff_12.rst`_, and the top after its second rerouting ECO and
 final ECO is `signoff_13.rst`_, and with the hold fix in that final ECO
-`signoff_14.rst`_, whose views `handoff_2.rst`_ hands off.
+`signoff_14.rst`_, whose views `handoff_2.rst`_ hands off. Both levels
+rebuilt by ``make`` from an empty build folder, the top from route 6's RTL,
+are `athi_ll_rebuild_1.rst`_.
 
+.. _athi_ll_rebuild_1.rst: athi_ll_rebuild_1.rst
 .. _mutants_1.rst: mutants_1.rst
 .. _mutants_2.rst: mutants_2.rst
 .. _mutants_3.rst: mutants_3.rst

@@ -23,8 +23,13 @@ and partition by its routed-database ECO (`flow/athi_ll/route_eco.tcl` with
 configured at commit 9bb66f8); the equivalence check against the new
 synthesis passes. The top's sign-off is open on the throughput goal alone,
 and the project's flat checks miss the `core_clk` partition share and skew
-and the hold of the mesh inputs, so the block is not signed off. `make signoff` has not been run from a clean
-checkout, and it would not rebuild this database: see Rebuilding below.
+and the hold of the mesh inputs, so the block is not signed off. `make signoff`
+now rebuilds this database from the RTL that route 6 was synthesized from
+(see Rebuilding below), but it has not yet been run whole. From an empty
+build folder, both partitions came out with the SHA-256 of their records and
+the top of route 6 as recorded through global routing; the top's detailed
+routing, ECOs and sign-off were not reached in that run
+(`runs/athi_ll_rebuild_1.rst`).
 
 - `athi_port` (route 7): **SIGNOFF PASS** (`runs/signoff_12.rst`).
 - `athi_ll` (route 6 after its second rerouting ECO and final ECO,
@@ -107,8 +112,12 @@ Each miss of a limit or goal has a row in `signoff/pending` with its figure.
   three passes reroute every net of every region that holds a marker, and
   the markers lie across the crossbar's area. More global routing room on
   M2 took the first pass's markers from 37,339 to 33,956 only
-  (`runs/athi_ll_route_5.rst`).
-
+  (`runs/athi_ll_route_5.rst`). A whole `make signoff` therefore takes
+  about nine hours by the stage times of those runs.
+- A request pool depth of 7 in place of 8 (`inject_queue.sv`, the
+  threshold at which tags go to the allocator) passes every test. Its only
+  effect at the ports is which waiting flits keep an old `INJECT_ROUTE`
+  entry after a write, which the interface manual leaves free.
 
 ## Using the repository
 
@@ -119,8 +128,10 @@ Each miss of a limit or goal has a row in `signoff/pending` with its figure.
 | `make athi_port-place` | the partition through placement with the project's hooks |
 | `make athi_port-check` | floorplan and constraint checks on the placed partition |
 | `make athi_port-abstract` | the partition's LEF and one Liberty per corner, for the top |
-| `make athi_ll-place` | the top through placement on the partition's views |
-| `make athi_port-final`, `make athi_ll-final` | each level to GDS (the partition through its routed-database ECO, `flow/route_eco.tcl`) |
+| `make athi_port-route6` | the partition of route 6 from the RTL before the top's ECO, and its views, into `build/athi_port_route6` |
+| `make athi_ll-place` | the top of route 6 through placement on that partition's views |
+| `make athi_ll-rtl-synth` | the top synthesized from the present RTL, into `build/athi_ll_rtl` |
+| `make athi_port-final`, `make athi_ll-final` | each level to GDS (the partition through its routed-database ECO, `flow/route_eco.tcl`; the top through its ECOs) |
 | `make signoff` | both levels to GDS, `signoff` at each and the project's own checks (`scripts/signoff.sh`) |
 | `make checks` | clock trees, Gray buses, SLVT share, floorplan figures and flat timing (`flow/checks`) |
 | `make scan-flush-athi_port`, `make scan-flush-athi_ll` | a shift through every scan chain of a netlist in Verilator |
@@ -142,20 +153,31 @@ fails on any failed step.
 
 ## Rebuilding
 
-`make athi_port-final` rebuilds the partition of route 7 from the present
-RTL and flow. The top's database is not rebuilt by the present tree alone.
-It is route 6, built to global routing by `make athi_ll-cts` and ORFS's
-`grt` at commit e0ceb55 on the views of partition route 6 (commit d7be484)
-and routed in detail at that commit. The ECOs then run on its saved
-`5_2_route.odb` with the scripts and settings of commit 9bb66f8: the
-rerouting ECO (`flow/athi_ll/route_eco.tcl`, the register port's clear in
-`flow/athi_ll/eco_request_clear.tcl`), the final ECO
-(`flow/athi_ll/final_eco.tcl`), fill, the final report and GDS. The ECO
-settings (`ATHI_ECO_CLOCK_MOVES`, `ATHI_FINAL_SWAPS`) name route 6's
-instances and nets. `make athi_ll-final` from a clean checkout would
-synthesize the present RTL, which holds the clear, and place and route it
-anew, and the ECO steps stop there on the first name that the new database
-does not hold.
+`make signoff` rebuilds both levels from a clean checkout, runs sign-off on
+each and then the project's own checks. The partition (route 7) is built
+from the present RTL. The top's database is route 6 and its routed-database
+ECO, so the top is built from the RTL that route 6 was synthesized from.
+`eco/route6_rtl.patch` is the RTL change that the ECO brought in (the F6 and
+F7 mends). `make route6-rtl` takes it back out of a copy of `rtl/` in
+`build/route6/rtl` and checks the copy against `eco/route6_rtl.sha256`, the
+checksums of that RTL. `make athi_port-route6` builds the partition of route
+6 from the copy into `build/athi_port_route6` and writes its views, and the
+top's steps up to the ECO (`make athi_ll-route`) use that copy and those
+views. The final ECO then takes the present partition's view, and fill, the
+final report and GDS follow with ORFS targets that check no dates. The
+equivalence check compares the result with the present RTL's synthesis
+(`make athi_ll-rtl-synth`, in `build/athi_ll_rtl`), which CI also uses for the
+top's early sign-off.
+
+The ECO settings (`ATHI_ECO_CLOCK_MOVES`, `ATHI_FINAL_SWAPS`,
+`ATHI_ECO_CLEAR_TEST_NET`) name instances and nets of route 6, so a
+database that differs can hold the same names on other objects. After global
+routing `flow/athi_ll/eco_names.tcl` checks that each moved register's new
+clock net lies on its clock path, that each swap starts from the LVT twin of
+its new master and that the clear's test-mode net comes from the `test_mode`
+port, and the flow stops there otherwise. The ECO steps make the same checks.
+A database repeats exactly only at the committed thread counts (`FLOW_CORES`
+up to the clock tree, `PORT_ROUTE_CORES` and `TOP_ROUTE_CORES` for routing).
 
 ## Tools
 
