@@ -55,6 +55,8 @@ top, global routing hook             872 electrical, 263         872, 263, 300
                                      timing, 300 hold buffers
 top, global routes                   1,283,851 um; setup +0.2,   1,283,851 um; setup +0.2,
                                      hold -0.3 ps                hold -0.3 ps
+top, detailed routing, first pass    37,903 markers              37,903
+top, detailed routing, second pass   7,351 markers               7,351
 ===================================  ==========================  ==========================
 
 The records are *athi_port route 6*, *athi_port route 7* and *athi_ll route
@@ -73,7 +75,9 @@ net of another clock, a missing instance, a BUFx12f as the twin of a BUFx12
 SLVT, a net driven by an OAI21). ``make route6-rtl`` failed as it should on a
 copy whose ``reg_port.sv`` had one changed line that the patch did not touch.
 
-Detailed routing of the top started at 20:45.
+Detailed routing of the top started at 20:45 at 14 threads. Beside it ran
+two local CI runs, the sign-off's faults check and the bench runs of the new
+checks, so its first pass took 50 minutes against 26 in *athi_ll route 6*.
 
 Not run
 -------
