@@ -79,6 +79,15 @@ Detailed routing of the top started at 20:45 at 14 threads. Beside it ran
 two local CI runs, the sign-off's faults check and the bench runs of the new
 checks, so its first pass took 50 minutes against 26 in *athi_ll route 6*.
 
+Faults check
+------------
+
+``signoff run signoff/athi_ll.toml --only faults`` (4 threads, beside the
+jobs above) planted the three threshold faults of ``tests/faults/`` in copies
+of the project, and the bench failed on each and passed without them::
+
+    PASS  faults       3 of 3 items passed, 6306 s
+
 Not run
 -------
 
