@@ -409,8 +409,9 @@ before the closure work on both levels.
      - the stage times of one ``make signoff``; open: the top's detailed
        routing took 1 h 46 min in *athi_ll route 6* with the machine to
        itself, and its second rerouting ECO 2 h 54 min; *rebuild 1* rebuilt
-       both partitions and the top to global routing in 3 h 5 min, and no
-       whole ``make signoff`` has run
+       both partitions and the top to global routing in 3 h 5 min and
+       through detailed routing in 5 h 25 min, and no whole ``make signoff``
+       has run
    * - C5
      - The crossbar is placed away from the partitions' pins.
      - the top's floorplan check, and the crossbar's wire lengths before

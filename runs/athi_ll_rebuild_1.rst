@@ -55,8 +55,9 @@ top, global routing hook             872 electrical, 263         872, 263, 300
                                      timing, 300 hold buffers
 top, global routes                   1,283,851 um; setup +0.2,   1,283,851 um; setup +0.2,
                                      hold -0.3 ps                hold -0.3 ps
-top, detailed routing, first pass    37,903 markers              37,903
-top, detailed routing, second pass   7,351 markers               7,351
+top, detailed routing, passes 0-6    37,903, 7,351, 5,454, 293,  the same
+                                     2, 2, 0 markers
+top, routed                          1,144,959 um, 953,268 vias  1,144,959 um, 953,268 vias
 ===================================  ==========================  ==========================
 
 The records are *athi_port route 6*, *athi_port route 7* and *athi_ll route
@@ -75,9 +76,10 @@ net of another clock, a missing instance, a BUFx12f as the twin of a BUFx12
 SLVT, a net driven by an OAI21). ``make route6-rtl`` failed as it should on a
 copy whose ``reg_port.sv`` had one changed line that the patch did not touch.
 
-Detailed routing of the top started at 20:45 at 14 threads. Beside it ran
-two local CI runs, the sign-off's faults check and the bench runs of the new
-checks, so its first pass took 50 minutes against 26 in *athi_ll route 6*.
+Detailed routing of the top ran from 20:45 to 23:05 at 14 threads and ended
+with no violation. Beside it ran two local CI runs, the sign-off's faults
+check and the bench runs of the new checks, so it took 2 h 20 min against
+1 h 46 min in *athi_ll route 6*. The routed-database ECO then started from it.
 
 Faults check
 ------------
@@ -91,7 +93,8 @@ of the project, and the bench failed on each and passed without them::
 Not run
 -------
 
-The top's detailed routing had not ended when this record was written, and
-its ECOs, final steps, sign-off and the project's checks on it were not run,
-so ``make signoff`` has still not run whole. The partition's sign-off ran on
+The top's routed-database ECO (2 h 54 min in *athi_ll route 6*) was still
+running when the session's work was committed, and the final ECO, fill,
+GDS, sign-off of the top and the project's checks on it were not run, so
+``make signoff`` has still not run whole. The partition's sign-off ran on
 the rebuilt route 7 beside the top's routing.

@@ -324,12 +324,12 @@ and macro area.
      -
      -
    * - `rebuild 1 <athi_ll_rebuild_1.rst>`_
-     - make from an empty build folder: both partitions (route 6 from its RTL, route 7) with their records' SHA-256; the top of route 6 as recorded to global routing
+     - make from an empty build folder: both partitions (route 6 from its RTL, route 7) with their records' SHA-256; the top of route 6 as recorded through detailed routing; ECOs and sign-off not reached
      - +0.2 (top, global routes)
      -
      - -0.3 (top, global routes)
      - 0
-     -
+     - 0 (router)
      -
 
 Function runs (the testbench, coverage, mutants and models) are recorded in

@@ -27,9 +27,9 @@ and the hold of the mesh inputs, so the block is not signed off. `make signoff`
 now rebuilds this database from the RTL that route 6 was synthesized from
 (see Rebuilding below), but it has not yet been run whole. From an empty
 build folder, both partitions came out with the SHA-256 of their records and
-the top of route 6 as recorded through global routing; the top's detailed
-routing, ECOs and sign-off were not reached in that run
-(`runs/athi_ll_rebuild_1.rst`).
+the top of route 6 as recorded through detailed routing (the same wire
+length, vias and markers in every pass); the top's ECOs and sign-off were not
+reached in that run (`runs/athi_ll_rebuild_1.rst`).
 
 - `athi_port` (route 7): **SIGNOFF PASS** (`runs/signoff_12.rst`).
 - `athi_ll` (route 6 after its second rerouting ECO and final ECO,
