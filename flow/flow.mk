@@ -73,11 +73,17 @@ athi_port-cts:
 	$(call port_orfs) cts
 
 # The tree at FLOW_CORES, then detailed routing, the routed-database ECO (flow/route_eco.tcl) and the routing of
-# its repaired placement at PORT_ROUTE_CORES.
+# its repaired placement at PORT_ROUTE_CORES. The ECO writes 4_cts.odb, so it and the second routing run once for
+# each first routing (stamp in the results, newer than the routing's log once both have run).
+athi_port_logs = $(PROJECT_DIR)/build/$(athi_port_work)/logs/asap7/athi_port/base
+
 athi_port-route: athi_port-cts
 	$(call port_orfs,$(PORT_ROUTE_CORES)) route
-	$(call port_orfs,$(PORT_ROUTE_CORES)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco
-	$(call port_orfs,$(PORT_ROUTE_CORES)) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	if [ ! -e $(athi_port_results)/route_eco.done ] || [ $(athi_port_logs)/5_2_route.log -nt $(athi_port_results)/route_eco.done ]; then \
+		$(call port_orfs,$(PORT_ROUTE_CORES)) run RUN_SCRIPT=$(PROJECT_DIR)/flow/route_eco.tcl RUN_LOG_NAME_STEM=5_2_route_eco && \
+		$(call port_orfs,$(PORT_ROUTE_CORES)) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc && \
+		touch $(athi_port_results)/route_eco.done; \
+	fi
 
 athi_port-final: athi_port-route
 	$(call port_orfs) finish

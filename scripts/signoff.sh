@@ -40,9 +40,9 @@ step athi_ll-rtl-synth make athi_ll-rtl-synth
 wait $route6_port
 step athi_ll-cts make athi_ll-cts
 
-# The top's detailed routing takes 14 threads, so it starts only once the partition's sign-off has finished.
-wait $port_signoff
+# The top's routing and ECOs (14 threads) run beside the partition's sign-off (4), which ends before the top's.
 step athi_ll-final make athi_ll-final
+wait $port_signoff
 
 # top sign-off, 8 threads, beside the checks that need no sign-off, 3
 {
