@@ -6,6 +6,10 @@ cd "$(dirname "$0")/.."
 mkdir -p build/signoff-logs
 rm -f build/signoff-logs/*.result
 
+# a kept build folder in a new checkout: files with their recorded content take their recorded dates again, so the
+# flow redoes only the stages whose inputs' content changed (scripts/input_dates.py)
+python3 scripts/input_dates.py restore && python3 scripts/input_dates.py record || exit 1
+
 step() {
   local name=$1
   shift
