@@ -59,8 +59,8 @@ own_checks=$!
 step signoff-athi_ll signoff run signoff/athi_ll.toml -j 8 --out build/signoff/athi_ll
 wait $own_checks
 
-# checks on both sign-offs
-step checks make -k checks CHECK_THREADS=4
+# checks on both sign-offs, their five targets side by side (each runs its corners in turn)
+step checks make -k -j 5 checks CHECK_THREADS=2
 
 # logs of the failed steps, once every step has finished
 passed=0
