@@ -406,12 +406,14 @@ before the closure work on both levels.
    * - C4
      - A detailed routing of nearly four hours makes a full rebuild longer
        than a working session.
-     - the stage times of one ``make signoff``; open: the top's detailed
-       routing took 1 h 46 min in *athi_ll route 6* with the machine to
-       itself, and its second rerouting ECO 2 h 54 min; *rebuild 1* rebuilt
-       both partitions and the top to global routing in 3 h 5 min and
-       through detailed routing in 5 h 25 min, and no whole ``make signoff``
-       has run
+     - the stage times of one ``make signoff``; open: *rebuild 1* ran it
+       from an empty build folder in two sessions, both partitions and the
+       top through detailed routing in 5 h 25 min in the first, the top's
+       ECOs and final steps (2 h 33 min), both sign-offs and the checks in
+       the second, about 10.5 hours of stage times in all; a run
+       carries over to a new checkout with the kept build folder
+       (``scripts/input_dates.py``), and no single uninterrupted ``make
+       signoff`` has run
    * - C5
      - The crossbar is placed away from the partitions' pins.
      - the top's floorplan check, and the crossbar's wire lengths before

@@ -324,13 +324,13 @@ and macro area.
      -
      -
    * - `rebuild 1 <athi_ll_rebuild_1.rst>`_
-     - make from an empty build folder: both partitions (route 6 from its RTL, route 7) with their records' SHA-256; the top of route 6 as recorded through detailed routing; ECOs and sign-off not reached
-     - +0.2 (top, global routes)
-     -
-     - -0.3 (top, global routes)
+     - make from an empty build folder, in two sessions: both partitions and the top to detailed routing, then ``make signoff`` over the kept folder; both levels' databases with the SHA-256 of Sign-off 12 and Sign-off 14; athi_port SIGNOFF PASS, athi_ll SIGNOFF OPEN on the throughput goal alone
+     - +1.2 (sign-off, func SS)
      - 0
-     - 0 (router)
-     -
+     - +1.0 (sign-off, FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 9,881.9 (top, sign-off cell area)
 
 Function runs (the testbench, coverage, mutants and models) are recorded in
 `mutants_1.rst`_, `mutants_2.rst`_, `mutants_3.rst`_ and in the
@@ -356,7 +356,7 @@ off in `signoff_12.rst`_, and the top after its second rerouting ECO and
 final ECO is `signoff_13.rst`_, and with the hold fix in that final ECO
 `signoff_14.rst`_, whose views `handoff_2.rst`_ hands off. Both levels
 rebuilt by ``make`` from an empty build folder, the top from route 6's RTL,
-are `athi_ll_rebuild_1.rst`_.
+and signed off again with the project's checks, are `athi_ll_rebuild_1.rst`_.
 
 .. _athi_ll_rebuild_1.rst: athi_ll_rebuild_1.rst
 .. _mutants_1.rst: mutants_1.rst

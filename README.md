@@ -24,12 +24,13 @@ configured at commit 9bb66f8); the equivalence check against the new
 synthesis passes. The top's sign-off is open on the throughput goal alone,
 and the project's flat checks miss the `core_clk` partition share and skew
 and the hold of the mesh inputs, so the block is not signed off. `make signoff`
-now rebuilds this database from the RTL that route 6 was synthesized from
-(see Rebuilding below), but it has not yet been run whole. From an empty
-build folder, both partitions came out with the SHA-256 of their records and
-the top of route 6 as recorded through detailed routing (the same wire
-length, vias and markers in every pass); the top's ECOs and sign-off were not
-reached in that run (`runs/athi_ll_rebuild_1.rst`).
+rebuilds this database from the RTL that route 6 was synthesized from (see
+Rebuilding below). Run from an empty build folder in two sessions (*rebuild
+1*, `runs/athi_ll_rebuild_1.rst`), it built both levels to GDS with the
+SHA-256 of their databases of record, gave SIGNOFF PASS for `athi_port`
+and SIGNOFF OPEN on the throughput goal alone for `athi_ll`, with every
+figure of `runs/signoff.csv`, and ran the project's checks. No single
+uninterrupted `make signoff` has run; it takes longer than a session.
 
 - `athi_port` (route 7): **SIGNOFF PASS** (`runs/signoff_12.rst`).
 - `athi_ll` (route 6 after its second rerouting ECO and final ECO,
@@ -108,12 +109,13 @@ Each miss of a limit or goal has a row in `signoff/pending` with its figure.
   repair and hold buffers add to both levels.
 - Flow time: the top's detailed routing took 1 h 46 min in route 6 with the
   machine to itself and 5.5 hours in route 5 beside other jobs, and its
-  second rerouting ECO 2 h 54 min. Its first
+  second rerouting ECO 2 h 54 min (2 h 20 min in *rebuild 1*). Its first
   three passes reroute every net of every region that holds a marker, and
   the markers lie across the crossbar's area. More global routing room on
   M2 took the first pass's markers from 37,339 to 33,956 only
-  (`runs/athi_ll_route_5.rst`). A whole `make signoff` therefore takes
-  about nine hours by the stage times of those runs.
+  (`runs/athi_ll_route_5.rst`). A whole `make signoff` took about
+  10.5 hours of stage times in *rebuild 1*, spread over two sessions, so
+  no single uninterrupted `make signoff` has run.
 - A request pool depth of 7 in place of 8 (`inject_queue.sv`, the
   threshold at which tags go to the allocator) passes every test. Its only
   effect at the ports is which waiting flits keep an old `INJECT_ROUTE`
@@ -178,6 +180,25 @@ its new master and that the clear's test-mode net comes from the `test_mode`
 port, and the flow stops there otherwise. The ECO steps make the same checks.
 A database repeats exactly only at the committed thread counts (`FLOW_CORES`
 up to the clock tree, `PORT_ROUTE_CORES` and `TOP_ROUTE_CORES` for routing).
+
+Each ECO edits its database in place, so it runs once for each detailed
+routing: the stamps `route_eco.done` (both levels) and `final_eco.done` (the
+top) in the results folders keep make from running one again over a built
+folder. A run that outlasts a session goes on in a new checkout over the
+kept build folder: `make signoff` first gives each tracked file whose content
+equals that recorded at its last start its recorded date again
+(`scripts/input_dates.py`, `build/input_dates.tsv`), so the flow's date
+rules redo only the stages whose inputs' content changed.
+
+What make has been seen to do (*rebuild 1*, `runs/athi_ll_rebuild_1.rst`):
+from an empty build folder, the first session built both partitions and the
+top to detailed routing; the second, in a new checkout whose files were
+dated before the kept results by hand (the script above came after), ran
+`make signoff` over that folder. It found every stage done up to the top's
+ECOs, ran them, the final steps, both sign-offs and the checks, and the
+databases came out with the SHA-256 of Sign-off 12 and Sign-off 14. The
+stage times add up to about 10.5 hours. The script's own restore has
+not yet carried a run over.
 
 ## Tools
 
