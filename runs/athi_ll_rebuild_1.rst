@@ -130,7 +130,7 @@ was still running when this record was committed::
     ok   xcheck-athi_port 03:24:59 to 03:25:03, 0 min
     ok   xcheck-athi_ll 03:25:03 to 03:30:06, 5 min
     ok   signoff-athi_ll 03:05:56 to 04:39:13, 93 min
-    (checks: running since 04:39)
+    (checks: running since 04:39, see below)
 
 Every step that builds found its stages done except the top's ECOs and the
 present RTL's synthesis (``build/athi_ll_rtl``, new, 3 minutes): ORFS found
@@ -181,8 +181,17 @@ and ran one target after another; ``check-clocks`` alone took 31 minutes.
 To have every figure within the session, the other four targets were also
 started by hand at 05:00, side by side, one process for each corner and
 mode, with their results in ``build/checks_par`` (the same commands, inputs
-and code); they ended by 05:11. Since then ``make signoff`` runs the five
-targets side by side (commit 55cb534).
+and code); they ended by 05:11. Within make, ``check-clocks`` ended at 05:10,
+``check-gray`` at 05:42 with reports identical to those by hand,
+``check-slvt`` and ``check-figures`` by 05:45 with the same lines, and flat
+timing's first run (func, slow) at about 05:56 with the same -8.0 ps; its
+five other runs were still to come when this record was committed (about
+12 minutes each in turn). ``check-clocks`` has failed on its pending row, so
+the step, and with it ``make signoff``, is bound to end with a failure
+(``make -k`` fails when any target failed, and ``scripts/signoff.sh`` exits
+1 after a failed step); the run did not reach that end within the session.
+Since this run, ``make signoff`` runs the five targets side by side (commit
+55cb534).
 
 ====================  ============================================  ===================
 check                 this run                                      pending row
@@ -212,13 +221,14 @@ What this run shows and what it does not
 ----------------------------------------
 
 ``make signoff`` built both levels from an empty build folder to GDS, ECOs
-included, and ran both sign-offs and the project's checks, but in two
-sessions: the stages up to the top's detailed routing in the first, and
-the top's ECOs, final steps, sign-offs and checks in the second, after the
-date step above. No single uninterrupted ``make signoff`` has run: its
-stages take about ten and a half hours in all (both partitions 1 h 40 min,
-the top to detailed routing 3 h 50 min beside other jobs, the top's ECOs
-and final steps 2 h 33 min, its sign-off 1 h 33 min, and the checks side by
-side about 45 minutes, estimated from flat timing's runs here, which took 7
-to 11 minutes each), more than a working session. The partition's sign-off
-(1 h 25 min) runs beside the top's steps.
+included, and ran both sign-offs and the project's checks (all but five
+flat timing runs within make, those by hand), but in two sessions: the
+stages up to the top's detailed routing in the first, and the top's ECOs,
+final steps, sign-offs and checks in the second, after the date step above.
+No single uninterrupted ``make signoff`` has run: its stages take about ten
+and a half hours in all (both partitions 1 h 40 min, the top to detailed
+routing 3 h 50 min beside other jobs, the top's ECOs and final steps 2 h 33
+min, its sign-off 1 h 33 min, and the checks side by side about an hour,
+flat timing's six runs in turn at 7 to 12 minutes each here), more than a
+working session. The partition's sign-off (1 h 25 min) runs beside the
+top's steps.
