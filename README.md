@@ -29,8 +29,11 @@ Rebuilding below). Run from an empty build folder in two sessions (*rebuild
 1*, `runs/athi_ll_rebuild_1.rst`), it built both levels to GDS with the
 SHA-256 of their databases of record, gave SIGNOFF PASS for `athi_port`
 and SIGNOFF OPEN on the throughput goal alone for `athi_ll`, with every
-figure of `runs/signoff.csv`, and ran the project's checks. No single
-uninterrupted `make signoff` has run; it takes longer than a session.
+figure of `runs/signoff.csv`, and ran the project's checks, which gave the
+figures of their pending rows (five of flat timing's six runs were still to
+come within make when work was committed; they were run by hand beside it).
+No single uninterrupted `make signoff` has run; it takes longer than a
+session.
 
 - `athi_port` (route 7): **SIGNOFF PASS** (`runs/signoff_12.rst`).
 - `athi_ll` (route 6 after its second rerouting ECO and final ECO,
@@ -195,8 +198,9 @@ from an empty build folder, the first session built both partitions and the
 top to detailed routing; the second, in a new checkout whose files were
 dated before the kept results by hand (the script above came after), ran
 `make signoff` over that folder. It found every stage done up to the top's
-ECOs, ran them, the final steps, both sign-offs and the checks, and the
-databases came out with the SHA-256 of Sign-off 12 and Sign-off 14. The
+ECOs, ran them, the final steps, both sign-offs and all but five runs of
+the checks, and the databases came out with the SHA-256 of Sign-off 12 and
+Sign-off 14. The
 stage times add up to about 10.5 hours. The script's own restore has
 not yet carried a run over.
 
